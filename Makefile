@@ -1,0 +1,17 @@
+# every result is rebuilt from committed files into build/
+# stages are redone when the content of their inputs changes (see mk/stamp.mk)
+
+.PHONY: all test model synth place check early ci signoff clean
+
+all: test
+
+-include mk/stamp.mk
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/equiv.mk
+-include tools/pnr.mk
+-include model/model.mk
+-include mk/checks.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,551 @@
+Anglesite-AGE interface
+=======================
+
+Anglesite-AGE is the ring all-gather and INT8 matrix engine of one NPU core.
+Eight cores sit on a bidirectional ring. In every block each core injects its
+own activation shard, receives the seven others, forwards each on, and
+multiplies all eight by its weight slice into a 16 by 16 block of INT32
+results. This document gives everything that is seen at the ports and
+registers of ``age_top`` and ``age_tile``. The implementation plan gives the
+floorplan and clocking.
+
+Terms and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - flit
+     - one feature of a shard: 16 tokens of signed INT8, 128 bits; token ``t``
+       is bits ``[8t+7:8t]``
+   * - shard
+     - 256 flits, feature 0 first; one core's activations for one block
+       (4 KiB)
+   * - train
+     - one shard on one link, sent as 256 consecutive flits of one round,
+       never interleaved with another train
+   * - position ``p``
+     - the core's place on the ring, 0 to 7, written over the register ring
+   * - round ``r``
+     - the ring's unit of work; a block is four rounds
+   * - source ``s``
+     - the position whose shard a train carries
+   * - weight row
+     - 16 signed INT8 weights, one per output; output ``o`` is bits
+       ``[8o+7:8o]``
+   * - block
+     - 2,048 weight rows and eight shards, giving 16 tokens by 16 outputs of
+       INT32
+   * - job
+     - ``BLOCKS`` consecutive blocks, started over the register ring
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - kind
+     - function
+   * - ``clk``
+     - clock, 1.12 GHz (893 ps)
+     - compute, ring, shard buffers, feeders, drain, tiles
+   * - ``cfg_clk``
+     - clock, 200 MHz
+     - register ring only; asynchronous to ``clk``
+   * - ``rst_n``
+     - input, active low
+     - compute reset; ring-wide (see below)
+   * - ``cfg_rst_n``
+     - input, active low
+     - register-ring reset
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the synchronized reset is released at the
+second rising edge of its clock after the pin rises. All other flops take a
+synchronous reset from that synchronizer. In this document a domain is *in
+reset* while its synchronized reset is asserted: from the fall of the pin until
+the second rising edge after its rise.
+
+While ``clk``'s domain is in reset, ``cw_in_credit``, ``ccw_in_credit``,
+``cw_out_valid``, ``ccw_out_valid``, ``inj_ready``, ``wgt_ready`` and
+``res_valid`` are low, gated by the synchronized reset itself and not only by
+registers. While ``cfg_clk``'s domain is in reset ``cfg_out_valid`` is low.
+Input transfers offered while a domain is in reset are not taken:
+``inj_valid``, ``wgt_valid`` and ``res_ready`` are ignored, and flits and
+configuration bytes that arrive are dropped.
+
+Compute reset (``rst_n``)
+  Stops the job. Slots, shard buffer halves, skid buffers, accumulators'
+  valid state, the drain and the round counters are cleared. The round number
+  returns to 0 and ``BLOCKS_DONE`` to 0. Every out-link holds eight credits
+  after release. The register-ring registers keep their values. A start
+  request that is open in the register ring when the compute reset ends is
+  taken after release as a normal start.
+
+Register-ring reset (``cfg_rst_n``)
+  Returns ``POSITION``, ``BLOCKS`` and ``ERROR`` to their defaults, withdraws
+  an open start request, and drops any frame in flight through this core. A
+  running job finishes on its own copy of the configuration (the holding
+  bank, see `Start handshake`_), and the ring is not disturbed.
+
+The compute reset must be ring-wide, because a credit link cannot survive
+one end being reset. The integration notes require that ``rst_n`` of all eight
+cores is asserted together and released on one ``clk`` edge. Because the
+release passes through each core's synchronizer, two cores can still leave
+reset one cycle apart. An out-link therefore sends nothing before the fourth
+cycle after its own synchronized reset is released, while an in-link accepts
+flits from the first cycle after release.
+
+Top-level ports
+---------------
+
+All wide interfaces lie on the south edge, west to east in the order of this
+table, and within a group data bits 0 to 127 first, then the valid bit, then
+the credit or ready bit. The register ring, clocks, resets and scan are on the
+north edge. Every functional input and output is registered at the pin, except
+``res_ready`` (see `Result port`_) and the reset gating of the valid, ready
+and credit outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - budget (``func``)
+     - function
+   * - ``cw_in_data``, ``cw_in_valid``
+     - in
+     - 128, 1
+     - 490 ps
+     - clockwise in-link, from position ``p-1``
+   * - ``cw_in_credit``
+     - out
+     - 1
+     - 490 ps
+     - one credit per high cycle, to position ``p-1``
+   * - ``cw_out_data``, ``cw_out_valid``
+     - out
+     - 128, 1
+     - 490 ps
+     - clockwise out-link, to position ``p+1``
+   * - ``cw_out_credit``
+     - in
+     - 1
+     - 490 ps
+     - credits from position ``p+1``
+   * - ``ccw_in_data``, ``ccw_in_valid``
+     - in
+     - 128, 1
+     - 490 ps
+     - counterclockwise in-link, from position ``p+1``
+   * - ``ccw_in_credit``
+     - out
+     - 1
+     - 490 ps
+     - credits to position ``p+1``
+   * - ``ccw_out_data``, ``ccw_out_valid``
+     - out
+     - 128, 1
+     - 490 ps
+     - counterclockwise out-link, to position ``p-1``
+   * - ``ccw_out_credit``
+     - in
+     - 1
+     - 490 ps
+     - credits from position ``p-1``
+   * - ``inj_data``, ``inj_valid``
+     - in
+     - 128, 1
+     - 357 ps
+     - local shard from the activation buffer
+   * - ``inj_ready``
+     - out
+     - 1
+     - 357 ps
+     - registered ready
+   * - ``wgt_data``, ``wgt_valid``
+     - in
+     - 128, 1
+     - 357 ps
+     - weight rows from the weight buffer
+   * - ``wgt_ready``
+     - out
+     - 1
+     - 357 ps
+     - registered ready
+   * - ``res_data``, ``res_valid``
+     - out
+     - 128, 1
+     - 357 ps
+     - result beats to the vector unit
+   * - ``res_ready``
+     - in
+     - 1
+     - 357 ps
+     - taken straight into the result register's load enable
+   * - ``cfg_in_data``, ``cfg_in_valid``
+     - in
+     - 8, 1
+     - 2.5 ns
+     - register ring, from the previous core or the host
+   * - ``cfg_out_data``, ``cfg_out_valid``
+     - out
+     - 8, 1
+     - 2.5 ns
+     - register ring, to the next core or the host
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - in
+     - 1 each
+     -
+     - see `Clocks and resets`_
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40, 40
+     -
+     - scan chains; ``scan_out`` reads 0 in the RTL
+
+Ports are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF. In the
+``shift`` mode every port has 2.5 ns on each side. Scan chains 0 to 31 run
+through the tiles (tile ``i`` owns chains ``4i`` to ``4i+3``), chains 32 to 38
+through the top's ``clk`` registers and chain 39 through its ``cfg_clk``
+registers.
+
+Valid/ready ports
+~~~~~~~~~~~~~~~~~
+
+On ``inj_`` and ``wgt_`` a transfer takes place at a rising edge where valid
+and ready are both high. Ready is a register output and can be high while valid
+is low. Valid may be raised or dropped in any cycle. Each port has a skid
+buffer of three entries, counting its pin register, so that a registered ready
+still accepts one transfer every cycle.
+
+Ring protocol
+-------------
+
+Links
+~~~~~
+
+A ring link carries one flit in each cycle in which its valid is high. There
+is no ready. A sender holds one credit per free slot of the receiver, spends
+one for each flit and gets one back for each cycle in which the receiver's
+credit output is high. Each in-link has eight slots of 128 bits, and every
+out-link holds eight credits after reset. A receiver that gets a flit with no
+free slot has been sent it against the protocol; this is not detected.
+
+A core's in-link holds three register stages: the pin register, the slot and,
+for a flit that is forwarded, the out register. A flit that is forwarded with
+its in-link's slots otherwise empty, a credit in hand and nothing to wait for
+leaves on the same direction's out-link three cycles after it arrived (it is
+on ``cw_in_data`` in cycle ``t`` and on ``cw_out_data`` in cycle ``t+3``). The
+limit is four cycles. A slot is freed when its flit is written into the shard
+buffer and, if forwarded, loaded into the out register, both in the same cycle.
+Its credit is sent in the next cycle, so a forwarded flit's credit appears in
+the same cycle as the flit on the out-link. The limit from a freed slot to its
+credit is three cycles. The round trip is about seven cycles, so eight slots
+carry one flit per cycle.
+
+Rounds and hop counts
+~~~~~~~~~~~~~~~~~~~~~
+
+A block is four rounds. In round ``r`` the cores at positions ``r mod 4`` and
+``r mod 4 + 4`` inject their shards on both out-links at once. These are the
+core's *own rounds*: the rounds with ``r mod 4 = p mod 4``. A train travels four
+hops clockwise and three counterclockwise, so the trains of one round use
+disjoint links: all eight clockwise links and six counterclockwise ones.
+
+Let ``d = (p - r) mod 8``. In round ``r`` the core at position ``p`` receives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - clockwise train: source, hops ``m``
+     - counterclockwise train: source, hops ``m``
+     - read first
+   * - 0 (own round)
+     - ``p+4``, 4 (not forwarded)
+     - none; the local shard takes its place
+     - local shard (counterclockwise half)
+   * - 1, 2, 3
+     - ``r``, ``d``
+     - ``r+4``, ``4-d``
+     - clockwise half
+   * - 4 (own round)
+     - ``r``, 4 (not forwarded)
+     - none; the local shard takes its place
+     - clockwise half
+   * - 5, 6, 7
+     - ``r+4``, ``d-4``
+     - ``r``, ``8-d``
+     - counterclockwise half
+
+Positions are taken modulo 8. The hop count follows from ``p`` and ``r``
+alone, so the link carries no header. A clockwise train is forwarded when
+``m < 4`` and a counterclockwise train when ``m < 3``. In an own round the
+core sends its local shard on both out-links, and nothing else goes out in
+that round. A counterclockwise out-link with ``d`` equal to 1 or 5 carries
+nothing in that round.
+
+Rounds are counted continuously across blocks and jobs from 0 after the
+compute reset. A job of ``BLOCKS`` blocks that starts at round ``R`` (always a
+multiple of 4) owns rounds ``R`` to ``R + 4 BLOCKS - 1``, and the next job
+starts at the round after its last. Round numbers are kept modulo 4096 and
+compared by their difference, taken as signed.
+
+Shard buffer halves
+~~~~~~~~~~~~~~~~~~~
+
+Each direction has two halves, A and B, each of two ``fakeram_256x64`` SRAMs
+side by side (bits 63:0 and 127:64 at one address, the feature number). Round
+``r`` uses half ``r mod 2`` in both directions: every arriving train is written
+into it, and in an own round the local shard is written into the
+counterclockwise half. A half is owned either by its writer or by the array,
+never both. It passes to the array when the 256th flit of its round is
+written, and back to the writer when the array has read its 256th feature. A
+single-port SRAM therefore never sees a read and a write in one cycle.
+
+Order rules
+~~~~~~~~~~~
+
+These rules make the order of trains on every link fixed.
+
+1. A core processes a train of round ``k`` only while its own job owns round
+   ``k``. Before the first start after a reset, and between jobs, arriving
+   flits wait in the slots and hold back their sender by credits.
+2. A flit of round ``k`` is written into half ``k mod 2`` only while the
+   writer owns that half.
+3. A flit that must be forwarded is forwarded in the cycle in which it is
+   written. The out-link must hold a credit, and every injection of an own
+   round before ``k`` must be complete.
+4. A core injects in its own round ``k`` once every train of the rounds before
+   ``k`` has been received in both directions, and forwarded where needed, and
+   its counterclockwise half ``k mod 2`` is owned by the writer. This includes
+   the previous block's and the previous job's last rounds. A flit is injected
+   in a cycle in which the inject skid buffer holds a flit and both out-links
+   hold a credit. It goes to both out-links and into the counterclockwise half
+   in that cycle. The train takes the whole of both links until its 256th flit.
+
+Rule 4 keeps a forwarded train from meeting an injection on a link. Without it
+a round-0 injection of block ``n+1`` can overtake a late round-3 train of
+block ``n``. A core that is not started forwards nothing and injects nothing,
+so the ring starts when the last core starts.
+
+Arrays and stalls
+-----------------
+
+The array reads the rounds in order, and within a round the half of the lower
+source position first (the column *read first* above). Every core therefore
+takes sources in the order 0, 4, 1, 5, 2, 6, 3, 7 within a block. The weight
+buffer sends 256 rows for each source in that order, feature 0 first, so a
+block is 2,048 rows. The array takes feature ``f`` of a half together with one
+weight row in one cycle.
+
+The result for token ``t`` and output ``o`` of a block is the exact INT32 sum
+over the block's 2,048 rows ``k`` of ``a_k[t] * w_k[o]``, where ``a_k`` is the
+flit read with row ``w_k``. The largest magnitude is ``2^25`` (every input
+-128), which needs 27 bits. There is no rounding and no saturation.
+
+The stall register stops the whole array for a cycle. It is asserted when the
+weight skid buffer is empty, when the half that the array reads is not yet
+owned by it, when the job has no block left, or when the last row of a block
+would arrive while the previous block's results are still in the shadow bank.
+Its output reaches every tile's enable in the next cycle, with no register
+between. With ``res_ready`` held high, a weight row offered in every cycle and
+the ring keeping pace, a block takes exactly 2,048 cycles of ``clk`` in steady
+state.
+
+Result port
+~~~~~~~~~~~
+
+A block's results leave as 64 beats of four INT32, token by token. Beat ``b``
+holds token ``b/4`` and outputs ``4q`` to ``4q+3`` with ``q = b mod 4``; output
+``4q+j`` is in bits ``[32j+31:32j]``. A beat is transferred at a rising edge
+with ``res_valid`` and ``res_ready`` both high. ``res_ready`` drives the load
+enable of the result register directly, so one beat can leave in every cycle.
+``res_valid`` never drops without a transfer, and ``res_data`` does not change
+while ``res_valid`` is high and ``res_ready`` low. With two accumulator banks
+(``ACC_BANKS = 2``) the drain overlaps the next block. With one bank the array
+stops while its accumulators are read, about 64 cycles per block.
+
+Register ring
+-------------
+
+Bytes and frames
+~~~~~~~~~~~~~~~~
+
+The register ring is a daisy chain through the eight cores at 200 MHz, from
+the host into core 0's ``cfg_in`` and from core 7's ``cfg_out`` back to the
+host. A byte is transferred in each ``cfg_clk`` cycle in which its valid is
+high. A frame is two bytes, a header and a data byte, which need not be in
+consecutive cycles. After ``cfg_rst_n`` the next byte is a header.
+
+.. list-table:: Header byte
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:6
+     - ``cmd``
+     - 0 write, 1 read, 2 read response, 3 reserved
+   * - 5:3
+     - ``hops``
+     - cores still to pass before the frame's target
+   * - 2:0
+     - ``addr``
+     - register address
+
+Cores are addressed by distance along the chain, since the eight copies are
+identical and have no address of their own. A core takes a write or read whose
+``hops`` is 0. It forwards every other write or read with ``hops`` reduced by
+one, and forwards read responses and reserved frames unchanged. A taken write
+is removed from the ring. A taken read leaves as a read response with
+``hops`` 0, the same ``addr``, and the register's value in the data byte. Each
+core delays a forwarded byte by two ``cfg_clk`` cycles (pin register and output
+register), and keeps the gaps between bytes.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - function
+   * - 0
+     - ``POSITION``
+     - read, write
+     - 0
+     - bits 2:0: ring position ``p``; bits 7:3 read 0
+   * - 1
+     - ``BLOCKS``
+     - read, write
+     - 1
+     - blocks in the next job, 1 to 255
+   * - 2
+     - ``CONTROL``
+     - write
+     - 0
+     - bit 0: start a job; reads 0
+   * - 3
+     - ``STATUS``
+     - read
+     -
+     - bit 0: busy (a job is running or a start is open); bit 1: start
+       request open
+   * - 4
+     - ``BLOCKS_DONE``
+     - read
+     - 0
+     - blocks finished since the compute reset, modulo 256
+   * - 5
+     - ``ERROR``
+     - read, write 1 to clear
+     - 0
+     - bit 0: start refused; bit 1: write refused; bit 2: start with
+       ``BLOCKS`` 0
+
+Reads of addresses 6 and 7 return 0, and writes to them are ignored. A write
+of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
+``ERROR`` bit 2. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
+is read as binary. A block counts as finished when its last result beat has
+left the result port. A read in the three ``cfg_clk`` cycles after a compute
+reset starts can return any value.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+A write of 1 to ``CONTROL`` bit 0 is a start. It is accepted while the core is
+idle: no job running, no start request open, and the last request's
+acknowledge withdrawn. An accepted start copies ``POSITION`` and ``BLOCKS``
+into a holding bank, which has no reset, and opens a request. The compute
+domain sees the request through a synchronizer and, while idle, takes the
+configuration from the holding bank only, marks itself busy and acknowledges.
+The register ring then closes the request and waits for the acknowledge to
+fall.
+
+While a job runs or a start request is open, a start is refused and sets
+``ERROR`` bit 0, and a write to ``POSITION`` or ``BLOCKS`` is refused and sets
+``ERROR`` bit 1. The registers and the holding bank therefore stay stable from
+request to acknowledge. A register-ring reset during an open request clears
+the visible registers and the request, never the holding bank, so the compute
+domain either starts with the configuration that was written or does not
+start at all.
+
+The job ends, and busy falls, when the last block's last result beat has left
+the result port. The next job starts at the round after the last one's.
+
+Tile ports
+----------
+
+``age_tile`` holds tokens ``2i`` and ``2i+1`` for tile ``i`` (instances
+``u_tile0`` to ``u_tile7``). Its 32 MACs compute
+``acc[token][o] += act[token] * w[o]`` in signed INT8 to INT32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - compute clock; synchronous reset, active low, from the top's
+       synchronizer
+   * - ``feed_stall``
+     - in
+     - 1
+     - the stall register; the tile takes a feature in each cycle in which it
+       is low
+   * - ``feed_act``
+     - in
+     - 16
+     - token ``2i`` in bits 7:0 and ``2i+1`` in bits 15:8
+   * - ``feed_wgt``
+     - in
+     - 128
+     - the weight row, output ``o`` in bits ``[8o+7:8o]``
+   * - ``feed_first``, ``feed_last``
+     - in
+     - 1, 1
+     - first and last row of a block
+   * - ``drain_read``
+     - in
+     - 1
+     - load the drain register in this cycle
+   * - ``drain_addr``
+     - in
+     - 3
+     - bit 2: token (``2i`` or ``2i+1``); bits 1:0: output group ``q``
+   * - ``drain_data``
+     - out
+     - 128
+     - outputs ``4q`` to ``4q+3`` of the addressed token, output ``4q+j`` in
+       bits ``[32j+31:32j]``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains; ``scan_out`` reads 0 in the RTL
+
+A feature taken in cycle ``c`` passes the input register, the product
+register and the accumulator. The first row of a block loads the product into
+the accumulator, later rows add it, and the last row also copies the finished
+sum into the shadow bank, where it can be read from cycle ``c+4``. A drain read
+in cycle ``d`` shows its data on ``drain_data`` from cycle ``d+1`` until the
+next read. With ``ACC_BANKS = 1`` there is no shadow bank, and the drain reads
+the accumulators, which hold their sums until the next block's first row.

@@ -1,0 +1,30 @@
+# sign-off command and project checks
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CHECK_OUT := build/checks
+
+.PHONY: bench bench-top bench-tile mutants-top early early-tile early-top ci
+
+bench: bench-top bench-tile
+
+bench-top:
+	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECK_OUT)/bench_top
+
+bench-tile:
+	$(SIGNOFF) run signoff/age_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECK_OUT)/bench_tile
+
+mutants-top:
+	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CHECK_OUT)/mutants_top
+
+# constraints and taps of each level before routing
+early: early-tile early-top
+
+early-tile: place-tile
+	$(SIGNOFF) run signoff/age_tile.toml -j $(SIGNOFF_JOBS) --early build/age_tile/place/placed.def --out $(CHECK_OUT)/early_tile
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --early build/age_top/synth/synth.v --out $(CHECK_OUT)/early_top
+
+# what every landing must pass
+ci: bench mutants-top place-tile check-floorplan equiv-tile early
