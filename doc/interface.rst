@@ -545,7 +545,16 @@ Tile ports
 A feature taken in cycle ``c`` passes the input register, the product
 register and the accumulator. The first row of a block loads the product into
 the accumulator, later rows add it, and the last row also copies the finished
-sum into the shadow bank, where it can be read from cycle ``c+4``. A drain read
-in cycle ``d`` shows its data on ``drain_data`` from cycle ``d+1`` until the
-next read. With ``ACC_BANKS = 1`` there is no shadow bank, and the drain reads
-the accumulators, which hold their sums until the next block's first row.
+sum into the shadow bank. A drain read in cycle ``c+3`` or later returns that
+sum, on ``drain_data`` from cycle ``c+4``. The bank keeps it until the next
+block's last row: a read in cycle ``c'+2`` or earlier, where ``c'`` is the
+cycle in which that row is taken, still returns it. A drain read in cycle
+``d`` shows its data on ``drain_data`` from cycle ``d+1`` until the next read.
+
+With ``ACC_BANKS = 1`` there is no shadow bank and ``feed_last`` is ignored.
+The drain reads the accumulators, with the same timing, and ``c'`` is then the
+cycle in which the next block's first row is taken.
+
+A compute reset clears only the tile's valid bits. A row already past the input
+register when the reset is asserted can still reach the accumulators, so the
+first row after a reset must carry ``feed_first``, which the top ensures.
