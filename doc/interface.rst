@@ -63,20 +63,22 @@ Clocks and resets
      - input, active low
      - register-ring reset
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, so the synchronized reset is released at the
-second rising edge of its clock after the pin rises. All other flops take a
-synchronous reset from that synchronizer. In this document a domain is *in
-reset* while its synchronized reset is asserted: from the fall of the pin until
-the second rising edge after its rise.
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The synchronizer has three stages: the second gates the valid,
+ready and credit outputs, and the third resets the logic. All other flops take a
+synchronous reset from the third stage. In this document a domain is *in
+reset* from the fall of the pin until the third rising edge of its clock after
+the pin rises, and the first cycle after that edge is the first cycle after
+release.
 
 While ``clk``'s domain is in reset, ``cw_in_credit``, ``ccw_in_credit``,
 ``cw_out_valid``, ``ccw_out_valid``, ``inj_ready``, ``wgt_ready`` and
-``res_valid`` are low, gated by the synchronized reset itself and not only by
-registers. While ``cfg_clk``'s domain is in reset ``cfg_out_valid`` is low.
-Input transfers offered while a domain is in reset are not taken:
-``inj_valid``, ``wgt_valid`` and ``res_ready`` are ignored, and flits and
-configuration bytes that arrive are dropped.
+``res_valid`` are low, gated by the synchronizer itself from the fall of the
+pin and not only by registers. While ``cfg_clk``'s domain is in reset
+``cfg_out_valid`` is low. Input transfers offered while a domain is in reset
+are not taken: ``inj_valid``, ``wgt_valid`` and ``res_ready`` are ignored, and
+flits and configuration bytes that arrive are dropped. Ready outputs rise no
+earlier than the second cycle after release.
 
 Compute reset (``rst_n``)
   Stops the job. Slots, shard buffer halves, skid buffers, accumulators'
@@ -97,8 +99,8 @@ one end being reset. The integration notes require that ``rst_n`` of all eight
 cores is asserted together and released on one ``clk`` edge. Because the
 release passes through each core's synchronizer, two cores can still leave
 reset one cycle apart. An out-link therefore sends nothing before the fourth
-cycle after its own synchronized reset is released, while an in-link accepts
-flits from the first cycle after release.
+cycle after its own release, while an in-link accepts flits from the first
+cycle after its release.
 
 Top-level ports
 ---------------
@@ -263,7 +265,8 @@ core's *own rounds*: the rounds with ``r mod 4 = p mod 4``. A train travels four
 hops clockwise and three counterclockwise, so the trains of one round use
 disjoint links: all eight clockwise links and six counterclockwise ones.
 
-Let ``d = (p - r) mod 8``. In round ``r`` the core at position ``p`` receives:
+Let ``s = r mod 4``, the lower source position of the round, and
+``d = (p - s) mod 8``. In round ``r`` the core at position ``p`` receives:
 
 .. list-table::
    :header-rows: 1
@@ -273,24 +276,24 @@ Let ``d = (p - r) mod 8``. In round ``r`` the core at position ``p`` receives:
      - counterclockwise train: source, hops ``m``
      - read first
    * - 0 (own round)
-     - ``p+4``, 4 (not forwarded)
+     - ``s+4``, 4 (not forwarded)
      - none; the local shard takes its place
      - local shard (counterclockwise half)
    * - 1, 2, 3
-     - ``r``, ``d``
-     - ``r+4``, ``4-d``
+     - ``s``, ``d``
+     - ``s+4``, ``4-d``
      - clockwise half
    * - 4 (own round)
-     - ``r``, 4 (not forwarded)
+     - ``s``, 4 (not forwarded)
      - none; the local shard takes its place
      - clockwise half
    * - 5, 6, 7
-     - ``r+4``, ``d-4``
-     - ``r``, ``8-d``
+     - ``s+4``, ``d-4``
+     - ``s``, ``8-d``
      - counterclockwise half
 
-Positions are taken modulo 8. The hop count follows from ``p`` and ``r``
-alone, so the link carries no header. A clockwise train is forwarded when
+Positions are taken modulo 8. The half read first always holds source ``s``.
+The hop count follows from ``p`` and ``r`` alone, so the link carries no header. A clockwise train is forwarded when
 ``m < 4`` and a counterclockwise train when ``m < 3``. In an own round the
 core sends its local shard on both out-links, and nothing else goes out in
 that round. A counterclockwise out-link with ``d`` equal to 1 or 5 carries
@@ -460,7 +463,8 @@ Registers
 
 Reads of addresses 6 and 7 return 0, and writes to them are ignored. A write
 of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
-``ERROR`` bit 2. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
+``ERROR`` bit 2. The ``ERROR`` bits are set independently, so a start while
+busy with ``BLOCKS`` 0 sets bits 0 and 2. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
 is read as binary. A block counts as finished when its last result beat has
 left the result port. A read in the three ``cfg_clk`` cycles after a compute
 reset starts can return any value.
