@@ -1,0 +1,178 @@
+Design review
+=============
+
+Each row is a fault found in the implementation plan by working a concrete
+case through it, with the case that shows it, the fix that the plan and
+"Anglesite-AGE interface" now carry, and the test or run that covers it.
+Rows R1 to R10 concern the first version of the plan, and rows S1 to S4 a
+later one. The runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 26 8 22 18 8
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - R1
+     - a new block's first injection can overtake the previous block's last
+       train
+     - Position 7's weight port idles for about 300 cycles, so its round-3
+       injection is late. Position 0 meets its round-0 condition first, and
+       position 1 stores the new shard as block ``n``'s source 7, so four
+       cores compute wrong sums with no error.
+     - serious
+     - Rounds are counted across blocks and jobs, and a core injects only
+       after every train of every earlier round has been received and,
+       where needed, forwarded.
+     - message model and ring stop model under ``make model`` (two blocks,
+       train order on every link), ``test=late_neighbour``
+     - pending
+   * - R2
+     - a compute reset of one core breaks the credit loop
+     - Position 2 is reset while it forwards a clockwise train. Position 1
+       keeps sending until its credits run out and those flits are lost, and
+       position 3 later returns credits for flits it held, so position 2
+       restarts with 12 credits for 8 slots.
+     - serious
+     - ``rst_n`` is ring-wide, which the integration notes require, and the
+       testbench resets its neighbour models with the core.
+     - ``test=reset_compute``, ``test=reset_cfg``
+     - pending
+   * - R3
+     - the accumulator width was one bit short
+     - With every activation and weight at -128 for all 2,048 rows the sum
+       is +2^25, which a 26-bit accumulator wraps to -2^25.
+     - serious
+     - The bound is 27 bits, and the accumulators and shadow bank stay INT32.
+     - ``test=extremes``
+     - pending
+   * - R4
+     - a registered output can complete a transfer after reset is asserted
+     - The synchronized reset is asserted at edge ``k`` while ``wgt_ready``
+       and ``wgt_valid`` are high, so at edge ``k+1`` the weight buffer
+       counts a row that the cleared pin register never keeps. ``inj_ready``,
+       the credit outputs and ``res_valid`` behave alike.
+     - minor
+     - The synchronized reset gates every valid, ready and credit output.
+     - assertion in ``test=reset_compute`` and ``test=reset_cfg`` that none of
+       these outputs is high while the domain is in reset
+     - pending
+   * - R5
+     - a start or configuration write while busy can mix configurations
+     - A core in block 5 of 8 gets a start, and the request stays open until
+       the job ends. A ``BLOCKS`` write from 8 to 16 in that time can be
+       sampled mid-change, so the core runs a job of another length than its
+       neighbours and the ring hangs.
+     - serious
+     - The configuration is held stable from request to acknowledge, and a
+       start or write while busy is refused and flagged in ``ERROR``.
+     - ``test=busy_writes``
+     - pending
+   * - R6
+     - a registered ``res_ready`` halves the result rate
+     - The drain learns of a beat taken in cycle ``t`` only in cycle ``t+1``,
+       so it can offer a beat every other cycle, 128 cycles a block. That
+       breaks the one-bank option's 64 drain cycles.
+     - minor, serious with one bank
+     - ``res_ready`` drives the load enable of the result register directly.
+     - ``test=workload`` (one beat per cycle), ``test=stalls`` (random
+       ``res_ready``, no beat lost or repeated)
+     - pending
+   * - R7
+     - a two-entry skid buffer behind a pin register starves the array
+     - With the pin register in front, a registered ready must allow three
+       rows in flight. Two entries give ready 1, 1, 0, two rows in three
+       cycles and 3,072 cycles a block.
+     - serious
+     - The weight and inject ports have three entries counting the pin
+       register.
+     - ``test=workload`` reports ``block_cycles`` of 2,048 with the weight
+       port always valid
+     - pending
+   * - R8
+     - tile pins on M5 cannot face the spine
+     - The spine runs north, so the tile edges that face it run north and
+       south, and M5 is vertical. The pin placer cannot put the feeder and
+       drain pins on those edges.
+     - minor
+     - Tile signal pins are on M4 on the edge that faces the spine, and the
+       east columns are mirrored.
+     - floorplan check of each tile pin's edge and layer
+     - pending
+   * - R9
+     - hold was planned at FF only
+     - A short spine-to-tile path balanced at FF fails hold at SS, because
+       the tile's tree of cells slows more at SS than the trunk of wire.
+     - minor
+     - Hold is repaired and signed off at SS and FF, and the tile keeps 5 ps
+       of hold margin.
+     - sign-off slack check at SS and FF, flat timing script's hold report
+       at both corners
+     - pending
+   * - R10
+     - tiles sized from the synthesized area miss 58 % once placed
+     - 66 by 80 um is 58 % of the 3,060 um2 that 26,000 cells with scan
+       synthesize to. Repair, hold buffers and the tree add 8 to 24 %, which
+       puts the placed utilization at 63 to 72 %.
+     - minor
+     - The tile is sized from its placed area, 72 by 85 um, and the top
+       outline follows at 330 by 250 um.
+     - floorplan check of each tile's utilization after the tree and routing
+     - pending
+   * - S1
+     - eight identical cores have no distinct address on the register ring
+     - A frame addressed by a fixed core number is taken by all eight copies
+       or by none, since they are one layout. The host cannot give them
+       distinct positions, and every core runs as position 0.
+     - serious
+     - Frames are addressed by hop count. Each core reduces ``hops`` as it
+       forwards a frame and takes the frame that arrives with 0.
+     - ``test=cfg_chain`` (the core behind a modelled register-ring node,
+       both fresh from reset), ``test=jobs`` (another position, two jobs)
+     - pending
+   * - S2
+     - clock latency from the north edge against the ring output budget
+     - The ``clk`` pin is about 250 um from the ring port registers. An
+       insertion delay of about 300 ps counted against a ring output would
+       leave 76 ps of the 376 ps (893 - 490 - 27) at SS. Sign-off counts from
+       the mean arrival, but the chip balances the eight cores, and the
+       core's latency adds to the chip's.
+     - minor
+     - The SS insertion delay to the ring port registers is budgeted at
+       300 ps, with a double-width M7 trunk driven by ``BUFx12f`` and a
+       120 ps limit on the tile's tree.
+     - sign-off timing after the clock tree with port budgets at the mean
+       arrival, and the insertion delay against its budget
+     - pending
+   * - S3
+     - a register-ring reset during a start can load a corrupted ring
+       position
+     - ``cfg_rst_n`` falls while a start request is open, and the compute
+       domain takes ``POSITION`` while it is being cleared. It starts with
+       old and default bits mixed (5 taken as 4, say) and reads the wrong
+       sources or hangs the ring.
+     - serious
+     - A start copies ``POSITION`` and ``BLOCKS`` into a holding bank without
+       reset. A register-ring reset clears the visible registers and the
+       request, never the bank.
+     - ``test=reset_cfg``, with a register-ring reset during an open start
+     - pending
+   * - S4
+     - the top's drop check has no current for the eight tiles
+     - The tiles are abstracts at the top, and their timing views carry no
+       power. The drop run sees about 40 of 128 mW and passes a grid that
+       would drop about three times as much under load.
+     - serious
+     - The top's drop run loads each tile's M5 supply pins with the tile's
+       power under the sustained workload, and the M8/M9 grid and feed
+       points are sized for the total.
+     - top IR run with the tile power from ``test=workload``
+     - pending
+
+None of the runs and checks above has been made yet. The status column is
+kept up to date as they are run.

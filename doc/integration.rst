@@ -1,0 +1,235 @@
+Anglesite-AGE integration notes
+===============================
+
+Anglesite-AGE is the ring all-gather and INT8 matrix engine of one NPU core.
+The NPU places eight copies of ``age_top`` along its ring spine, and the eight
+copies work in lockstep. These notes give what the chip must provide for
+that, and what it can rely on. Port behaviour is specified in "Anglesite-AGE
+interface", and the floorplan and clocking in "Anglesite-AGE implementation
+plan". Figures that rest on a run not yet made are marked pending.
+
+Ring connections
+----------------
+
+Each core has a ring position ``p`` from 0 to 7, written over the register
+ring. Positions are taken modulo 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output of core ``p``
+     - core
+     - input
+   * - ``cw_out_data``, ``cw_out_valid``
+     - ``p+1``
+     - ``cw_in_data``, ``cw_in_valid``
+   * - ``cw_in_credit``
+     - ``p-1``
+     - ``cw_out_credit``
+   * - ``ccw_out_data``, ``ccw_out_valid``
+     - ``p-1``
+     - ``ccw_in_data``, ``ccw_in_valid``
+   * - ``ccw_in_credit``
+     - ``p+1``
+     - ``ccw_out_credit``
+
+A link is a point-to-point wire with repeaters only. The chip must not add a
+register on a data, valid or credit wire, because the hop latency and the
+credit round trip are fixed (see "Anglesite-AGE interface", section "Links"),
+and eight slots carry one flit per cycle only at that round trip.
+
+Resets
+------
+
+``rst_n`` must be asserted on all eight cores together and released on one
+``clk`` edge, because a credit link cannot survive a reset of one end. The
+upstream core would lose the flits it sends into the reset core, and the
+downstream core would later return credits for flits that the reset core no
+longer counts. The release passes through each core's own synchronizer, so
+two cores can still leave reset one cycle apart, which the cores allow for.
+
+``cfg_rst_n`` may be asserted on any one core at any time. It returns that
+core's registers to their defaults and drops any register-ring frame passing
+through it, so the host must repeat a frame that was in flight. A job that is
+running finishes on the configuration it started with, and the data ring is
+not disturbed. The behaviour of both resets is given in "Anglesite-AGE
+interface", section "Clocks and resets".
+
+Register ring
+-------------
+
+The register ring is one chain. The host drives ``cfg_in`` of the first core,
+each core's ``cfg_out`` drives ``cfg_in`` of the next, and ``cfg_out`` of the
+eighth core returns to the host. The chain order need not follow the ring
+positions.
+
+The eight cores are identical and have no address of their own. A frame is
+addressed by its ``hops`` field, the number of cores it must pass before its
+target. The core at chain index ``k`` (0 for the first) therefore takes the
+frames that the host sends with ``hops = k``. Read responses come back with
+``hops`` 0. The header format and the registers are given in "Anglesite-AGE
+interface", section "Register ring".
+
+A job is set up as follows:
+
+#. For each chain index ``k``, write ``POSITION`` with ``hops = k`` and the
+   ring position of that core.
+#. Write the same value of ``BLOCKS`` into every core.
+#. Read back ``POSITION`` and ``STATUS`` of every core.
+#. Write 1 to bit 0 of ``CONTROL`` in every core.
+
+The data ring starts when the last core is started. Every core must run the
+same sequence of jobs with the same ``BLOCKS`` since the last compute reset,
+because rounds are counted across jobs. A start or a write to ``POSITION`` or
+``BLOCKS`` while a core is busy is refused and sets a flag in ``ERROR``, so
+the host waits until ``STATUS`` shows the core idle. Each core delays a
+forwarded byte by two ``cfg_clk`` cycles.
+
+Activations, weights and results
+--------------------------------
+
+For every block the activation buffer sends the core's own shard on the
+inject port as 256 flits, feature 0 first, with token ``t`` in bits
+``[8t+7:8t]``. A job of ``BLOCKS`` blocks takes that many shards, in block
+order. The core takes inject flits only as its own rounds need them, and
+``inj_ready`` holds the rest back, so the next shard can be offered at any
+time.
+
+For every block the weight buffer sends 2,048 rows on the weight port, 256
+for each source position in the order 0, 4, 1, 5, 2, 6, 3, 7, with features 0
+to 255 for each source. Row ``k`` of a block therefore holds the weights for
+source ``s``, entry ``k / 256`` of that order (counting from 0), and feature
+``k mod 256``, which is element ``256 s + (k mod 256)`` of the gathered
+activation vector. Output ``o`` is in bits ``[8o+7:8o]``. Every core uses this
+order, whatever its position.
+
+Each block leaves the result port as 64 beats, in the order given in
+"Anglesite-AGE interface", section "Result port". A low ``res_ready`` holds
+the current beat and, once the shadow bank is needed for the next block,
+stops the array. No beat is lost.
+
+Clocks
+------
+
+``clk`` runs at 1.12 GHz (893 ps). The chip must balance the ``clk`` pins of
+the eight cores, because every ring link is timed from one core's port
+registers to its neighbour's. Within a core the insertion delay at SS from
+the ``clk`` pin to the ring port registers is budgeted at 300 ps. That figure
+adds to the chip's own clock latency and is pending the first clock tree.
+Because the eight cores are the same layout, their latencies cancel on a
+link except for on-chip variation, which at 5 % of 300 ps on each end can
+reach 30 ps.
+
+``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
+core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
+cores and the host's register-ring clock must be balanced as one clock.
+
+In ``shift`` mode both clocks run at 10 ns.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the core's port registers.
+Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as driving
+10 fF. A weaker driver or a heavier load must be timed with the hand-off
+Liberty, whose arcs include no input driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (``func``)
+     - left inside the core at SS
+   * - ``cw_*``, ``ccw_*``
+     - 490 ps
+     - 376 ps
+   * - ``inj_*``, ``wgt_*``, ``res_*``
+     - 357 ps
+     - 509 ps
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 2.5 ns
+     - 2,473 ps
+   * - every port in ``shift``
+     - 2.5 ns on each side
+     - 7,473 ps
+
+For the inject, weight and result ports the chip's partner has the whole
+budget for its own register and the wire. On a ring link both ends are held
+to 376 ps, which leaves 893 - 27 - 2 x 376 = 114 ps for the wire across the
+spine and the clock skew between the two cores. Every functional port is
+registered at the pin, except ``res_ready``, so the times in the hand-off
+Liberty are expected to be well inside the budgets. Those times are pending
+the first routed top, and the chip times its links with them.
+
+Pins
+----
+
+The wide interfaces are on the south edge, in the order and bit order of
+"Anglesite-AGE interface", section "Top-level ports". The register ring,
+clocks, resets and scan are on the north edge, in the order of
+"Anglesite-AGE implementation plan", section "Pins". All signal pins are on
+M5. Their coordinates come with the LEF and are pending the first placement.
+
+A core may be mirrored about its x axis so that it faces the spine from the
+other side, which keeps the west-to-east order of the south edge. A rotation
+by 180 degrees would reverse that order and must not be used.
+
+Power
+-----
+
+The core's supply is taken on its M9 straps at the feed points listed in
+"Anglesite-AGE implementation plan", section "Power grid and IR drop". The
+core's static drop from those points is at most 2.0 % at the top and 1.0 %
+inside the tiles. The chip's own drop up to the feed points comes on top. The
+core's power is estimated at 128 mW at the typical corner, and the measured
+figure is pending the sustained workload on the routed design.
+
+Scan
+----
+
+``scan_en`` high selects ``shift``, opens every clock gate and shifts chain
+``i`` from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 31 run through the
+tiles, 32 to 38 through the top's ``clk`` registers and 39 through its
+``cfg_clk`` registers, each with at most 1,000 flops. ``rst_n`` and
+``cfg_rst_n`` must be held high while shifting. The chains are stitched in
+the layout, so ``scan_out`` reads 0 in the RTL. The length of each chain and
+whether it inverts are pending the first stitched placement.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/age_top/`` and ``build/handoff/age_tile/``. The chip needs
+the top's views. The tile's views are needed only for flat timing across
+the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``age_top.gds``
+     - the top with the eight tiles merged in
+   * - abstract
+     - ``age_top.lef``
+     - outline, pins, supply straps and obstructions
+   * - timing
+     - ``age_top_ss.lib``, ``age_top_ff.lib``
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written from constraints
+       without the input driver
+   * - netlist
+     - ``age_top.v``
+     - the routed top, with ``age_tile`` as a module of its own
+   * - parasitics
+     - ``age_top.spef``
+     - the routed top without the tiles
+   * - constraints
+     - ``age_top_func.sdc``, ``age_top_shift.sdc``
+     - the constraints of each mode as signed off
+
+The tile's folder holds the same views under the name ``age_tile``. Timing
+that passes through an SRAM rests on its typical view with a 10 % derate and
+is an estimate. No view has been written yet, and all of them are pending the
+first routed top.
