@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach file $cell_lefs {
+    read_lef $file
+}
+read_def [file join $place_dir placed.def]
+
+save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    [file join $place_dir $design.png]

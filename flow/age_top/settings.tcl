@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+set design age_top
+set place_dir build/age_top/place
+set netlist [input_file NETLIST build/age_top/synth/synth.v]
+set sdc_file [input_file SDC constraints/age_top/func.sdc]
+set threads 8
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFL* DFFASR* SDF* ICG*}
+
+# hardened tile and SRAM views
+set tile_dir build/age_tile/place
+set macro_lefs [list $sram_lef [file join $tile_dir age_tile.lef]]
+set macro_libraries [list \
+    ss [list $sram_lib [file join $tile_dir age_tile_ss.lib]] \
+    ff [list $sram_lib [file join $tile_dir age_tile_ff.lib]]]
+
+# floorplan
+# The width is a 3 um margin, four tile columns of 60.912 um, two plain
+# channels of 8.208 um, the 24.192 um spine and a 3 um margin, 290.304 um.
+# The height is the 56.16 um south band, a 4.32 um channel, two tile rows of
+# 71.28 um with 8.64 um between them and a 10.8 um north strip, 222.48 um.
+# Tile corners lie on multiples of 0.432 um in x and 2.16 um in y, so that
+# sites and M4/M5 tracks line up.
+set die_area {0 0 290.304 222.48}
+set core_area {1.08 2.16 289.224 220.32}
+set outline_aspect {1.3 0.05}
+set target_utilization {}
+set tap_distance 25
+set row_min_width 2.16
+
+# tile array
+set hardened_block age_tile
+set tile_columns {3.024 72.144 157.248 226.368}
+set tile_rows {60.48 140.4}
+set spine_x 145.152
+set channel_limit 10.0
+
+# south band
+# Each direction's four SRAMs stand on the core's south edge as two pairs.
+# Within a pair the low word is mirrored, so both face a 6.48 um pin channel
+# with room for five hold buffers on each input. The pairs stand back to back
+# 2.16 um apart, and the ring stops sit between the two directions.
+set sram_master fakeram_256x64
+set sram_y 2.16
+set sram_channel 6.48
+set sram_back_gap 2.16
+set shard_buffers {u_cw_buf 3.024 u_ccw_buf 153.024}
+set macro_halo 1.08
+set macro_pin_facing {fakeram_256x64 partner age_tile spine}
+
+# pins
+# The ring groups lie under the two stops and the inject, weight and result
+# groups under the east column. North pins are 1 um apart with clk on the
+# spine's centre line.
+set pin_runs {
+    {bottom M5 86.0 118.0 {
+        {cw_in_data[*] cw_in_valid cw_in_credit}
+        {cw_out_data[*] cw_out_valid cw_out_credit}
+    }}
+    {bottom M5 120.0 152.0 {
+        {ccw_in_data[*] ccw_in_valid ccw_in_credit}
+        {ccw_out_data[*] ccw_out_valid ccw_out_credit}
+    }}
+    {bottom M5 236.0 286.3 {
+        {inj_data[*] inj_valid inj_ready}
+        {wgt_data[*] wgt_valid wgt_ready}
+        {res_data[*] res_valid res_ready}
+    }}
+    {top M5 94.152 196.152 {
+        {scan_in[*] cfg_in_data[*] cfg_in_valid cfg_rst_n cfg_clk clk rst_n scan_en cfg_out_data[*] cfg_out_valid
+         scan_out[*]}
+    }}
+}
+
+# power grid
+# M1 and M2 rails, M5 straps over the standard cells, M6 straps over the
+# whole die, which also join the tiles' M5 pins and the SRAMs' own M5 straps,
+# and an M8/M9 mesh under the bumps. Narrow M7 straps join M6 to M8, because
+# the grid makes no stacked cut from M6 straight to M8.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.6
+set m7_width 0.544
+set m7_spacing 4.856
+set mesh_width 1.6
+set mesh_spacing 3.8
+set mesh_pitch 10.8
+set mesh_offset 2.0
+
+# bumps
+# Each rail has a bump every 50 um in both directions, VSS offset by 25 um in
+# x from VDD. A 16 um pad feeds every strap of its rail under it, so each bump
+# becomes several feed points on M9.
+set bump_pitch 50.0
+set bump_origin {20.0 20.0}
+set bump_pad 16.0
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {clk {32 33 34 35 36 37 38} cfg_clk {39}}
+set scan_chain_limit 1000
+set scan_strip 2.16
+set sync_first_stage {*_sync.stage1_q*}
+
+# placement
+set signal_routing_layers M2-M7
+set place_density 0.55
+set place_seed 1
+set clock_wire_layer M5
+
+# picture
+set picture_width 800
