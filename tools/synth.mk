@@ -1,0 +1,30 @@
+GATESYN ?= gatesyn
+SYNTH_VT ?= LVT,RVT
+SYNTH_RTL_DIR ?= rtl
+SYNTH_BUILD ?= build
+
+.PHONY: synth synth-tile synth-top
+
+synth: synth-tile synth-top
+
+TILE_RTL := $(SYNTH_RTL_DIR)/age_tile.v $(SYNTH_RTL_DIR)/age_clock_gate.v
+TOP_RTL = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v))
+SYNTH_TOOL_WORDS := $(shell $(GATESYN) --version 2>/dev/null) vt=$(SYNTH_VT)
+
+# one run of the synthesis script; the mode constraints go along with the netlist
+define synth_level
+$(SYNTH_BUILD)/$(1)/synth/synth.v: $(SYNTH_BUILD)/$(1)/synth/inputs.stamp
+	rm -rf $(SYNTH_BUILD)/$(1)/synth/stages
+	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/synth $(SYNTH_RTL_DIR) $(SYNTH_VT) $(2) \
+	    > $(SYNTH_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -n 20 $(SYNTH_BUILD)/$(1)/synth/synth.log; exit 1; }
+	cp constraints/$(1)/*.sdc $(SYNTH_BUILD)/$(1)/synth/
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_BUILD)/$(1)/synth/synth.log
+
+$(eval $(call content_stamp,$(SYNTH_BUILD)/$(1)/synth/inputs.stamp,$(2) $(wildcard $(SYNTH_RTL_DIR)/*.vh) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_TOOL_WORDS)))
+endef
+
+$(eval $(call synth_level,age_tile,$(TILE_RTL)))
+$(eval $(call synth_level,age_top,$(TOP_RTL)))
+
+synth-tile: $(SYNTH_BUILD)/age_tile/synth/synth.v
+synth-top: $(SYNTH_BUILD)/age_top/synth/synth.v
