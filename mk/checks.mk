@@ -27,4 +27,7 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --early build/age_top/synth/synth.v --out $(CHECK_OUT)/early_top
 
 # what every landing must pass
-ci: bench mutants-top place-tile check-floorplan equiv-tile early
+# The equivalence check runs last, on the placed netlist with its scan chains
+# stitched, because that is the last netlist that CI makes.
+ci: bench mutants-top place-tile check-floorplan flow-selftest early
+	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=build/age_tile/place/placed.v

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root common gates.tcl]
 
 open_stage placed
-read_timing_setup
+read_timing_setup_checked
 estimate_parasitics -placement
 
 set reports [file join $place_dir reports]

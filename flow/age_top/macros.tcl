@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root common gates.tcl]
 
 open_stage floorplan
 
@@ -49,5 +50,7 @@ foreach {buffer base} $shard_buffers {
 # keep-outs and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+check_macros
 
 save_stage macros

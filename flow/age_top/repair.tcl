@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root common gates.tcl]
 
 open_stage scan_stitch
-read_timing_setup
+read_timing_setup_checked
 set_routing_layers -signal $signal_routing_layers
 
 estimate_parasitics -placement
@@ -15,7 +16,11 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup
 
 detailed_placement
+
+# legality and supplies
 check_placement
+check_macros
+check_supplies {VDD VSS}
 
 save_stage placed
 write_verilog [file join $place_dir placed.v]

@@ -4,7 +4,7 @@ set design age_top
 set place_dir build/age_top/place
 set netlist [input_file NETLIST build/age_top/synth/synth.v]
 set sdc_file [input_file SDC constraints/age_top/func.sdc]
-set threads 8
+set threads [input_file LAYOUT_THREADS 8]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFL* DFFASR* SDF* ICG*}
 
 # hardened tile and SRAM views
