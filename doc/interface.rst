@@ -466,8 +466,11 @@ of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
 ``ERROR`` bit 2. The ``ERROR`` bits are set independently, so a start while
 busy with ``BLOCKS`` 0 sets bits 0 and 2. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
 is read as binary. A block counts as finished when its last result beat has
-left the result port. A read in the three ``cfg_clk`` cycles after a compute
-reset starts can return any value.
+left the result port. A read of ``BLOCKS_DONE`` in the three ``cfg_clk``
+cycles after a compute reset starts, and a read of ``STATUS`` or
+``BLOCKS_DONE`` in the three ``cfg_clk`` cycles after the register-ring
+domain's release, can return any value, because the status synchronizers are
+refilling. Read responses keep the position of the read in the byte stream.
 
 Start handshake
 ~~~~~~~~~~~~~~~

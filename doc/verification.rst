@@ -1,0 +1,224 @@
+Anglesite-AGE verification
+==========================
+
+The testbench ``age_tb`` places ``age_top`` at one position of a full ring of
+eight cores. The other seven positions are taken by behavioural models of the
+core's ring stop and shard buffers, and a host drives the register ring. The
+bench checks what is seen at the ports against a reference model written from
+the Anglesite-AGE interface specification. It never looks inside the design,
+overrides no parameter and writes no file, so the same bench runs on RTL and on
+netlists. The tile ``age_tile`` has no bench of its own: it is checked where it
+stands, as ``dut.u_tile0`` to ``dut.u_tile7``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/age_tb.sv``
+     - clocks, resets, ring wiring, drivers, reset checks and the runs
+   * - ``tb/age_ref_pkg.sv``
+     - reference model: ring tables, stimulus data, exact block results
+   * - ``tb/age_tb_pkg.sv``
+     - error counting, cycle count and register-ring frame helpers
+   * - ``tb/age_tb_core.sv``
+     - model of another core: in-link slots, credits, halves, array timing,
+       injection under the order rules
+   * - ``tb/age_tb_link_check.sv``
+     - train order and content on one out-link, forwarding latency, credits
+   * - ``tb/age_tb_result_check.sv``
+     - result beats, result-port stall rules, block end times
+   * - ``tb/age_tb_stream.sv``
+     - valid/ready source for weight rows or the local shard
+   * - ``tb/age_tb_cfg_host.sv``
+     - register-ring host: frames out, frames back, read and write tasks
+   * - ``tb/age_tb_cfg_node.sv``
+     - model of another register-ring node
+   * - ``tb/age_tb_cfg_check.sv``
+     - byte timing and content on ``cfg_out`` of the core under test
+   * - ``tb/macros/fakeram_256x64.sv``
+     - SRAM model for the project's own runs (a write replaces the word)
+
+The clock ``clk`` takes its period from ``+period_ns`` (0.893 ns by default)
+and ``cfg_clk`` runs at 5 ns with a phase that drifts against ``clk``. The core
+under test sits at the position given by ``+pos`` (0 by default). Random
+choices come from a generator seeded by ``+seed``, so a run repeats exactly in
+every simulator. A watchdog ends a run after 60,000 ``clk`` cycles.
+
+Reference model
+---------------
+
+Stimulus is a pure function of the reset count, the source position, the
+block number since the compute reset and the feature or row number. The model
+cores inject this data, the bench's inject port offers the local shard and the
+weight port offers the rows, so the model predicts every train and every
+result without observing the design.
+
+Rounds are numbered from 0 after each compute reset. The model uses the hop
+counts of the interface specification (section Rounds and hop counts) and
+reads the lower source of each round first, so every block takes its sources
+in the order 0, 4, 1, 5, 2, 6, 3, 7. The result for token ``t`` and output
+``o`` is the exact sum over the block's 2,048 rows of ``a_k[t] * w_k[o]``.
+
+Each out-link of the core under test must carry exactly the trains that the
+model predicts, round by round, with the local shard in the core's own rounds
+and the forwarded train in the others. A flit outside every train of the
+running jobs is an error, and so is a train left unfinished at the end.
+
+The model cores follow the order rules of the specification. They return a
+credit one cycle after a slot is freed, or up to three cycles later in the
+stall runs. Their arrays read one feature per cycle, lower source first, and
+free a half after its 256th feature. They are reset with the core under test
+and may send their first flit in the first cycle after its synchronized reset
+is released.
+
+Checks
+------
+
+A domain counts as in reset from the fall of its pin until the second rising
+edge of its clock after the pin rises. The bench models each two-flop release
+to know this window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - results
+     - every beat on ``res_data`` equals the model's INT32 values, 64 beats a
+       block, blocks in order, none after the job
+   * - result stalls
+     - after a cycle with ``res_valid`` high and ``res_ready`` low, the next
+       cycle has ``res_valid`` high and the same ``res_data``
+   * - trains
+     - order and content of every flit on ``cw_out`` and ``ccw_out``
+   * - credits out
+     - ``cw_in_credit`` and ``ccw_in_credit`` never give back more credits than
+       flits received, so the sender never holds more than eight
+   * - credits in
+     - the core never sends a flit without a credit, and each model core
+       reports a flit that arrives with no free slot
+   * - forwarded credit
+     - the credit of a forwarded flit's slot no later than three cycles after
+       the flit is on the out-link
+   * - forwarding latency
+     - at most four cycles from in-link to out-link for an unblocked flit (see
+       below)
+   * - reset outputs
+     - ``cw_in_credit``, ``ccw_in_credit``, ``cw_out_valid``,
+       ``ccw_out_valid``, ``inj_ready``, ``wgt_ready`` and ``res_valid`` low at
+       every clock edge while ``clk``'s domain is in reset, and
+       ``cfg_out_valid`` low while ``cfg_clk``'s domain is
+   * - release
+     - no flit on an out-link in the first three cycles after release
+   * - reset inputs
+     - the bench drives noise on every ring input, ``inj_valid``,
+       ``wgt_valid`` and ``cfg_in_valid`` while the domain is in reset, and
+       the results and trains that follow must be right
+   * - register ring
+     - a forwarded byte leaves exactly two ``cfg_clk`` cycles after it
+       arrives, with ``hops`` reduced for reads and writes and unchanged for
+       responses and reserved frames; a taken write leaves nothing; a taken
+       read comes back as one response; nothing else appears
+   * - registers
+     - values read back in each run, as listed under `Runs`_
+
+A forwarded flit is taken as unblocked when it is not the first flit of its
+train, the previous flit of the train left on the out-link no later than two
+cycles after this flit arrived (so that its slot was free when this flit
+passed the pin register), and the out-link held a credit for it counting only
+credits returned at least two cycles before it arrived. Within a train the
+half, the round and the earlier injections no longer block, so these are the
+only conditions left. The first flit of a train is not checked, because half
+ownership is not visible at the ports.
+
+The bench cannot see a slot freed for a flit that is not forwarded, so the
+three-cycle credit limit is checked for forwarded flits only. The rule that
+the stall register reaches every tile enable in one cycle is checked by an
+assertion inside the RTL.
+
+Runs
+----
+
+Each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``
+and raises ``$error``. Every run also checks results, trains, credits, reset
+outputs and register-ring bytes throughout. The findings are those of the
+design review of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does and checks
+     - finding
+   * - ``+test=workload``
+     - six blocks with ``res_ready`` high and a weight row offered every cycle;
+       prints ``FIGURE block_cycles N``, the largest time between consecutive
+       block ends from the second block's on, which must be 2,048; gives the
+       activity for power
+     - R6, R7
+   * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - three blocks with random gaps on the weight and inject ports,
+       ``res_ready`` low 30% of the time, random credit delays and slot holds
+       in the model cores; ``STATUS`` reads busy in the job
+     - R6
+   * - ``+test=reset_compute``
+     - ``rst_n`` alone in the middle of a block's result drain with the ring
+       busy; the core moves to position 1 so that a flit reaches ``cw_in`` in
+       the first cycle after release, with valid on the inject and weight ports
+       and ``res_ready`` high from that cycle; a one-block job must be right;
+       then a second reset in mid-traffic, with the core moved to position 3
+       (a flit on ``ccw_in`` in the first cycle) and ``POSITION``, ``BLOCKS``
+       and a start written during the reset, which must start a two-block job
+       after release; ``BLOCKS_DONE`` and ``ERROR`` read back
+     - R2, R4
+   * - ``+test=reset_cfg``
+     - ``cfg_rst_n`` alone in mid-traffic; a read of ``BLOCKS`` leaves in the
+       first ``cfg_clk`` cycle after release and must read 1, then
+       ``POSITION`` 0, ``ERROR`` 0 and ``STATUS`` busy while the job runs on
+       right; then four register-ring resets at increasing delays after a
+       start, each of which must leave the core started with the written
+       position and block count or not started at all
+     - R2, R4, R5
+   * - ``+test=busy_writes``
+     - a start while a start is open sets ``ERROR`` bit 0; writes to
+       ``BLOCKS`` and ``POSITION`` and a start in the job set bits 0 and 1 and
+       change nothing; write-one-to-clear of each bit; exactly two blocks
+       come out; a start with ``BLOCKS`` 0 sets bit 2 and starts nothing;
+       ``POSITION`` upper bits, ``CONTROL`` and addresses 6 and 7 read 0
+     - R5
+   * - ``+test=late_neighbour``
+     - three blocks; the model core at position 7 (3 when the core under test
+       is at 7) injects 400 cycles late in round 3, and the other round-3
+       source 300 cycles late in round 7; every train order and result checked
+     - R1
+   * - ``+test=extremes``
+     - a block with every activation and weight -128 (every result +2^25) and
+       a block of -128 by 127 (every result -33,292,288)
+     - R3
+   * - ``+test=cfg_chain``
+     - the core and one model node after it, both fresh from reset; writes
+       and reads addressed by hop count give them different positions; a
+       frame for a third node, a read response and a reserved frame pass
+       through with the right headers; then a one-block job
+     - none
+   * - ``+test=jobs +pos=5``
+     - the core at position 5; a two-block job and a one-block job back to
+       back; ``STATUS`` busy in the job and 0 after it, ``BLOCKS_DONE`` 2 and
+       then 3
+     - none
+
+Running
+-------
+
+``make test`` builds the bench and runs every entry of the bench's plusargs in
+``designs/age_top.json`` in both simulators, with output under
+``build/sim/``, and fails when any run fails. ``make test-verilator`` runs
+them in Verilator alone. The sign-off command runs the same list from the same
+file with ``signoff run signoff/age_top.toml --only design,bench``. The ten
+runs take about 1.5 seconds together in Verilator on the RTL.
+
+The simulators and their options are described in ``tools/README.rst``.

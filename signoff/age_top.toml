@@ -1,0 +1,77 @@
+include = "signoff/age_top.limits.toml"
+design = "designs/age_top.json"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[files]
+synth = "build/age_top/synth/synth.v"
+def = "build/age_top/route/final.def"
+gds = "build/age_top/route/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/age_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/age_top/shift.sdc"]
+
+[[macro]]
+name = "age_tile"
+
+# the scan ports carry no data in func and keep a quarter of the period on each side
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.223]
+output_ns = [0.0, 0.223]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q", "u_rst_sync.stage3_q"]
+reason = "compute reset, asserted at the pin and released through age_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.stage1_q", "u_cfg_rst_sync.stage2_q", "u_cfg_rst_sync.stage3_q"]
+reason = "register-ring reset, asserted at the pin and released through age_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.start_request"]
+to = ["u_seq.u_start_sync.stage1_q"]
+reason = "start request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.start_ack"]
+to = ["u_cfg.u_ack_sync.stage1_q"]
+reason = "start acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.busy"]
+to = ["u_cfg.u_busy_sync.stage1_q"]
+reason = "busy, which changes only at the start and the end of a job"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.blocks_done_gray"]
+to = ["u_cfg.u_done_sync.stage1_q"]
+reason = "blocks done as a Gray code, one bit changing per finished block"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.bank_position", "u_cfg.bank_blocks"]
+reason = "holding bank, loaded with the start request and read in clk only on the start that u_seq.u_start_sync shows; stable until the acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 40 chains by the layout flow"
