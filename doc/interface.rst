@@ -314,7 +314,8 @@ side by side (bits 63:0 and 127:64 at one address, the feature number). Round
 into it, and in an own round the local shard is written into the
 counterclockwise half. A half is owned either by its writer or by the array,
 never both. It passes to the array when the 256th flit of its round is
-written, and back to the writer when the array has read its 256th feature. A
+written, and back to the writer when the array has read its 256th feature.
+The other side may use the half from the next cycle. A
 single-port SRAM therefore never sees a read and a write in one cycle.
 
 Order rules
@@ -337,6 +338,8 @@ These rules make the order of trains on every link fixed.
    in a cycle in which the inject skid buffer holds a flit and both out-links
    hold a credit. It goes to both out-links and into the counterclockwise half
    in that cycle. The train takes the whole of both links until its 256th flit.
+5. Each direction's halves are written in round order. In an own round the
+   local shard is the counterclockwise train of that round.
 
 Rule 4 keeps a forwarded train from meeting an injection on a link. Without it
 a round-0 injection of block ``n+1`` can overtake a late round-3 train of
