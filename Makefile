@@ -10,8 +10,11 @@ all: test
 -include tools/synth.mk
 -include tools/equiv.mk
 -include tools/pnr.mk
+-include tools/route.mk
+-include tools/own_sim.mk
 -include model/model.mk
 -include mk/checks.mk
+-include mk/own_checks.mk
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,102 @@
+# project checks that the sign-off command does not make
+
+OWN_OUT ?= build/own
+OWN_STA ?= sta
+OWN_THREADS := 4
+OWN_CORNERS := ss ff
+
+.PHONY: own-checks flat-timing clock-skew vt-mix own-checks-selftest \
+    flat-timing-selftest clock-skew-selftest vt-mix-selftest
+
+own-checks: flat-timing clock-skew vt-mix scan-shift x-check
+
+# routed netlists and the router's parasitics, which serve both corners, or an
+# extraction per corner with % standing for the corner
+FLAT_TOP_NETLIST ?= build/age_top/route/final.v
+FLAT_TILE_NETLIST ?= build/age_tile/route/final.v
+FLAT_TOP_SPEF ?= build/age_top/route/final.spef
+FLAT_TILE_SPEF ?= build/age_tile/route/final.spef
+FLAT_SDC ?= constraints/age_top/func.sdc
+# ideal clocks are only for netlists that have no clock tree yet
+FLAT_CLOCKS ?= propagated
+SKEW_LIMIT_PS := 100
+SLVT_LIMIT_PCT := 25
+
+# $(call flat_session,CORNER,SCRIPT,REPORT,VARIABLES)
+define flat_session
+	@mkdir -p $(OWN_OUT)
+	env FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	    FLAT_TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst %,$(1),$(FLAT_TILE_SPEF)) \
+	    FLAT_SDC=$(FLAT_SDC) $(4) \
+	    $(OWN_STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/$(2).tcl \
+	    > $(OWN_OUT)/$(3).log 2>&1; \
+	    status=$$$$?; grep -E '^(Error|flat timing|clock skew)' $(OWN_OUT)/$(3).log; exit $$$$status
+endef
+
+# one timing session per corner
+define corner_checks
+.PHONY: flat-timing-$(1) clock-skew-$(1)
+flat-timing-$(1):
+	$(call flat_session,$(1),flat_timing,flat_timing_$(1),FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$(OWN_OUT)/flat_timing_$(1).rpt)
+
+clock-skew-$(1):
+	$(call flat_session,$(1),clock_skew,clock_skew_$(1),SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_REPORT=$(OWN_OUT)/clock_skew_$(1).rpt)
+endef
+
+$(foreach corner,$(OWN_CORNERS),$(eval $(call corner_checks,$(corner))))
+
+flat-timing: $(addprefix flat-timing-,$(OWN_CORNERS))
+clock-skew: $(addprefix clock-skew-,$(OWN_CORNERS))
+
+vt-mix:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/vt_mix.py --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST) \
+	    --limit $(SLVT_LIMIT_PCT) --report $(OWN_OUT)/vt_mix.rpt
+
+# cell models for netlist simulation, from the functions in the kit's Liberty
+# files; clock gates have none and come from tb/cells
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_MODEL_LIBS := $(foreach vt,LVT RVT SLVT,\
+    $(foreach group,AO OA SIMPLE,$(CELL_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+    $(CELL_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(CELL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_MODELS := build/own/cells/asap7_cells.v
+
+$(CELL_MODELS): $(CELL_MODEL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p '$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# bad inputs
+# each case is made from the inputs above by its recipe in tests/cases, and the
+# check must then fail with its own message, not with a crash
+SELFTEST_OUT := $(OWN_OUT)/selftest
+
+define expect_failure
+	@mkdir -p $(SELFTEST_OUT)/$(1)
+	if $(MAKE) --no-print-directory $(2) OWN_OUT=$(SELFTEST_OUT)/$(1) > $(SELFTEST_OUT)/$(1)/make.log 2>&1; then \
+	    echo "$(1): the check passed on a bad input"; exit 1; fi
+	grep -q -E '$(3)' $(SELFTEST_OUT)/$(1)/make.log || { tail -n 20 $(SELFTEST_OUT)/$(1)/make.log; \
+	    echo "$(1): the check failed without its own message"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+# the edited top netlists no longer match the parasitics, so they are timed
+# without them
+flat-timing-selftest:
+	@mkdir -p $(SELFTEST_OUT)/stall_chain $(SELFTEST_OUT)/no_stall_register
+	python3 tests/cases/delay_chain.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/stall_chain/top.v age_top u_tile5 feed_stall 60
+	$(call expect_failure,stall_chain,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/stall_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,flat timing at ss: FAIL)
+	sh tests/cases/renamed_stall.sh $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/no_stall_register/top.v
+	$(call expect_failure,no_stall_register,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/no_stall_register/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,no register matches)
+
+clock-skew-selftest:
+	@mkdir -p $(SELFTEST_OUT)/clock_chain
+	python3 tests/cases/delay_chain.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/clock_chain/top.v age_top u_tile5 clk 12
+	$(call expect_failure,clock_chain,clock-skew-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/clock_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,clock skew at ss: FAIL)
+
+vt-mix-selftest:
+	@mkdir -p $(SELFTEST_OUT)/slvt_swap
+	sh tests/cases/slvt_swap.sh $(FLAT_TILE_NETLIST) $(SELFTEST_OUT)/slvt_swap/tile.v
+	$(call expect_failure,slvt_swap,vt-mix FLAT_TILE_NETLIST=$(SELFTEST_OUT)/slvt_swap/tile.v,vt mix: FAIL)
+
+own-checks-selftest: flat-timing-selftest clock-skew-selftest vt-mix-selftest scan-shift-selftest x-check-selftest
