@@ -19,6 +19,9 @@ sdc = ["constraints/age_top/shift.sdc"]
 
 [[macro]]
 name = "age_tile"
+lef = "build/age_tile/route/age_tile.lef"
+gds = "build/age_tile/route/final.gds"
+lib = { slow = "build/age_tile/route/age_tile_ss.lib", typical = "build/age_tile/route/age_tile_tt.lib", fast = "build/age_tile/route/age_tile_ff.lib" }
 
 # the scan ports carry no data in func and keep a quarter of the period on each side
 [[timing.port]]

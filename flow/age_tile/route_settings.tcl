@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root common layout.tcl]
+
+set route_dir build/age_tile/route
+set shift_sdc_file constraints/age_tile/shift.sdc
+set port_buffer BUFx4f_ASAP7_75t_R
+
+# clock tree
+# Each of the five clock gates drives up to 1,024 registers from the east edge,
+# so the tree is four levels deep behind the gate. Low-Vt buffers keep its
+# insertion delay near 190 ps at SS.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 20
+
+# repair after the tree
+# Hold keeps 5 ps inside the tile, because flat timing at the top reads hold
+# inside a block a few ps worse than the block alone.
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set clock_routing_layers M4-M5
+set routing_adjustment 0.25
+set router_seed 1
+
+# finish
+# Each gap takes fillers of its neighbours' threshold voltage, so every flavour
+# in use needs its own set.
+set fill_cells [concat {*}[lmap vt {L R} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt }
+}]]
