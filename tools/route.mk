@@ -1,0 +1,77 @@
+LAYPNR ?= laypnr
+KLAYOUT ?= klayout
+PNR_THREADS ?= 8
+ROUTE_TOOL_WORDS := $(shell $(LAYPNR) -version 2>/dev/null)
+ROUTE_COMMON := $(PNR_COMMON) flow/common/layout.tcl
+
+# options of laypnr's own that the stage scripts take from the environment
+TILE_CTS_OPTIONS := -max_skew 25 -max_slew 50
+TOP_CTS_OPTIONS := -max_skew 30 -max_slew 50
+
+# $(call route_stage,LEVEL,NAME,SCRIPT,OUTPUT,INPUTS,ENVIRONMENT)
+# One layout session on one stage script under build/LEVEL/route. The stage is
+# redone when the content of its inputs, scripts or environment changes.
+define route_stage
+build/$(1)/route/$(4): build/$(1)/route/stamps/$(2).stamp
+	@mkdir -p build/$(1)/route/logs
+	$(6) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit flow/$(1)/$(3).tcl \
+	    > build/$(1)/route/logs/$(2).log 2>&1 || { tail -n 20 build/$(1)/route/logs/$(2).log; exit 1; }
+
+$(eval $(call content_stamp,build/$(1)/route/stamps/$(2).stamp,$(5) flow/$(1)/$(3).tcl flow/$(1)/route_settings.tcl flow/$(1)/settings.tcl $(ROUTE_COMMON),$(ROUTE_TOOL_WORDS) $(6)))
+endef
+
+# $(call route_gds,LEVEL,LEFS,GDS)
+# The routed DEF streamed with the cells' layouts. fakeram has no layout and
+# stays a black box.
+define route_gds
+build/$(1)/route/final.gds: build/$(1)/route/stamps/gds.stamp
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd tech=$(ROUTE_LYT) -rd top=$(1) \
+	    -rd def=build/$(1)/route/final.def -rd lefs="$(abspath $(2))" -rd gds="$(abspath $(3))" -rd empty='fakeram.*' \
+	    -rd out=$$@ > build/$(1)/route/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/route/logs/gds.log; exit 1; }
+
+$(eval $(call content_stamp,build/$(1)/route/stamps/gds.stamp,build/$(1)/route/final.def flow/common/merge_gds.py $(2) $(3),$(shell $(KLAYOUT) -v 2>/dev/null)))
+endef
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ROUTE_LYT := $(ASAP7)/KLayout/asap7.lyt
+ROUTE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ROUTE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# tile
+TILE_ROUTE := build/age_tile/route
+$(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
+$(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/route.odb flow/age_tile/fill.json $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,views_ss,views,age_tile_ss.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ss))
+$(eval $(call route_stage,age_tile,views_ff,views,age_tile_ff.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ff))
+$(eval $(call route_stage,age_tile,views_tt,views,age_tile_tt.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=tt))
+$(eval $(call route_gds,age_tile,$(ROUTE_LEFS),$(ROUTE_GDS)))
+$(TILE_ROUTE)/final.def $(TILE_ROUTE)/final.v $(TILE_ROUTE)/final.spef $(TILE_ROUTE)/age_tile.lef: $(TILE_ROUTE)/final.odb
+
+.PHONY: cts-tile route-tile gds-tile views-tile layout
+cts-tile: $(TILE_ROUTE)/cts.odb
+route-tile: $(TILE_ROUTE)/route.odb
+gds-tile: $(TILE_ROUTE)/final.gds
+TILE_ROUTE_VIEWS := $(TILE_ROUTE)/age_tile.lef $(addprefix $(TILE_ROUTE)/age_tile_,ss.lib ff.lib tt.lib)
+views-tile: $(TILE_ROUTE_VIEWS) $(TILE_ROUTE)/final.v
+
+# top
+TOP_ROUTE := build/age_top/route
+TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
+$(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
+$(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/route.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
+$(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
+$(eval $(call route_stage,age_top,views_tt,views,age_top_tt.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=tt))
+$(eval $(call route_gds,age_top,$(ROUTE_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(TILE_ROUTE)/age_tile.lef,$(ROUTE_GDS) $(TILE_ROUTE)/final.gds))
+$(TOP_ROUTE)/final.def $(TOP_ROUTE)/final.v $(TOP_ROUTE)/final.spef $(TOP_ROUTE)/age_top.lef: $(TOP_ROUTE)/final.odb
+
+.PHONY: cts-top route-top gds-top views-top
+cts-top: $(TOP_ROUTE)/cts.odb
+route-top: $(TOP_ROUTE)/route.odb
+gds-top: $(TOP_ROUTE)/final.gds
+views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
+
+# both levels to GDS, the tile first since the top reads its views and layout
+layout: gds-tile gds-top
