@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/checks
 
-.PHONY: bench bench-top bench-tile mutants-top early early-tile early-top ci
+.PHONY: bench bench-top bench-tile mutants-top early early-tile early-top ci signoff
 
 bench: bench-top bench-tile
 
@@ -31,3 +31,25 @@ early-top: synth-top
 # stitched, because that is the last netlist that CI makes.
 ci: bench mutants-top place-tile check-floorplan flow-selftest early
 	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=build/age_tile/place/placed.v
+
+# every level from the checkout to GDS, the whole sign-off of the tile and then
+# the top, and the project's own checks on sign-off's netlists and extraction;
+# only SIGNOFF PASS at both levels and passing own checks make this pass
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	$(MAKE) layout
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	for level in age_tile age_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	        > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) own-checks \
+	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/age_top/layout/final.v \
+	    FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/age_tile/layout/final.v \
+	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
+	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
+	exit $$status

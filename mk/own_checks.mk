@@ -11,7 +11,7 @@ OWN_CORNERS := ss ff
 own-checks: flat-timing clock-skew vt-mix scan-shift x-check
 
 # routed netlists and the router's parasitics, which serve both corners, or an
-# extraction per corner with % standing for the corner
+# extraction per corner with % standing for the corner's name
 FLAT_TOP_NETLIST ?= build/age_top/route/final.v
 FLAT_TILE_NETLIST ?= build/age_tile/route/final.v
 FLAT_TOP_SPEF ?= build/age_top/route/final.spef
@@ -22,11 +22,14 @@ FLAT_CLOCKS ?= propagated
 SKEW_LIMIT_PS := 100
 SLVT_LIMIT_PCT := 25
 
+# sign-off names its extractions after the corner in capitals (SS.spef)
+corner_name = $(shell echo $(1) | tr a-z A-Z)
+
 # $(call flat_session,CORNER,SCRIPT,REPORT,VARIABLES)
 define flat_session
 	@mkdir -p $(OWN_OUT)
 	env FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	    FLAT_TOP_SPEF=$(subst %,$(1),$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst %,$(1),$(FLAT_TILE_SPEF)) \
+	    FLAT_TOP_SPEF=$(subst %,$(call corner_name,$(1)),$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst %,$(call corner_name,$(1)),$(FLAT_TILE_SPEF)) \
 	    FLAT_SDC=$(FLAT_SDC) $(4) \
 	    $(OWN_STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/$(2).tcl \
 	    > $(OWN_OUT)/$(3).log 2>&1; \

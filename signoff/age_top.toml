@@ -1,4 +1,4 @@
-include = "signoff/age_top.limits.toml"
+include = ["signoff/age_top.limits.toml", "signoff/age_top.power.toml"]
 design = "designs/age_top.json"
 
 [[macro]]
@@ -78,3 +78,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 40 chains by the layout flow"
+
+# the committed feed points must match the ones the power grid stage writes
+[[rebuilt]]
+committed = "signoff/age_top.power.toml"
+built = "build/age_top/place/power_sources.toml"
