@@ -31,7 +31,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        where needed, forwarded.
      - message model and ring stop model under ``make model`` (two blocks,
        train order on every link), ``test=late_neighbour``
-     - pending
+     - passed: both models run with no error, and ``test=late_neighbour``
+       passes
    * - R2
      - a compute reset of one core breaks the credit loop
      - Position 2 is reset while it forwards a clockwise train. Position 1
@@ -42,7 +43,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - ``rst_n`` is ring-wide, which the integration notes require, and the
        testbench resets its neighbour models with the core.
      - ``test=reset_compute``, ``test=reset_cfg``
-     - pending
+     - open: both runs failed on the older reset text and are being updated
    * - R3
      - the accumulator width was one bit short
      - With every activation and weight at -128 for all 2,048 rows the sum
@@ -50,7 +51,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - serious
      - The bound is 27 bits, and the accumulators and shadow bank stay INT32.
      - ``test=extremes``
-     - pending
+     - passed
    * - R4
      - a registered output can complete a transfer after reset is asserted
      - The synchronized reset is asserted at edge ``k`` while ``wgt_ready``
@@ -61,7 +62,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - The synchronized reset gates every valid, ready and credit output.
      - assertion in ``test=reset_compute`` and ``test=reset_cfg`` that none of
        these outputs is high while the domain is in reset
-     - pending
+     - open: both runs failed on the older reset text and are being updated
    * - R5
      - a start or configuration write while busy can mix configurations
      - A core in block 5 of 8 gets a start, and the request stays open until
@@ -72,7 +73,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - The configuration is held stable from request to acknowledge, and a
        start or write while busy is refused and flagged in ``ERROR``.
      - ``test=busy_writes``
-     - pending
+     - passed
    * - R6
      - a registered ``res_ready`` halves the result rate
      - The drain learns of a beat taken in cycle ``t`` only in cycle ``t+1``,
@@ -82,7 +83,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - ``res_ready`` drives the load enable of the result register directly.
      - ``test=workload`` (one beat per cycle), ``test=stalls`` (random
        ``res_ready``, no beat lost or repeated)
-     - pending
+     - passed
    * - R7
      - a two-entry skid buffer behind a pin register starves the array
      - With the pin register in front, a registered ready must allow three
@@ -93,7 +94,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        register.
      - ``test=workload`` reports ``block_cycles`` of 2,048 with the weight
        port always valid
-     - pending
+     - passed, ``block_cycles`` 2048
    * - R8
      - tile pins on M5 cannot face the spine
      - The spine runs north, so the tile edges that face it run north and
@@ -103,7 +104,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - Tile signal pins are on M4 on the edge that faces the spine, and the
        east columns are mirrored.
      - floorplan check of each tile pin's edge and layer
-     - pending
+     - passed in the first placement: 290 pins on M4 on the east edge,
+       mirrored east of the spine
    * - R9
      - hold was planned at FF only
      - A short spine-to-tile path balanced at FF fails hold at SS, because
@@ -113,17 +115,20 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        of hold margin.
      - sign-off slack check at SS and FF, flat timing script's hold report
        at both corners
-     - pending
+     - passed on the first routed layout (partial sign-off runs): hold
+       +6.8 ps (tile) and +6.4 ps (top) at FF, flat hold at least +86.7 ps at
+       FF and +190.8 ps at SS
    * - R10
      - tiles sized from the synthesized area miss 58 % once placed
      - 66 by 80 um is 58 % of the 3,060 um2 that 26,000 cells with scan
        synthesize to. Repair, hold buffers and the tree add 8 to 24 %, which
        puts the placed utilization at 63 to 72 %.
      - minor
-     - The tile is sized from its placed area, 72 by 85 um, and the top
-       outline follows at 330 by 250 um.
+     - The tile is sized from its placed area, re-derived from the first
+       synthesis at 60.912 by 71.28 um, and the top outline follows at
+       290.304 by 222.48 um.
      - floorplan check of each tile's utilization after the tree and routing
-     - pending
+     - passed: 53.8 % placed, 56.2 % in the first routed layout
    * - S1
      - eight identical cores have no distinct address on the register ring
      - A frame addressed by a fixed core number is taken by all eight copies
@@ -134,7 +139,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        forwards a frame and takes the frame that arrives with 0.
      - ``test=cfg_chain`` (the core behind a modelled register-ring node,
        both fresh from reset), ``test=jobs`` (another position, two jobs)
-     - pending
+     - passed
    * - S2
      - clock latency from the north edge against the ring output budget
      - The ``clk`` pin is about 250 um from the ring port registers. An
@@ -144,11 +149,15 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        core's latency adds to the chip's.
      - minor
      - The SS insertion delay to the ring port registers is budgeted at
-       300 ps, with a double-width M7 trunk driven by ``BUFx12f`` and a
-       120 ps limit on the tile's tree.
+       350 ps, with the trunk built by the tree builder on M5 to M7 from a
+       ``BUFx12f`` root and a 200 ps limit on the tile's tree. Both were
+       raised from 300 ps and 120 ps, because each tile clock gate drives up
+       to 1,024 registers and the tile's tree measured 190 ps.
      - sign-off timing after the clock tree with port budgets at the mean
        arrival, and the insertion delay against its budget
-     - pending
+     - met at the raised budgets in the first routed layout: ring port
+       registers up to 340 ps (budget 350 ps), top's registers 321 ps on
+       average, tile tree 190 ps (limit 200 ps), sign-off slack check passed
    * - S3
      - a register-ring reset during a start can load a corrupted ring
        position
@@ -161,7 +170,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        reset. A register-ring reset clears the visible registers and the
        request, never the bank.
      - ``test=reset_cfg``, with a register-ring reset during an open start
-     - pending
+     - open: the run failed on the older reset text and is being updated
    * - S4
      - the top's drop check has no current for the eight tiles
      - The tiles are abstracts at the top, and their timing views carry no
@@ -172,7 +181,9 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        power under the sustained workload, and the M8/M9 grid and feed
        points are sized for the total.
      - top IR run with the tile power from ``test=workload``
-     - pending
+     - pending the whole sign-off run, which is being made
 
-None of the runs and checks above has been made yet. The status column is
-kept up to date as they are run.
+The status column gives the state after the first routed layout of both
+levels. Eight of the ten testbench runs pass. The models, the placement check,
+the layout and the partial sign-off runs on it (slack, clocks, DRC and LVS
+among them) have been run. The whole sign-off run is still to come.

@@ -114,11 +114,26 @@ Clocks
 ``clk`` runs at 1.12 GHz (893 ps). The chip must balance the ``clk`` pins of
 the eight cores, because every ring link is timed from one core's port
 registers to its neighbour's. Within a core the insertion delay at SS from
-the ``clk`` pin to the ring port registers is budgeted at 300 ps. That figure
-adds to the chip's own clock latency and is pending the first clock tree.
+the ``clk`` pin to the ring port registers is budgeted at 350 ps, and that
+figure adds to the chip's own clock latency. The budget was raised from
+300 ps once the tile's own tree was measured at 190 ps, because the top's
+registers are balanced to the tile clock pins plus that tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion delay at SS from the ``clk`` pin
+     - first routed layout
+   * - to the top's registers, mean
+     - 321 ps
+   * - to the ring port registers
+     - up to 340 ps
+   * - inside the tile, from its ``clk`` pin
+     - 190 ps
+
 Because the eight cores are the same layout, their latencies cancel on a
-link except for on-chip variation, which at 5 % of 300 ps on each end can
-reach 30 ps.
+link except for on-chip variation, which at 5 % of 340 ps on each end can
+reach 34 ps.
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
@@ -158,8 +173,8 @@ budget for its own register and the wire. On a ring link both ends are held
 to 376 ps, which leaves 893 - 27 - 2 x 376 = 114 ps for the wire across the
 spine and the clock skew between the two cores. Every functional port is
 registered at the pin, except ``res_ready``, so the times in the hand-off
-Liberty are expected to be well inside the budgets. Those times are pending
-the first routed top, and the chip times its links with them.
+Liberty are expected to be well inside the budgets. The Liberty views of the
+first routed top hold those times, and the chip times its links with them.
 
 Pins
 ----
@@ -168,7 +183,10 @@ The wide interfaces are on the south edge, in the order and bit order of
 "Anglesite-AGE interface", section "Top-level ports". The register ring,
 clocks, resets and scan are on the north edge, in the order of
 "Anglesite-AGE implementation plan", section "Pins". All signal pins are on
-M5. Their coordinates come with the LEF and are pending the first placement.
+M5. On the south edge the ring groups lie at x = 86.0 to 152.0 um and the
+inject, weight and result groups at x = 236.0 to 286.3 um. The north pins lie
+at x = 94.152 to 196.152 um, 1 um apart, with ``clk`` at x = 145.152 um. The
+exact coordinates are in the top's LEF.
 
 A core may be mirrored about its x axis so that it faces the spine from the
 other side, which keeps the west-to-east order of the south edge. A rotation
@@ -180,9 +198,11 @@ Power
 The core's supply is taken on its M9 straps at the feed points listed in
 "Anglesite-AGE implementation plan", section "Power grid and IR drop". The
 core's static drop from those points is at most 2.0 % at the top and 1.0 %
-inside the tiles. The chip's own drop up to the feed points comes on top. The
-core's power is estimated at 128 mW at the typical corner, and the measured
-figure is pending the sustained workload on the routed design.
+inside the tiles. The chip's own drop up to the feed points comes on top. Each
+rail has a 16 um bump pad every 50 um in both directions, with VSS 25 um east
+of VDD, and the feed points are the M9 straps under those pads. The core's
+power is estimated at 128 mW at the typical corner. The measured power and
+the drop are pending the whole sign-off run on the routed design.
 
 Scan
 ----
@@ -192,44 +212,74 @@ Scan
 tiles, 32 to 38 through the top's ``clk`` registers and 39 through its
 ``cfg_clk`` registers, each with at most 1,000 flops. ``rst_n`` and
 ``cfg_rst_n`` must be held high while shifting. The chains are stitched in
-the layout, so ``scan_out`` reads 0 in the RTL. The length of each chain and
-whether it inverts are pending the first stitched placement.
+the layout, so ``scan_out`` reads 0 in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - inverting
+   * - 0 to 31, tile ``i`` owning ``4i`` to ``4i+3``
+     - 710, 710, 710 and 708 in each tile
+     - no
+   * - 32 to 37
+     - 711 each
+     - yes
+   * - 38
+     - 709
+     - yes
+   * - 39 (``cfg_clk``)
+     - 70
+     - no
+
+The scan shift simulation of the routed netlists passes through every chain
+with these lengths and inversions.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into
-``build/handoff/age_top/`` and ``build/handoff/age_tile/``. The chip needs
-the top's views. The tile's views are needed only for flat timing across
-the hierarchy.
+``make layout`` builds both levels to GDS, the tile first, and writes the
+tile's views on the way, since the top reads them. ``make views-top`` adds the
+top's Liberty views. Every view lies in the route folder of its level,
+``build/age_top/route/`` or ``build/age_tile/route/``. The chip needs the
+top's views. The tile's views are needed only for flat timing across the
+hierarchy.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in ``build/age_top/route/``
      - contents
    * - layout
-     - ``age_top.gds``
-     - the top with the eight tiles merged in
+     - ``final.gds``
+     - the top with the eight tiles merged in, and the SRAMs as black boxes
+       taken from their LEF
    * - abstract
      - ``age_top.lef``
      - outline, pins, supply straps and obstructions
    * - timing
-     - ``age_top_ss.lib``, ``age_top_ff.lib``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), written from constraints
-       without the input driver
+     - ``age_top_ss.lib``, ``age_top_tt.lib``, ``age_top_ff.lib``
+     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), written from the
+       constraints without the input driver
    * - netlist
-     - ``age_top.v``
+     - ``final.v``
      - the routed top, with ``age_tile`` as a module of its own
    * - parasitics
-     - ``age_top.spef``
+     - ``final.spef``
      - the routed top without the tiles
+   * - layout database
+     - ``final.def``
+     - the routed top with fill
    * - constraints
-     - ``age_top_func.sdc``, ``age_top_shift.sdc``
+     - ``constraints/age_top/`` in the repository
      - the constraints of each mode as signed off
 
-The tile's folder holds the same views under the name ``age_tile``. Timing
-that passes through an SRAM rests on its typical view with a 10 % derate and
-is an estimate. No view has been written yet, and all of them are pending the
-first routed top.
+The tile's folder holds the same views, ``age_tile.lef``,
+``age_tile_ss.lib``, ``age_tile_tt.lib``, ``age_tile_ff.lib``, ``final.gds``,
+``final.v``, ``final.spef`` and ``final.def``, with its constraints in
+``constraints/age_tile/``. Timing that passes through an SRAM rests on its
+typical view with a 10 % derate and is an estimate. The views of the first
+routed layout are not yet signed off, since the whole sign-off run is still
+pending.

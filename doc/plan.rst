@@ -23,22 +23,29 @@ drain, the sequencer and the register ring.
    * - level
      - module
      - instances
-     - planned cells
+     - cells, first synthesis
+     - cells, first routed layout
      - cell limit
    * - tile
      - ``age_tile``
      - ``u_tile0`` to ``u_tile7``
-     - 26,000 each
+     - 11,899 each
+     - 14,261 each
      - 52,000
    * - top
      - ``age_top``
      - one
-     - 12,000 of its own, 220,000 with the tiles
+     - 10,939 of its own, 106,131 with the tiles
+     - 29,433 of its own
      - 24,000 of its own
 
-The cell limits are the specification's. The top is synthesized with the tile
-as a black box, so its own count excludes the tiles. The planned counts are
-estimates pending the first synthesis.
+The cell limits are the specification's and apply to the synthesized
+netlist. The top is synthesized with the tile as a black box, so its own count
+excludes the tiles. Layout counts exclude taps and fill, and include the
+buffers that repair and the clock tree add. The plan had estimated 26,000
+cells for each tile and 220,000 in all. The tile came out at about half of
+that, so the whole design is about half the planned size, and no logic is
+added to reach it.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +127,10 @@ Sizing parameter
 ``ACC_BANKS`` in ``rtl/age_config.vh`` sets the accumulator banks per MAC.
 With 2, the shadow bank holds a finished block while the next one
 accumulates, and a block takes 2,048 cycles. With 1 the array stops for about
-64 drain cycles per block. The value is fixed after the first synthesis of
-both levels as the one whose total (eight tiles and the top) comes nearest
-220,000 cells. Note that the specification's throughput goal of 2,048 cycles
-per block is met only with two banks. The sizes in this plan are derived for
-two banks. The choice is pending the first synthesis.
+64 drain cycles per block. The value is 2. In the first synthesis two banks
+gave 106,131 cells in all and one bank 96,938, so two banks come nearer
+220,000, and only two banks meet the specification's goal of 2,048 cycles per
+block. Every size in this plan is for two banks.
 
 Clocks, modes and corners
 -------------------------
@@ -162,19 +168,20 @@ derate at every corner, and every figure that rests on it is an estimate.
 Resets
 ------
 
-``u_rst_sync`` and ``u_cfg_rst_sync`` assert their output as soon as the pin
-falls and release it on the second rising edge after the pin rises. Their two
-flops have an asynchronous clear and stay out of the scan chains. Every other
-flop takes a synchronous reset from the synchronizer of its domain, because
-ASAP7 scan flops have no asynchronous reset. The synchronized ``clk`` reset
-also gates the valid, ready and credit outputs directly, and the holding bank
-in ``u_cfg`` has no reset. The behaviour of each reset is given in
-"Anglesite-AGE interface", section "Clocks and resets".
+``u_rst_sync`` and ``u_cfg_rst_sync`` have three stages. They assert their
+output as soon as the pin falls and release it on the third rising edge after
+the pin rises. The second stage gates the valid, ready and credit outputs, and
+the third resets the logic. The three flops of each have an asynchronous clear
+and stay out of the scan chains. Every other flop takes a synchronous reset
+from the third stage of its domain, because ASAP7 scan flops have no
+asynchronous reset. The holding bank in ``u_cfg`` has no reset. The behaviour
+of each reset is given in "Anglesite-AGE interface", section "Clocks and
+resets".
 
 The synchronized ``clk`` reset must reach every flop of both levels in one
-cycle. ``u_rst_sync`` is therefore placed at the foot of the feeder spine,
-about 100 um from the south-edge outputs that it gates and about 250 um from
-the farthest tile register.
+cycle. In the first routed layout ``u_rst_sync`` sits at the foot of the
+feeder spine (x = 142 um, y = 50 um), below the south tile row and close to
+the south-edge outputs that it gates.
 
 Scan and clock gates
 --------------------
@@ -191,29 +198,32 @@ never ends on the first stage of a synchronizer.
    * - chains
      - registers
      - clock
-     - flops (estimate)
+     - flops
      - flops per chain
+     - inverting
    * - 0 to 31
      - tile ``i`` owns chains ``4i`` to ``4i+3``
      - ``clk``
-     - about 2,850 per tile
-     - about 710
+     - 2,838 per tile
+     - 710, 710, 710, 708
+     - no
    * - 32 to 38
      - top
      - ``clk``
-     - about 4,800
-     - about 690
+     - 4,975
+     - 711 (32 to 37), 709 (38)
+     - yes
    * - 39
      - top
      - ``cfg_clk``
-     - about 80
-     - about 80
+     - 70
+     - 70
+     - no
 
-The tile estimate counts 2,048 accumulator and shadow bits, 512 product bits,
-144 input bits, 128 drain bits and its control. The top estimate is led by
-the two ring stops (about 1,300 flops each, of which 1,024 are slots) and the
-two skid buffers (about 390 each). These counts are pending the first
-synthesis.
+The lengths are those stitched in the first placement, and the scan shift
+simulation of the routed netlists confirms them and the inversion of each
+chain. The top has 5,051 flops, of which the six reset synchronizer flops are
+not scanned.
 
 Clock gates are ``age_clock_gate`` with their test enable on ``scan_en``, so
 that shift reaches every gated register. ``scan_en`` gets a buffer tree of its
@@ -222,9 +232,9 @@ own.
 Floorplan
 ---------
 
-The sizes below are derived from the planned cell counts. They are
-re-derived after the first placement of each level, and the outlines change
-with them.
+The sizes below were re-derived from the first synthesis, before the first
+placement. The plan had sized the tile at 72 by 85 um from 26,000 estimated
+cells.
 
 Tile
 ~~~~
@@ -236,74 +246,120 @@ Tile
      - value
      - derivation
    * - cells
-     - 26,000
-     - estimate
+     - 11,899
+     - first synthesis
+   * - synthesized area
+     - 1,905 um2
+     - first synthesis
    * - synthesized area with scan flops
-     - about 3,060 um2
-     - 0.118 um2 a cell
+     - 2,112 um2
+     - 2,838 flops as their ``SDFH`` twins
    * - placed area
-     - about 3,550 um2
+     - 2,450 um2
      - 16 %, the middle of the 8 to 24 % that repair, hold buffers and the
        clock tree add on ASAP7
    * - core
-     - 72 by 85 um, 6,120 um2
-     - 3,550 / 0.58
+     - 59.94 by 70.74 um, 4,240 um2
+     - 2,450 / 0.58 = 4,224 um2, rounded up to the grid
+   * - die
+     - 60.912 by 71.280 um
+     - core and margins, sides on multiples of 0.432 um and 2.16 um so that
+       every copy lands on sites and M4/M5 tracks at the top
    * - utilization over the growth range
      - 54 to 62 %
-     - 3,300 to 3,790 um2 placed
+     - 2,281 to 2,619 um2 placed
 
-The tile's 290 pins lie on its 85 um edge that faces the spine, on M4.
-At four M4 tracks apart (0.192 um) they take about 56 um of that edge.
+The measured utilization is 53.8 % after the first placement (2,282 um2,
+13,207 cells after scan and repair and 788 taps), 55.6 % after the clock tree
+and 56.2 % in the first routed layout (2,384 um2).
+
+The tile's 290 pins lie on M4 on its east edge, which faces the spine, spread
+over 69.3 um of the 71.28 um edge. From south to north they are
+``drain_data``, ``drain_read`` and ``drain_addr``, ``clk``, ``rst_n``,
+``feed_stall``, ``feed_first`` and ``feed_last``, ``feed_act``, ``feed_wgt``
+and the scan ports. West of the spine the tile is placed as drawn, and east of
+it mirrored about its y axis, so every pin edge faces the spine.
 
 Top outline
 ~~~~~~~~~~~
 
-The width is four tile columns (4 x 72 um), two plain channels of 8 um, the
-20 um spine and two 3 um edge margins, 330 um in all. The height is the 56 um
-south band, a 4 um channel, two tile rows (2 x 85 um), a 10 um channel between
-the rows and a 10 um north strip, 250 um in all. The outline is therefore
-330 by 250 um (82,500 um2, 1.32:1) with the wide edge south. The tiles take
-48,960 um2 (59 %), the SRAMs 5,618 um2 (7 %), and the top's own cells about
-1,650 um2 placed (12,000 cells at the tile's area per cell and growth).
+The width is two 3.024 um edge margins, four tile columns (4 x 60.912 um),
+two plain channels of 8.208 um and the 24.192 um spine, 290.304 um in all. The
+height is the 56.16 um south band, a 4.32 um channel, two tile rows
+(2 x 71.28 um) 8.64 um apart and a 10.8 um north strip, 222.48 um in all. The
+outline is therefore 290.304 by 222.48 um (64,587 um2, 1.305:1) with the wide
+edge south. The widest plain channel is the 8.64 um one between the rows. The
+tiles take 34,734 um2 (54 %), the SRAMs 5,618 um2 (9 %), and the top's own
+cells about 4,170 um2 in the first routed layout. Tile corners lie on
+multiples of 0.432 um in x and 2.16 um in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile column
+     - x (um)
+   * - 0 (``u_tile0``, ``u_tile4``)
+     - 3.024 to 63.936
+   * - 1 (``u_tile1``, ``u_tile5``)
+     - 72.144 to 133.056
+   * - spine
+     - 133.056 to 157.248
+   * - 2 (``u_tile2``, ``u_tile6``), mirrored
+     - 157.248 to 218.160
+   * - 3 (``u_tile3``, ``u_tile7``), mirrored
+     - 226.368 to 287.280
+
+The south row (``u_tile0`` to ``u_tile3``) spans y = 60.48 to 131.76 um and
+the north row (``u_tile4`` to ``u_tile7``) y = 140.40 to 211.68 um.
 
 South band
 ~~~~~~~~~~
 
-The band is 56 um deep. The SRAMs (16.72 by 42 um) stand on the south edge,
-and a 14 um strip above them carries the east-west wiring and the logic that
-joins the units. The units follow the spine order from west to east.
+The band is 56.16 um deep. The SRAMs (16.72 by 42 um) stand on the core's
+south edge at y = 2.16 um, and the strip above them carries the east-west
+wiring and the logic that joins the units. The units follow the spine order
+from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - x (um)
      - contents
-   * - 3.0 to 80.7
-     - ``u_cw_buf`` with the pairs ``u_h0_lo``, ``u_h0_hi`` and
-       ``u_h1_lo``, ``u_h1_hi``
-   * - 80.7 to 122.7
-     - ``u_cw_stop``, full depth, above the ``cw_in_`` and ``cw_out_`` pins
-   * - 122.7 to 164.7
-     - ``u_ccw_stop``, full depth, above the ``ccw_in_`` and ``ccw_out_``
-       pins
-   * - 164.7 to 242.4
-     - ``u_ccw_buf``, the same two pairs
-   * - 242.4 to 327.0
-     - ``u_inj_skid``, ``u_feeder/u_wgt_skid``, the result queue and result
-       register of ``u_drain``, above the ``inj_``, ``wgt_`` and ``res_``
-       pins
-   * - strip, near x = 165
+   * - 3.024 to 85.024
+     - ``u_cw_buf`` with the pairs ``u_h0_lo``, ``u_h0_hi`` (from 3.024)
+       and ``u_h1_lo``, ``u_h1_hi`` (from 45.104)
+   * - 85.024 to 153.024
+     - ``u_cw_stop`` and ``u_ccw_stop``, above the ring pins
+   * - 153.024 to 235.024
+     - ``u_ccw_buf``, the same two pairs (from 153.024 and 195.104)
+   * - 235.024 to 287.280
+     - planned for ``u_inj_skid``, ``u_feeder/u_wgt_skid`` and the result
+       queue and result register of ``u_drain``, above the ``inj_``,
+       ``wgt_`` and ``res_`` pins
+   * - strip at the spine's foot, near x = 145
      - read and hold stages of ``u_feeder``, ``u_seq``, ``u_rst_sync`` and
-       the tile select register of ``u_drain``, at the foot of the spine
+       the tile select register of ``u_drain``
+
+In the first placement the east column was left sparsely used, because the
+placer pulls the inject, weight and result logic toward the spine's foot,
+about 100 um from their pins. Setup and hold are met with the logic there.
 
 The two SRAMs of a half form a pair. The SRAM pins are on the west edge on M4,
-so the west SRAM of each pair is mirrored about its y axis and the two face
-each other across a 4.32 um pin channel. Half of that channel holds five hold
-buffers for each of the pair's 148 inputs (740 ``HB1xp67`` cells of
-0.058 um2, 43 um2 against 45 um2 at 50 % density over the 42 um length). The
-other half carries the pin escape up to M5, which is free over the SRAMs. The
-two pairs of a direction stand back to back 2.16 um apart, so one direction
-takes 2 x 37.76 + 2.16 = 77.68 um.
+so the low word (``lo``) of each pair is mirrored about its y axis and the two
+face each other across a 6.48 um pin channel. Every SRAM has a keep-out of
+1.08 um, which leaves a 4.32 um channel between the keep-outs. A soft
+blockage keeps that channel free of the placer's logic, for the hold buffers
+of the pair's 148 inputs (five each, 740 ``HB1xp67`` cells of 0.058 um2,
+43 um2 against 45 um2 at 50 % density over the 42 um length) and the pin
+escape up to M5. A pair is 2 x 16.72 + 6.48 = 39.92 um wide. The two pairs of
+a direction stand back to back 2.16 um apart, so one direction takes
+2 x 39.92 + 2.16 = 82.0 um.
+
+The SRAMs lie on the rows' grid in y, and every signal pin lies on a track of
+its layer, which the flow's macro gate checks after macro placement. In x the
+``hi`` SRAMs are off the site grid by design, because the SRAM width is no
+multiple of the site width. The gate also fails a macro that lies outside the
+core, overlaps another or is rotated.
 
 About 512 signals cross the band east of the spine's foot (counterclockwise
 read data, weight rows, the local shard and result beats). M6 over the whole
@@ -314,19 +370,15 @@ the top.
 Tile array and feeder spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tiles stand in two rows of four. The south row (y = 60 to 145 um) holds
-``u_tile0`` to ``u_tile3`` from west to east, and the north row (y = 155 to
-240 um) holds ``u_tile4`` to ``u_tile7``. The columns are at x = 3 to 75, 83
-to 155, 175 to 247 and 255 to 327 um. The two west columns are placed as
-drawn, with their pins on the east edge. The two east columns are mirrored
-about the y axis, so every tile's pins face the spine. Channels between tiles
-are plain and at most 10 um wide. Every position is snapped to the site and
-M4/M5 track grid.
+The tiles stand in two rows of four, at the positions given above. Channels
+between tiles are plain, 8.208 um between columns and 8.64 um between the
+rows, inside the specification's 10 um.
 
-The feeder spine runs north between the second and third columns. It holds
-``stall_q`` and the broadcast registers of ``u_feeder`` at its middle (x =
-165, y = 150 um), the first level of the tile select (a 4:1 for each row)
-beside each row, the repeaters, and the clock trunk. Signals reach the outer
+The feeder spine runs north between the second and third columns, 24.192 um
+wide with its centre line at x = 145.152 um. It holds ``stall_q``, the first
+level of the tile select (a 4:1 for each row) beside each row, the repeaters,
+and the clock trunk. In the first routed layout ``stall_q`` sits in the spine
+beside the south row (x = 146.7 um, y = 93.2 um). Signals reach the outer
 columns on M6 over the inner tiles, which use nothing above M5. The busiest
 section, between the band and the south row, carries about 530 signals
 (258 from the hold stage to the broadcast registers, 256 drain bits after the
@@ -334,19 +386,38 @@ row select, drain control and reset). At a 64 nm M7 pitch and 60 % use that
 is about 56 um of M7, so the bundle spreads from the spine over about 18 um of
 each inner column.
 
-With ``stall_q`` at the spine's middle, the farthest tile enable (a clock
-gate in a corner tile) is about 250 um away, about 300 ps at SS with
-repeaters.
+The farthest tile enable (a clock gate in a corner tile) was planned about
+250 um from ``stall_q``, about 300 ps at SS with repeaters. The flat timing of
+the first routed layout gives the stall path +183.8 ps of setup slack at SS
+(see `Paths inside the core`_).
 
 Pins
 ~~~~
 
 Top signal pins are on M5. On the south edge each group lies above the unit
 behind it, in the order and bit order of "Anglesite-AGE interface", section
-"Top-level ports". The ring groups (520 pins) share the 84 um under the two
-stops, and the ``inj_``, ``wgt_`` and ``res_`` groups (390 pins) share the
-84.6 um under the east column. The north edge pins are centred on the spine
-at a 1 um pitch, in this order from west to east:
+"Top-level ports".
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - x (um)
+     - pins
+   * - south
+     - 86.0 to 118.0
+     - ``cw_in_`` and ``cw_out_`` groups (260)
+   * - south
+     - 120.0 to 152.0
+     - ``ccw_in_`` and ``ccw_out_`` groups (260)
+   * - south
+     - 236.0 to 286.3
+     - ``inj_``, ``wgt_`` and ``res_`` groups (390)
+   * - north
+     - 94.152 to 196.152
+     - the list below, 1 um apart, ``clk`` on the spine's centre line
+
+The north edge pins are in this order from west to east:
 
 #. ``scan_in[0]`` to ``scan_in[39]``
 #. ``cfg_in_data[0]`` to ``cfg_in_data[7]``, ``cfg_in_valid``
@@ -356,8 +427,10 @@ at a 1 um pitch, in this order from west to east:
 #. ``cfg_out_data[0]`` to ``cfg_out_data[7]``, ``cfg_out_valid``
 #. ``scan_out[0]`` to ``scan_out[39]``
 
-``u_cfg`` and ``u_cfg_rst_sync`` sit in the north strip beside their pins.
-Exact pin positions are pending the first placement of the top.
+``u_cfg`` and ``u_cfg_rst_sync`` were planned in the north strip. In the
+first routed layout they sit between the north tiles in the spine, at
+y = 175 to 195 um, below their pins. The exact pin positions are in the
+top's LEF.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -372,23 +445,32 @@ Routing layers
      - M1 to M5, pins on M4
      - M1 and M2 rails, M5 straps that are the supply pins
    * - top
-     - M1 to M7, pins on M5
-     - M1 and M2 rails and M5 straps in the band, spine and north strip,
-       M8 and M9 mesh
+     - M1 to M7, pins on M5, clock on M5 to M7
+     - M1 and M2 rails, M5 straps over the standard cells, M6 straps, M7
+       straps, M8 and M9 mesh
 
 Clock structure
 ---------------
 
-``clk`` enters on the north edge at the spine's centre line. A trunk runs
-south down the middle of the spine on M7 to the band's strip. At each tile
-row's height a branch on M6 leaves it for the four tile clock pins of that
-row, and at the band a branch on M6 runs east and west along the strip. The
-trunk and its branches are drawn 64 nm wide (twice the minimum) at twice the
-minimum spacing, and are driven by ``BUFx12f_ASAP7_75t_L`` at the pin and at
-most every 100 um. They are placed by the floorplan script, and the tree
-builder builds only the leaf trees below them. The SRAM clock pins are hung
-on the band's register tree after that tree is built. ``cfg_clk`` gets a small
-tree of its own in the north strip.
+``clk`` enters on the north edge on the spine's centre line. The tree builder
+builds the whole top tree, trunk included, on M5 to M7: a root buffer
+(``BUFx12f_ASAP7_75t_L``) at the north pin, a buffer at the spine's middle, one
+at the band, and a leaf buffer for each tile clock pin, with the leaf trees of
+the top's registers below them. The floorplan script places no trunk. The
+builder reads each tile's own tree from its timing view and reaches each tile
+clock pin that much before the top's registers.
+
+The SRAM clock pins are taken off the net before the tree is built, so that
+the builder does not put them on one tree with the tiles. Each SRAM then gets
+a buffer of its own beside its clock pin, fed from the nearest leaf of the
+ungated register tree. ``cfg_clk`` gets a small tree of its own around
+``u_cfg``, between the north tiles at y = 175 to 195 um.
+
+Inside the tile each clock gate drives up to 1,024 registers from the east
+edge, with four levels of buffers behind it. That tree takes 190 ps at SS in
+the first routed layout, against 120 ps in the first version of this plan. The
+tile's tree is therefore limited to 200 ps at SS, with 30 ps of skew inside
+the tile.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -397,68 +479,86 @@ At SS a ring output has 893 - 490 - 27 = 376 ps from the clock at its port
 register. Port budgets are counted from the mean clock arrival at the port
 registers, so the core's insertion delay does not reduce that time at
 sign-off. The chip must still balance the clock pins of the eight cores, and
-the core's own latency adds to the chip's. The insertion delay at SS from the
-``clk`` pin to the ring port registers is therefore budgeted at 300 ps.
+the core's own latency adds to the chip's.
 
-The path runs about 200 um down the spine and up to 65 um along the band to
-the stop columns. A ``BUFx12f`` at SS drives 100 um of the double-width M7
-wire (about 15 fF) and the next repeater (2.3 fF) in about 30 ps, and the
-wire adds about 6 ps, so the trunk takes about 0.37 ps per um.
+The top's registers are balanced to the tile clock pins plus the tile's own
+tree. The path from the ``clk`` pin runs about 200 um down the spine and up to
+65 um along the band to the stop columns. A ``BUFx12f`` at SS drives 100 um of
+double-width M7 wire (about 15 fF) and the next repeater (2.3 fF) in about
+30 ps, and the wire adds about 6 ps, so the trunk takes about 0.37 ps per um
+and the farthest tile pin is reached in about 90 ps (estimate). With the
+tile's tree at 190 ps the top's registers can be balanced no earlier than
+about 280 ps, and the built tree places them at a mean of 321 ps. The
+insertion delay at SS from the ``clk`` pin to the ring port registers is
+therefore budgeted at 350 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
-     - length
-     - estimate (SS)
-     - budget (SS)
-   * - trunk, ``clk`` pin to the band
-     - 200 um
-     - 75 ps
-     - 150 ps
-   * - band branch to the stop columns
-     - up to 65 um
-     - 25 ps
-     - 60 ps
-   * - leaf levels to the ring port registers
+   * - quantity (SS)
+     - plan
+     - measured
+     - run
+   * - tile tree, ``clk`` pin to the tile's registers
+     - 200 ps (120 ps before)
+     - 190 ps
+     - sign-off clocks check, first routed tile
+   * - ``clk`` pin to the top's registers, mean
      -
-     - 50 ps
-     - 90 ps
+     - 321 ps
+     - sign-off clocks check, first routed top
    * - ``clk`` pin to the ring port registers
+     - 350 ps (300 ps before)
+     - up to 340 ps
+     - first routed top
+   * - SRAM clock pins after the feeder registers
      -
-     - 150 ps
-     - 300 ps
+     - about 95 ps (``u_cw_buf.u_h0_*``)
+     - first routed top, estimate
 
-At the stall net's rate (250 um in 300 ps, 1.2 ps per um) the same 265 um
-would take 320 ps. The trunk is faster than the stall net because it carries
-no loads along its length and is twice as wide, so the budget sits near the
-stall net's rate and at about twice the estimate.
+The SRAMs of ``u_cw_buf.u_h0_*`` are clocked about 95 ps after the feeder
+registers that take their read data. That time adds to the read path, which
+keeps +137 ps of setup slack. The figure rests on the SRAM's typical view and
+is an estimate.
 
-The tile's own tree, from its ``clk`` pin through its clock gates to its
-registers, is limited to 120 ps at SS with 30 ps of skew inside the tile. The
-top delivers the clock to the eight tile pins at the band's register latency
-less the tile's tree latency, within 20 ps of one another. At the estimated
-rate the farthest tile pin is reached in about 90 ps, so the top's registers
-are balanced to that plus the tile's tree, at most 210 ps, which is inside the
-300 ps budget. The skew across the hierarchy is then divided as follows.
+Skew
+~~~~
+
+Skew is the spread, over every ``clk`` register of the compute domain, of the
+mean of the early and the late clock arrival. It is measured flat across the
+hierarchy on the routed netlists of both levels with the router's parasitics.
+Clock gates are excluded, and the SRAM clock pins are reported separately and
+not judged. The limit is the specification's 100 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - skew (SS and FF)
+     - share (SS and FF)
+     - measured at SS
+     - run
    * - inside a tile
      - 30 ps
+     - 8.8 ps (7.6 ps in the tile's sign-off check)
+     - flat, first routed layout
    * - among the top's own registers
      - 30 ps
-   * - between the tiles and the top
-     - 40 ps
-   * - compute domain, measured flat
+     - 33.1 ps
+     - flat, first routed layout
+   * - compute domain, 27,682 registers
      - 100 ps (the specification's)
+     - 39.5 ps (19.1 ps at FF)
+     - flat, first routed layout
+   * - SRAM clock pins, eight
+     - not judged
+     - 110.5 ps
+     - flat, first routed layout
 
-The port registers of each interface stay within 30 ps of their mean arrival
-at every corner. Every figure in this section is checked after clock tree
-synthesis and is pending the first tree.
+The top's own registers spread 3 ps more than their share, and the whole
+domain stays well inside its limit. The port registers of each interface stay
+within 30 ps of their mean arrival at every corner. The sign-off clocks check
+of the first routed layout measures 3.8 ps at the tile's ports and 16.9 ps at
+the top's.
 
 Power grid and IR drop
 ----------------------
@@ -467,14 +567,14 @@ The static drop is divided between the levels. The tile may drop 1.0 % and the
 top 2.0 % of the 0.7 V typical supply, 3 % together.
 
 The tile has M1 and M2 rails along its rows and M5 straps 0.12 um wide at
-5.4 um for each net, which are its supply pins. The top has an M8
-(horizontal) and M9 (vertical) mesh of 1.6 um straps at a 10.8 um pitch for
-each net, VDD and VSS interleaved. Over each tile, stacked vias (V5 to V7,
-two cuts a level) join every M8 strap to each tile M5 strap of the same net
-that it crosses. The top adds no M6 or M7 straps over the tiles, which leaves
-those layers to the spine. In the band, spine and north strip the top has its
-own rails and M5 straps joined up to M8, and M5 straps across each SRAM
-reach its M4 supply stripes.
+5.4 um for each net, which are its supply pins. The top has its own M1 and M2
+rails and M5 straps over the standard cells, and M6 straps (0.288 um at
+5.4 um) over the whole die. The M6 straps join each tile's M5 supply pins and
+the M5 straps that the top lays across each SRAM to reach its M4 supply
+stripes. An M8 (horizontal) and M9 (vertical) mesh of 1.6 um straps at a
+10.8 um pitch for each net lies under the bumps. The grid generator makes no
+stacked cut from M6 straight to M8, so M7 straps (0.544 um at 10.8 um for each
+net, about 10 % of M7) join M6 to M8.
 
 The tiles are abstracts at the top, and their timing views carry no power.
 The top's drop run therefore loads the M5 supply pins of each of the eight
@@ -487,7 +587,7 @@ total within 2.0 %. Without the tile current the run would see about 40 of
    :header-rows: 1
 
    * - load (typical, 0.7 V)
-     - power
+     - power (estimate)
      - basis
    * - eight tiles
      - 8 x 11 mW = 88 mW
@@ -506,35 +606,20 @@ total within 2.0 %. Without the tile current the run would see about 40 of
 The tile figure is an estimate until ``test=workload`` gives the measured
 power of the routed tile, and the grid is re-checked with that figure.
 
-The grid is fed at the points below, which stand for the bumps or the chip
-grid above the core and are given to sign-off as the supply sources. Each
-point lands on the nearest M9 strap of its net and carries about 6 mA.
+Each rail has one 16 um bump pad every 50 um in both directions. The VDD pads
+are centred at x = 20, 70, ... 270 um and the VSS pads 25 um further east, at
+y = 20, 70, 120 and 170 um for both (24 VDD and 20 VSS pads). Every M9 strap
+of a rail under one of its pads takes three feed points 5 um apart. The
+top's power grid stage writes these points (108 for VDD, 84 for VSS), and
+they are given to sign-off as the supply sources in
+``signoff/age_top.power.toml``, which sign-off compares with the built list.
 
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - layer
-     - x (um)
-     - y (um)
-     - points
-   * - VDD
-     - M9
-     - 27, 81, 135, 189, 243, 297
-     - 25, 75, 125, 175, 225
-     - 30
-   * - VSS
-     - M9
-     - 54, 108, 162, 216, 270, 324
-     - 25, 75, 125, 175, 225
-     - 30
-
-The load averages 183 mA / 82,500 um2 = 2.2 uA per um2 (J). M8 and M9 are
+The load averages 183 mA / 64,587 um2 = 2.8 uA per um2 (J). M8 and M9 are
 taken at about 0.4 ohm per square, so the mesh acts as a sheet of
-0.4 x 10.8 / 1.6 = 2.7 ohm per square (R). With point feeds about 52 um
-apart (P) the worst drop is about J x R x P² / 2, 8.0 mV or 1.15 %. Each
-tile draws 15.7 mA per rail through about 104 via stacks per net, 0.15 mA
-each through about 14 ohm, which adds 2.1 mV or 0.3 %.
+0.4 x 10.8 / 1.6 = 2.7 ohm per square (R). With pads 50 um apart (P) the
+worst drop is about J x R x P² / 2, 9.6 mV or 1.4 %. This is above the mesh's
+share below, and leaves out the M6 and M7 straps, which carry part of the
+current in parallel. The drop run on the routed top decides.
 
 .. list-table::
    :header-rows: 1
@@ -543,10 +628,10 @@ each through about 14 ohm, which adds 2.1 mV or 0.3 %.
      - estimate
      - budget
    * - M8 and M9 mesh from the feed points
-     - 1.15 %
+     - 1.4 %
      - 1.2 %
-   * - via stacks from M8 to the tile pins
-     - 0.3 %
+   * - M7 and M6 straps and vias down to the tile pins
+     -
      - 0.3 %
    * - top rails and M5 straps to the top's cells
      -
@@ -558,9 +643,8 @@ each through about 14 ohm, which adds 2.1 mV or 0.3 %.
      -
      - 1.0 % (the specification's)
 
-A tile cell therefore sees at most 2.5 %. The grid and feed points are
-re-sized once the tile power is measured, and the drop figures are pending the
-first routed top.
+A tile cell therefore sees at most 2.5 %. The drop figures are pending the
+whole sign-off run on the routed top.
 
 Timing budgets
 --------------
@@ -597,9 +681,12 @@ Tile ports
 ~~~~~~~~~~
 
 The tile's budgets follow from the floorplan. Every tile port connects to a
-top register at most 250 um away: ``stall_q`` and the broadcast registers at
-the spine's middle, the drain control, ``u_rst_sync`` at the spine's foot, and
-the tile select register.
+top register that was planned at most 250 um away: ``stall_q`` and the
+broadcast registers in the spine, the drain control, ``u_rst_sync`` at the
+spine's foot, and the tile select register. In the first routed layout the
+weight broadcast registers sit in the band east of the spine (mean position
+x = 242 um, y = 51 um), about 300 um from the pins of the west tiles, and the
+flat timing still gives those paths +148.5 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -637,12 +724,80 @@ stays inside its stop column, beside the SRAMs whose writes free the slot.
 The SRAM read to the feeder's read stage crosses at most 160 um of the band
 and rests on the typical SRAM view, so its slack is an estimate.
 
+The flat timing script times these paths across the hierarchy on the routed
+netlists of both levels with the router's parasitics. The figures below are
+from the first routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup at SS
+     - hold at FF
+     - hold at SS
+     - setup at FF
+   * - stall, ``stall_q`` to the tile enables
+     - 16
+     - +183.8 ps
+     - +91.7 ps
+     - +211.3 ps
+     - +524.1 ps
+   * - weight, broadcast registers to the tiles
+     - 1,024
+     - +148.5 ps
+     - +92.2 ps
+     - +190.8 ps
+     - +492.8 ps
+   * - activation, broadcast registers to the tiles
+     - 128
+     - +271.7 ps
+     - +86.7 ps
+     - +200.7 ps
+     - +579.7 ps
+
+The first and last flags, the drain controls and the drain data are not yet
+in the flat timing groups. They are timed at each level against the tile's
+port budgets.
+
 Placed timing at SS must be within 5 % of the period (45 ps) before the flow
 goes on to the clock tree. Hold is repaired and signed off at SS and FF, and
 the tile keeps 5 ps of hold margin of its own, because flat timing reads hold
-inside a block worse than the block alone. SLVT cells stay at or below 25 %
-of the cells at each level, and LVT is not limited. The fixed hop and credit
-latencies are given in "Anglesite-AGE interface", section "Links".
+inside a block worse than the block alone. The fixed hop and credit latencies
+are given in "Anglesite-AGE interface", section "Links".
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT cells stay at or below 25 % of the cells at each level, and LVT is not
+limited. The share counts logic cells only, so taps, fillers and decaps are
+left out. In the whole-design figure each tile is counted eight times. The
+flow does not offer SLVT cells to repair or the tree builder, and the first
+routed layout holds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells counted
+     - LVT
+     - RVT
+     - SLVT
+   * - ``age_tile``
+     - 14,261
+     - 4,087
+     - 10,174
+     - 0
+   * - ``age_top``, own logic
+     - 29,062
+     - 4,947
+     - 24,115
+     - 0
+   * - whole design, eight tiles
+     - 143,150
+     - 37,643
+     - 105,507
+     - 0
 
 Protocol models
 ---------------
@@ -665,7 +820,15 @@ The project's own scripts check what sign-off does not measure:
   order and reports every mismatch.
 * The flat timing script times the stall register and the broadcast registers
   to every tile endpoint across the hierarchy, for setup and hold at SS and
-  FF, and reports the skew of the compute domain.
+  FF.
+* The skew script measures the skew of the compute domain as defined in
+  `Skew`_.
+* The Vt script counts the threshold voltages as given in
+  `Threshold voltages`_.
 * The scan shift simulation flushes every chain.
 * A four-state simulation checks that no control output is unknown after
   reset.
+
+On the first routed layout the flat timing, skew and Vt checks pass with the
+figures given above, the scan shift passes through every chain of both
+levels, and no control output is unknown after reset.

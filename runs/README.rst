@@ -1,0 +1,107 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+SS unless a corner is given. Hold is given at SS and FF once the clock tree
+is built, and with ideal clocks before it. Areas are the placed cell area, and
+at the top they include the eight tiles and the eight SRAMs as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit or state
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area (um2)
+     - record
+   * - first synthesis, tile
+     - scripts of ``6e270cb``
+     - synthesis
+     - +2 ps (estimate)
+     - 0
+     -
+     -
+     -
+     - 1,915.9
+     - `First synthesis of both levels <synthesis.rst>`_
+   * - first synthesis, top
+     - scripts of ``6e270cb``
+     - synthesis
+     - +1 ps (estimate)
+     - 0
+     -
+     -
+     -
+     - 2,029.0
+     - `First synthesis of both levels <synthesis.rst>`_
+   * - first placement, tile
+     - scripts of ``88041e2``
+     - placement with scan and repair
+     - +37.3 ps
+     - 0
+     - +9.2 ps (ideal)
+     -
+     -
+     - 2,282
+     - `First placement of both levels <placement.rst>`_
+   * - first placement, top
+     - scripts of ``88041e2``
+     - placement with scan and repair
+     - +36.1 ps
+     - 0
+     - -5.2 ps (ideal)
+     -
+     -
+     - 44,105
+     - `First placement of both levels <placement.rst>`_
+   * - first routed layout, tile
+     - scripts of ``4e3dfe0``
+     - GDS and views
+     - +34.8 ps
+     - 0
+     - +30.6 ps, +7.1 ps at FF
+     - 0
+     - 0
+     - 2,384
+     - `First routed layout of both levels <layout.rst>`_
+   * - first routed layout, top
+     - scripts of ``4e3dfe0``
+     - GDS and views
+     - +67.3 ps
+     - 0
+     - +22.4 ps, +6.4 ps at FF
+     - 0
+     - 0
+     - 44,703
+     - `First routed layout of both levels <layout.rst>`_
+   * - partial sign-off, tile
+     - first routed layout
+     - slack, clocks, DRC, LVS and others
+     - +41.9 ps
+     - 0
+     - +6.8 ps at FF
+     -
+     - passed
+     - 2,361
+     - `First routed layout of both levels <layout.rst>`_
+   * - partial sign-off, top
+     - first routed layout
+     - slack, clocks, DRC, LVS and others
+     - +91.2 ps
+     - 0
+     - +6.4 ps at FF
+     -
+     - passed
+     - 4,166 (standard cells)
+     - `First routed layout of both levels <layout.rst>`_
+
+The synthesis slack is the synthesis estimate with ideal clocks, and it times
+no hold. The DRC count of the layouts is the router's, and the sign-off rows
+give the result of the sign-off DRC deck. The area of a sign-off row is its
+standard-cell area. The whole sign-off run of both levels is still to be
+made.
