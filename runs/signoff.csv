@@ -1,0 +1,14 @@
+name,figure,value
+age_tile,bench_block_cycles,2048
+age_tile,cell_area_um2,2361.26
+age_tile,core_area_um2,4240.16
+age_tile,die_area_um2,4341.81
+age_tile,excepted_endpoints,0
+age_tile,exceptions,2
+age_tile,hold_slack_ns,0.006754
+age_tile,period_ns,0.893
+age_tile,power_mw,9.12013
+age_tile,setup_slack_ns,0.041883
+age_tile,synth_cells,11899
+age_tile,timed_endpoints,11626
+age_tile,wire_length_um,70103
