@@ -61,7 +61,8 @@
       "+test=late_neighbour",
       "+test=extremes",
       "+test=cfg_chain",
-      "+test=jobs +pos=5"
+      "+test=jobs +pos=5",
+      "+test=positions"
     ]
   },
   "spec": "doc/interface.rst",

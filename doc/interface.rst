@@ -466,8 +466,7 @@ Registers
 
 Reads of addresses 6 and 7 return 0, and writes to them are ignored. A write
 of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
-``ERROR`` bit 2. The ``ERROR`` bits are set independently, so a start while
-busy with ``BLOCKS`` 0 sets bits 0 and 2. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
+``ERROR`` bit 2. The ``ERROR`` bits are set independently of each other. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
 is read as binary. A block counts as finished when its last result beat has
 left the result port. A read of ``BLOCKS_DONE`` in the three ``cfg_clk``
 cycles after a compute reset starts, and a read of ``STATUS`` or
@@ -565,6 +564,8 @@ With ``ACC_BANKS = 1`` there is no shadow bank and ``feed_last`` is ignored.
 The drain reads the accumulators, with the same timing, and ``c'`` is then the
 cycle in which the next block's first row is taken.
 
-A compute reset clears only the tile's valid bits. A row already past the input
+A compute reset clears only the tile's valid bits. A row offered while ``rst_n``
+is low is not taken, and the shadow bank and drain register keep their values
+through a reset. A row already past the input
 register when the reset is asserted can still reach the accumulators, so the
 first row after a reset must carry ``feed_first``, which the top ensures.

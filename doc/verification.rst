@@ -7,8 +7,9 @@ core's ring stop and shard buffers, and a host drives the register ring. The
 bench checks what is seen at the ports against a reference model written from
 the Anglesite-AGE interface specification. It never looks inside the design,
 overrides no parameter and writes no file, so the same bench runs on RTL and on
-netlists. The tile ``age_tile`` has no bench of its own: it is checked where it
-stands, as ``dut.u_tile0`` to ``dut.u_tile7``.
+netlists. The tile ``age_tile`` is checked where it stands, as ``dut.u_tile0``
+to ``dut.u_tile7``, and also by a small bench of its own (see `Tile bench`_)
+for the port timing that the top never exercises.
 
 Bench structure
 ---------------
@@ -39,6 +40,8 @@ Bench structure
      - model of another register-ring node
    * - ``tb/age_tb_cfg_check.sv``
      - byte timing and content on ``cfg_out`` of the core under test
+   * - ``tb/age_tile_tb.sv``
+     - bench of ``age_tile`` alone: feed, drain windows, rows offered in reset
    * - ``tb/macros/fakeram_256x64.sv``
      - SRAM model for the project's own runs (a write replaces the word)
 
@@ -72,15 +75,18 @@ The model cores follow the order rules of the specification. They return a
 credit one cycle after a slot is freed, or up to three cycles later in the
 stall runs. Their arrays read one feature per cycle, lower source first, and
 free a half after its 256th feature. They are reset with the core under test
-and may send their first flit in the first cycle after its synchronized reset
-is released.
+and may send their first flit in the first cycle after its release, which is
+earlier than a real neighbour would (the fourth cycle after its own release).
+A model core can also start late and hold back its credit returns for a
+while, as the runs below describe.
 
 Checks
 ------
 
-A domain counts as in reset from the fall of its pin until the second rising
-edge of its clock after the pin rises. The bench models each two-flop release
-to know this window.
+A domain counts as in reset from the fall of its pin until the third rising
+edge of its clock after the pin rises, and the first cycle after that edge is
+the first cycle after release. The bench models each three-flop release to
+know this window, with one more flop for the first cycle after release.
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +108,20 @@ to know this window.
      - the core never sends a flit without a credit, and each model core
        reports a flit that arrives with no free slot
    * - forwarded credit
-     - the credit of a forwarded flit's slot no later than three cycles after
-       the flit is on the out-link
+     - the credit of a forwarded flit's slot in the same cycle as the flit on
+       the out-link, which is within the limit of three cycles
    * - forwarding latency
-     - at most four cycles from in-link to out-link for an unblocked flit (see
-       below)
+     - exactly three cycles from in-link to out-link for an unblocked flit
+       (see below), which is within the limit of four
    * - reset outputs
      - ``cw_in_credit``, ``ccw_in_credit``, ``cw_out_valid``,
        ``ccw_out_valid``, ``inj_ready``, ``wgt_ready`` and ``res_valid`` low at
        every clock edge while ``clk``'s domain is in reset, and
        ``cfg_out_valid`` low while ``cfg_clk``'s domain is
    * - release
-     - no flit on an out-link in the first three cycles after release
+     - ``inj_ready`` and ``wgt_ready`` still low in the first cycle after
+       release, and no flit on an out-link in the first three cycles after
+       release
    * - reset inputs
      - the bench drives noise on every ring input, ``inj_valid``,
        ``wgt_valid`` and ``cfg_in_valid`` while the domain is in reset, and
@@ -136,7 +144,10 @@ only conditions left. The first flit of a train is not checked, because half
 ownership is not visible at the ports.
 
 The bench cannot see a slot freed for a flit that is not forwarded, so the
-three-cycle credit limit is checked for forwarded flits only. The rule that
+credit timing is checked for forwarded flits only. Reads of ``STATUS`` and
+``BLOCKS_DONE`` in the three ``cfg_clk`` cycles after a register-ring release,
+and of ``BLOCKS_DONE`` in the three after a compute reset starts, may return
+any value and are never checked. The rule that
 the stall register reaches every tile enable in one cycle is checked by an
 assertion inside the RTL.
 
@@ -163,8 +174,10 @@ design review of the plan.
    * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - three blocks with random gaps on the weight and inject ports,
        ``res_ready`` low 30% of the time, random credit delays and slot holds
-       in the model cores; ``STATUS`` reads busy in the job
-     - R6
+       in the model cores; no weight row is offered for 600 cycles from row
+       700 of block 1 while the ring runs on, so the writers reach halves that
+       the array still owns; ``STATUS`` reads busy in the job
+     - R1, R6
    * - ``+test=reset_compute``
      - ``rst_n`` alone in the middle of a block's result drain with the ring
        busy; the core moves to position 1 so that a flit reaches ``cw_in`` in
@@ -176,19 +189,20 @@ design review of the plan.
        after release; ``BLOCKS_DONE`` and ``ERROR`` read back
      - R2, R4
    * - ``+test=reset_cfg``
-     - ``cfg_rst_n`` alone in mid-traffic; a read of ``BLOCKS`` leaves in the
-       first ``cfg_clk`` cycle after release and must read 1, then
-       ``POSITION`` 0, ``ERROR`` 0 and ``STATUS`` busy while the job runs on
-       right; then four register-ring resets at increasing delays after a
+     - ``cfg_rst_n`` alone in mid-traffic; a read of ``BLOCKS`` must reach
+       ``cfg_in`` in the first ``cfg_clk`` cycle after release and read 1,
+       then ``POSITION`` 0, ``ERROR`` 0 and ``STATUS`` busy while the job runs
+       on right; then four register-ring resets at increasing delays after a
        start, each of which must leave the core started with the written
        position and block count or not started at all
-     - R2, R4, R5
+     - R2, R4, S3
    * - ``+test=busy_writes``
-     - a start while a start is open sets ``ERROR`` bit 0; writes to
-       ``BLOCKS`` and ``POSITION`` and a start in the job set bits 0 and 1 and
-       change nothing; write-one-to-clear of each bit; exactly two blocks
-       come out; a start with ``BLOCKS`` 0 sets bit 2 and starts nothing;
-       ``POSITION`` upper bits, ``CONTROL`` and addresses 6 and 7 read 0
+     - a start while a start is open sets ``ERROR`` bit 0; in the job, a
+       write to ``BLOCKS`` alone and to ``POSITION`` alone each set bit 1, and
+       a start sets bit 0, with nothing changed; write-one-to-clear of each
+       bit; exactly two blocks come out; a start with ``BLOCKS`` 0 sets bit 2
+       and starts nothing; ``POSITION`` upper bits, ``CONTROL`` and addresses
+       6 and 7 read 0
      - R5
    * - ``+test=late_neighbour``
      - three blocks; the model core at position 7 (3 when the core under test
@@ -204,12 +218,103 @@ design review of the plan.
        and reads addressed by hop count give them different positions; a
        frame for a third node, a read response and a reserved frame pass
        through with the right headers; then a one-block job
-     - none
+     - S1
    * - ``+test=jobs +pos=5``
-     - the core at position 5; a two-block job and a one-block job back to
-       back; ``STATUS`` busy in the job and 0 after it, ``BLOCKS_DONE`` 2 and
-       then 3
-     - none
+     - the core at position 5; a two-block job, then a one-block job in which
+       the clockwise downstream model core returns no credit for 700 cycles,
+       so the core must stop with exactly eight flits sent and lose none after
+       the credits return; ``STATUS`` busy in the job and 0 after it,
+       ``BLOCKS_DONE`` 2 and then 3
+     - S1
+   * - ``+test=positions``
+     - the core takes positions 0 to 7 in turn, each after a compute reset,
+       with a two-block job at each; the clockwise upstream model core starts
+       500 cycles after the others, so the first injection at each position
+       waits for its train; both blocks checked at every position
+     - R1
+
+The counterexamples of the ring protocol models map to these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - covered by
+   * - column read first
+     - ``+test=positions`` (block 1 at every position)
+   * - rule 4 without received trains
+     - ``+test=positions`` (late start of the upstream neighbour) and
+       ``+test=late_neighbour`` (late injection of a started neighbour)
+   * - rule 2 without ownership
+     - ``+test=stalls`` (weight port stopped in mid-block)
+   * - credits above the slot count
+     - every run (credits out, credits in)
+   * - forward without a credit
+     - ``+test=jobs +pos=5`` (credit returns held for 700 cycles)
+   * - lost credit
+     - ``+test=jobs +pos=5`` (exactly eight flits sent into the held link
+       after a two-block job)
+   * - latency
+     - every run (forwarding latency, forwarded credit)
+
+Note that a model core that has not started takes no flits, so the ring backs
+up in both directions behind it. A late injection by a core that has started,
+as in ``+test=late_neighbour``, leaves the other direction running, which is
+the case of the counterexample.
+
+Tile bench
+----------
+
+``age_tile_tb`` drives ``age_tile`` alone, because the top never offers rows
+in reset and reads the drain only when a block is finished. It feeds 24 blocks
+of 1 to 41 rows of random INT8 data with -128 and 127 mixed in and random gaps
+of ``feed_stall``, and reads ``drain_data`` in about 60% of the cycles with a
+random ``drain_addr``. Each read is checked against the exact sums of the
+block that the bank holds at the cycle of the read, as the interface
+specification gives it for the configured ``ACC_BANKS``. The reads in the
+cycles ``c+2`` and ``c+3`` after every last row are always made, so both edges
+of each window are checked. ``drain_data`` must keep the last read's value in
+every cycle until the next read.
+
+Two compute resets fall in the middle of a block, three or more rows after the
+last row of the block before. During each, rows are offered with
+``feed_stall`` low and both ``feed_first`` and ``feed_last`` set, and none may
+be taken, so the bank must still hold the previous block afterwards. The run
+fails if fewer than 24 blocks, 240 checked cycles or 24 window edges are seen,
+or after 5,000 cycles. The sign-off command runs it for the tile as an extra
+bench with ``+seed=1`` and ``+seed=2``.
+
+Results
+-------
+
+The sign-off figures for the runs above are given below. Coverage counts
+every run together, including the tile bench for ``age_tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``age_top``
+     - ``age_tile``
+   * - lines covered
+     - 347 of 347
+     - 24 of 24
+   * - branches covered
+     - 148 of 148
+     - 6 of 6
+   * - mutants caught, all modules
+     - 29 of 30 (one replaced as proved equivalent)
+     - 30 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20 (two redrawn as scan-mode or idle-only changes)
+
+The survivor at the top, ``u_cw_buf.u_h0_hi.enable`` stuck at 1 at the
+``ce_in`` of the low SRAM of half A, cannot be caught. While the writer owns
+the half, the SRAM then writes the current data at the write pointer in every
+cycle. That address is written again with its own flit before the pointer
+moves on, and the half passes to the array in the cycle of its last write, so
+no word that the array reads ever changes.
 
 Running
 -------
@@ -218,7 +323,8 @@ Running
 ``designs/age_top.json`` in both simulators, with output under
 ``build/sim/``, and fails when any run fails. ``make test-verilator`` runs
 them in Verilator alone. The sign-off command runs the same list from the same
-file with ``signoff run signoff/age_top.toml --only design,bench``. The ten
-runs take about 1.5 seconds together in Verilator on the RTL.
+file with ``signoff run signoff/age_top.toml --only design,bench``, and the
+tile bench with the coverage and mutant checks of ``signoff/age_tile.toml``.
+The eleven runs take about 2 seconds together in Verilator on the RTL.
 
 The simulators and their options are described in ``tools/README.rst``.

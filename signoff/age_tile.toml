@@ -59,3 +59,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains by the layout flow"
+
+# The top never offers rows in reset or reads the drain at arbitrary cycles,
+# so the tile's own bench drives its ports directly.
+[[extra_bench]]
+top = "age_tile_tb"
+files = ["tb/age_ref_pkg.sv", "tb/age_tile_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
