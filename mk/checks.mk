@@ -53,3 +53,12 @@ signoff:
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
 	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
 	exit $$status
+
+# the routed top's picture for the README, made small enough to commit
+.PHONY: picture
+picture: runs/age_top_routed.png
+
+runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
+	    > build/age_top/route/picture.log 2>&1 || { tail -n 20 build/age_top/route/picture.log; exit 1; }
+	convert build/age_top/route/age_top_routed.png -resize 640x -colors 64 -strip $@
