@@ -99,9 +99,29 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - passed
      - 4,166 (standard cells)
      - `First routed layout of both levels <layout.rst>`_
+   * - whole sign-off, tile
+     - first routed layout, ``c63d9ac``
+     - SIGNOFF PASS (with ``--record``)
+     - +41.9 ps
+     - 0
+     - +30.2 ps, +6.8 ps at FF
+     - 0
+     - 0
+     - 2,361
+     - `Whole sign-off of both levels <signoff.rst>`_
+   * - whole sign-off, top
+     - first routed layout, ``c63d9ac``
+     - SIGNOFF FAIL on static IR drop (VSS 2.77 %)
+     - +91.2 ps
+     - 0
+     - +21.8 ps, +6.4 ps at FF
+     - 0
+     - 0
+     - 4,166 (standard cells)
+     - `Whole sign-off of both levels <signoff.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
 give the result of the sign-off DRC deck. The area of a sign-off row is its
-standard-cell area. The whole sign-off run of both levels is still to be
-made.
+standard-cell area. The whole sign-off rows come
+from ``signoff run`` on each level, one at a time.

@@ -1,0 +1,131 @@
+Whole sign-off of both levels
+=============================
+
+The first routed layouts of the tile and the top (see the layout record) were
+taken through the whole sign-off run, the tile first and then the top, one at
+a time with eight cores. The tile's run was repeated with ``--record`` to
+write ``runs/signoff.csv``, and the top's was made with ``--record`` at once.
+The project's own checks then ran on the netlists and extraction that the
+sign-off runs wrote (``make own-checks`` with the sign-off paths, as
+``make signoff`` runs it).
+
+Verdicts
+--------
+
+The tile passed every check in 6 minutes::
+
+    PASS  slack        30 of 30 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS age_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The top passed 29 checks and failed one, in 16 minutes::
+
+    FAIL  ir           1 of 2 items passed, 520 s
+            fail drop/VSS: 2.7724 % (at most 2), 19.4 mV at u_cw_buf.u_h0_lo.u_ram (11.384, 22.944)
+            note: static, with ideal supplies: VDD at the 108 points of power.sources; VSS at the 84 points of power.sources
+    PASS  power        4 of 4 items passed
+            note: each age_tile counts with the 9.12 mW of its own run
+    SIGNOFF FAIL age_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, faults, record
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup slack, SS
+     - +41.9 ps
+     - +91.2 ps
+   * - hold slack, SS and FF
+     - +30.2 ps, +6.8 ps
+     - +21.8 ps, +6.4 ps
+   * - mean clock latency, SS
+     - 190 ps
+     - 321 ps
+   * - clock skew, port skew
+     - 7.6 ps, 3.8 ps
+     - 22.7 ps, 16.9 ps
+   * - die
+     - 60.912 x 71.280 um
+     - 290.304 x 222.480 um
+   * - utilization
+     - 56.2 %
+     - 71.1 %
+   * - synthesized and placed cells
+     - 11,899 and 14,261
+     - 10,939 and 29,417
+   * - power (workload, TT)
+     - 9.12 mW
+     - 142.5 mW, the tiles and SRAMs included
+   * - static IR drop
+     - 0.30 % (limit 1.0 %)
+     - 2.77 % VSS, 1.84 % VDD (limit 2.0 %)
+   * - mutants caught, all and control
+     - 100 %, 100 %
+     - 96.7 %, 100 %
+   * - coverage, lines and branches
+     - 100 %, 100 %
+     - 100 %, 100 %
+   * - cells over all levels
+     -
+     - 106,081
+
+The project's own checks all passed on these files. Flat timing, at SS and
+then FF (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - stall register to tile enables
+     - 16
+     - +180.4
+     - +212.4
+     - +519.1
+     - +93.0
+   * - weight feeders to tiles
+     - 1,024
+     - +128.9
+     - +194.5
+     - +480.4
+     - +85.2
+   * - activation feeders to tiles
+     - 128
+     - +277.4
+     - +197.4
+     - +580.8
+     - +82.4
+
+Skew within the compute domain, flat over the top's 4,978 registers and the
+eight tiles' 2,838 each, is 34.9 ps at SS and 24.2 ps at FF (limit 100 ps).
+No cell is SLVT. The scan shift passes through the tile's four chains and the
+top's forty, and no control output is unknown after reset.
+
+Static IR drop at the top
+-------------------------
+
+The top's run loads each tile with the power of the tile's own run, as the
+second review of the plan asked, and each SRAM with 4 mW. The worst VSS
+nodes are the west SRAM pair (19.4 mV) and the tiles' VSS pins near the north
+edge of the lower row (u_tile0 17.5 mV, u_tile3 14.8 mV). VDD reaches
+12.9 mV (1.84 %) at the same tile pins. The VSS bumps start 46 um from the
+west edge while the VDD bumps start at 19 um, so the west SRAM pair has no
+VSS bump near it, and VSS has 84 feed points against 108 for VDD. The miss
+stands in ``signoff/pending`` while the grid and the bump plan are reworked.
+
+Not checked here
+----------------
+
+The layouts were built from the flow of ``4e3dfe0`` with placement from the
+stages of ``a652b18``. The placement gates added later check the layout and
+do not change it, but a rebuild from a clean checkout (``make signoff``) has
+not been made yet.
