@@ -832,3 +832,12 @@ The project's own scripts check what sign-off does not measure:
 On the first routed layout the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
 levels, and no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3e712d5``. At that commit every testbench run
+passes in both simulators, coverage is 100 % of lines and branches at both
+levels, the mutant bars are met at both levels and the tile's whole sign-off
+run passes. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
