@@ -43,7 +43,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - ``rst_n`` is ring-wide, which the integration notes require, and the
        testbench resets its neighbour models with the core.
      - ``test=reset_compute``, ``test=reset_cfg``
-     - open: both runs failed on the older reset text and are being updated
+     - passed, after the bench followed the three-stage release
    * - R3
      - the accumulator width was one bit short
      - With every activation and weight at -128 for all 2,048 rows the sum
@@ -62,7 +62,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - The synchronized reset gates every valid, ready and credit output.
      - assertion in ``test=reset_compute`` and ``test=reset_cfg`` that none of
        these outputs is high while the domain is in reset
-     - open: both runs failed on the older reset text and are being updated
+     - passed, after the bench followed the three-stage release
    * - R5
      - a start or configuration write while busy can mix configurations
      - A core in block 5 of 8 gets a start, and the request stays open until
@@ -170,7 +170,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        reset. A register-ring reset clears the visible registers and the
        request, never the bank.
      - ``test=reset_cfg``, with a register-ring reset during an open start
-     - open: the run failed on the older reset text and is being updated
+     - passed, after the bench followed the three-stage release
    * - S4
      - the top's drop check has no current for the eight tiles
      - The tiles are abstracts at the top, and their timing views carry no
@@ -181,9 +181,11 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        power under the sustained workload, and the M8/M9 grid and feed
        points are sized for the total.
      - top IR run with the tile power from ``test=workload``
-     - pending the whole sign-off run, which is being made
+     - open: the whole sign-off run loads each tile with its own run's
+       9.12 mW and reads 2.77 % on VSS against 2.0 %; the grid and bump plan
+       are being reworked
 
-The status column gives the state after the first routed layout of both
-levels. Eight of the ten testbench runs pass. The models, the placement check,
-the layout and the partial sign-off runs on it (slack, clocks, DRC and LVS
-among them) have been run. The whole sign-off run is still to come.
+The status column gives the state after the first whole sign-off runs of
+both levels (``runs/signoff.rst``). All eleven testbench runs pass, the tile
+passes its whole sign-off run, and the top passes every check but static IR
+drop.
