@@ -4,18 +4,23 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/checks
 
-.PHONY: bench bench-top bench-tile mutants-top early early-tile early-top ci signoff
+.PHONY: bench bench-top bench-tile mutants mutants-top mutants-tile early early-tile early-top ci signoff
 
 bench: bench-top bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECK_OUT)/bench_top
+	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(CHECK_OUT)/bench_top
 
 bench-tile:
-	$(SIGNOFF) run signoff/age_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECK_OUT)/bench_tile
+	$(SIGNOFF) run signoff/age_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(CHECK_OUT)/bench_tile
+
+mutants: mutants-top mutants-tile
 
 mutants-top:
 	$(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CHECK_OUT)/mutants_top
+
+mutants-tile:
+	$(SIGNOFF) run signoff/age_tile.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CHECK_OUT)/mutants_tile
 
 # constraints and taps of each level before routing
 early: early-tile early-top
@@ -29,7 +34,7 @@ early-top: synth-top
 # what every landing must pass
 # The equivalence check runs last, on the placed netlist with its scan chains
 # stitched, because that is the last netlist that CI makes.
-ci: bench mutants-top place-tile check-floorplan flow-selftest early
+ci: test bench mutants place-tile check-floorplan flow-selftest early
 	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=build/age_tile/place/placed.v
 
 # every level from the checkout to GDS, the whole sign-off of the tile and then
