@@ -316,6 +316,25 @@ cycle. That address is written again with its own flit before the pointer
 moves on, and the half passes to the array in the cycle of its last write, so
 no word that the array reads ever changes.
 
+Known weaknesses
+----------------
+
+* The RTL's concurrent assertions are written as ``!rst_n || ...``, so they
+  fire at the first clock edge if the reset pin falls exactly at time 0,
+  while the synchronizer output is still unknown. The benches assert the
+  resets a little after time 0 to avoid this.
+* A freed slot is seen at the ports only for a forwarded flit, so the credit
+  timing of a flit that ends at this core is checked by the ring stop model
+  and the RTL's own assertion, not by the bench.
+* ``credits above the slot count`` is checked at the links of the core under
+  test only. The seven neighbours are models.
+* The tile bench runs only through the sign-off command's coverage and mutant
+  checks, not through ``make test``.
+* The flat timing groups start at the stall register and the activation and
+  weight broadcast registers. The first and last flags, the drain controls and
+  the drain data are timed by the top's sign-off against the tile's timing
+  model, not flat.
+
 Running
 -------
 
