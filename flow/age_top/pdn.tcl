@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -50,10 +50,15 @@ check_power_grid -net VSS
 # points, which the IR drop analysis uses as sources.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
 set half [expr {$bump_pad / 2}]
 lassign $bump_origin origin_x origin_y
+if {$origin_x < $half || $origin_y < $half} {
+    error "the first bump pad at ($origin_x, $origin_y) overhangs the die"
+}
 set lines {}
-foreach {net offset} {VDD 0.0 VSS 0.5} {
+foreach {net parity} {VDD 0 VSS 1} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -62,11 +67,16 @@ foreach {net offset} {VDD 0.0 VSS 0.5} {
             }
         }
     }
+    set straps [lsort -real -unique $straps]
+    set pads 0
     set points {}
-    for {set x [expr {$origin_x + $offset * $bump_pitch}]} {$x + $half <= [ord::dbu_to_microns [$die xMax]]} \
-        {set x [expr {$x + $bump_pitch}]} {
-        for {set y $origin_y} {$y + $half <= [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
-            foreach strap [lsort -real -unique $straps] {
+    for {set column 0} {$origin_x + $column * $bump_pitch + $half <= $die_x} {incr column} {
+        for {set row 0} {$origin_y + $row * $bump_pitch + $half <= $die_y} {incr row} {
+            if {($column + $row) % 2 != $parity} continue
+            set x [expr {$origin_x + $column * $bump_pitch}]
+            set y [expr {$origin_y + $row * $bump_pitch}]
+            incr pads
+            foreach strap $straps {
                 if {abs($strap - $x) > $half} continue
                 foreach step {-5.0 0.0 5.0} {
                     lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
@@ -77,6 +87,7 @@ foreach {net offset} {VDD 0.0 VSS 0.5} {
     if {![llength $points]} {
         error "no M9 strap of $net lies under a bump"
     }
+    puts "bumps: $net has $pads pads and [llength $points] feed points"
     lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 set channel [open [file join $place_dir power_sources.toml] w]

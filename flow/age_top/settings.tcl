@@ -75,8 +75,9 @@ set pin_runs {
 # power grid
 # M1 and M2 rails, M5 straps over the standard cells, M6 straps over the
 # whole die, which also join the tiles' M5 pins and the SRAMs' own M5 straps,
-# and an M8/M9 mesh under the bumps. Narrow M7 straps join M6 to M8, because
-# the grid makes no stacked cut from M6 straight to M8.
+# and an M8/M9 mesh under the bumps. M7 straps join M6 to M8, because the grid
+# makes no stacked cut from M6 straight to M8. They stand at the M6 pitch
+# rather than the mesh pitch, which halves the M6 run to the next M7 strap.
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
@@ -86,18 +87,22 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.6
 set m7_width 0.544
-set m7_spacing 4.856
+set m7_spacing 2.156
+set m7_pitch 5.4
+set m7_offset 2.0
 set mesh_width 1.6
 set mesh_spacing 3.8
 set mesh_pitch 10.8
 set mesh_offset 2.0
 
 # bumps
-# Each rail has a bump every 50 um in both directions, VSS offset by 25 um in
-# x from VDD. A 16 um pad feeds every strap of its rail under it, so each bump
-# becomes several feed points on M9.
-set bump_pitch 50.0
-set bump_origin {20.0 20.0}
+# The pads of both rails stand on one 25 um grid and alternate like a
+# checkerboard, VDD where column plus row is even. Each rail then has a pad
+# within 25 um of every point between the outer pads, which stand 12 to 20 um
+# inside the die edges. A 16 um pad feeds every strap of its rail under it,
+# so each bump becomes several feed points on M9.
+set bump_pitch 25.0
+set bump_origin {20.0 12.0}
 set bump_pad 16.0
 
 # scan
