@@ -41,13 +41,15 @@ ci: test bench mutants place-tile check-floorplan flow-selftest early
 # the top, and the project's own checks on sign-off's netlists and extraction;
 # only SIGNOFF PASS at both levels and passing own checks make this pass
 SIGNOFF_OUT := build/signoff
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) layout
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in age_tile age_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	        > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
