@@ -198,11 +198,13 @@ Power
 The core's supply is taken on its M9 straps at the feed points listed in
 "Anglesite-AGE implementation plan", section "Power grid and IR drop". The
 core's static drop from those points is at most 2.0 % at the top and 1.0 %
-inside the tiles. The chip's own drop up to the feed points comes on top. Each
-rail has a 16 um bump pad every 50 um in both directions, with VSS 25 um east
-of VDD, and the feed points are the M9 straps under those pads. The core's
-power is estimated at 128 mW at the typical corner. The measured power and
-the drop are pending the whole sign-off run on the routed design.
+inside the tiles. The chip's own drop up to the feed points comes on top. The
+bumps are 16 um pads on a 25 um checkerboard from (20, 12) um, VDD and VSS on
+alternate squares, so each rail has a pad every 35.4 um along the diagonals.
+The feed points are the M9 straps under those pads. The core draws 142.0 mW
+at the typical corner under the sustained workload, and its worst static drop
+is 1.23 % on VDD and 1.28 % on VSS, from the whole sign-off run of the
+rebuild of ``a653de3``.
 
 Scan
 ----

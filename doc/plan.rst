@@ -573,8 +573,8 @@ rails and M5 straps over the standard cells, and M6 straps (0.288 um at
 the M5 straps that the top lays across each SRAM to reach its M4 supply
 stripes. An M8 (horizontal) and M9 (vertical) mesh of 1.6 um straps at a
 10.8 um pitch for each net lies under the bumps. The grid generator makes no
-stacked cut from M6 straight to M8, so M7 straps (0.544 um at 10.8 um for each
-net, about 10 % of M7) join M6 to M8.
+stacked cut from M6 straight to M8, so M7 straps (0.544 um at 5.4 um for each
+net, about 20 % of M7) join M6 to M8.
 
 The tiles are abstracts at the top, and their timing views carry no power.
 The top's drop run therefore loads the M5 supply pins of each of the eight
@@ -603,23 +603,23 @@ total within 2.0 %. Without the tile current the run would see about 40 of
      - 128 mW, 183 mA per rail
      -
 
-The tile figure is an estimate until ``test=workload`` gives the measured
-power of the routed tile, and the grid is re-checked with that figure.
+The whole sign-off runs measure 9.12 mW for the routed tile under
+``test=workload`` and 142.0 mW for the top with its tiles and SRAMs, which is
+203 mA per rail. The drop run uses those figures.
 
-Each rail has one 16 um bump pad every 50 um in both directions. The VDD pads
-are centred at x = 20, 70, ... 270 um and the VSS pads 25 um further east, at
-y = 20, 70, 120 and 170 um for both (24 VDD and 20 VSS pads). Every M9 strap
-of a rail under one of its pads takes three feed points 5 um apart. The
-top's power grid stage writes these points (108 for VDD, 84 for VSS), and
-they are given to sign-off as the supply sources in
+The bumps are 16 um pads on a 25 um checkerboard that starts at
+(20, 12) um, with VDD and VSS on alternate squares. Each rail therefore has a
+pad every 35.4 um along the diagonals and every 50 um along the axes (50 VDD
+and 49 VSS pads). Every M9 strap of a rail under one of its pads takes three
+feed points 5 um apart. The top's power grid stage writes these points (231
+for VDD, 213 for VSS), and they are given to sign-off as the supply sources in
 ``signoff/age_top.power.toml``, which sign-off compares with the built list.
 
-The load averages 183 mA / 64,587 um2 = 2.8 uA per um2 (J). M8 and M9 are
-taken at about 0.4 ohm per square, so the mesh acts as a sheet of
-0.4 x 10.8 / 1.6 = 2.7 ohm per square (R). With pads 50 um apart (P) the
-worst drop is about J x R x P² / 2, 9.6 mV or 1.4 %. This is above the mesh's
-share below, and leaves out the M6 and M7 straps, which carry part of the
-current in parallel. The drop run on the routed top decides.
+The measured load averages 203 mA / 64,587 um2 = 3.1 uA per um2 (J). M8 and
+M9 are taken at about 0.4 ohm per square, so the mesh acts as a sheet of
+0.4 x 10.8 / 1.6 = 2.7 ohm per square (R). With a rail's pads 35.4 um apart
+(P), the worst drop in the mesh is about J x R x P² / 2, 5.2 mV or 0.7 %.
+The M7 and M6 straps and their vias down to the tile pins come on top.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +628,7 @@ current in parallel. The drop run on the routed top decides.
      - estimate
      - budget
    * - M8 and M9 mesh from the feed points
-     - 1.4 %
+     - 0.7 %
      - 1.2 %
    * - M7 and M6 straps and vias down to the tile pins
      -
@@ -637,14 +637,17 @@ current in parallel. The drop run on the routed top decides.
      -
      - 0.5 %
    * - top, worst node
-     -
+     - 1.23 % (VDD), 1.28 % (VSS), measured
      - 2.0 % (the specification's)
    * - tile, M5 pins to its cells
-     -
+     - 0.30 %, measured
      - 1.0 % (the specification's)
 
-A tile cell therefore sees at most 2.5 %. The drop figures are pending the
-whole sign-off run on the routed top.
+The measured figures come from the whole sign-off runs of the rebuild from a
+clean checkout of ``a653de3`` (``runs/signoff.rst``), with each tile loaded by
+its own run's 9.12 mW. A first bump plan, with each rail's pads 50 um apart in
+both directions and M7 straps at 10.8 um, read 2.77 % on VSS. A tile cell
+therefore sees at most 1.6 %.
 
 Timing budgets
 --------------

@@ -13,16 +13,16 @@ age_tile,synth_cells,11899
 age_tile,timed_endpoints,11626
 age_tile,wire_length_um,70103
 age_top,bench_block_cycles,2048
-age_top,cell_area_um2,4166.41
+age_top,cell_area_um2,3998.35
 age_top,core_area_um2,62861.5
 age_top,die_area_um2,64586.8
 age_top,excepted_endpoints,236
 age_top,exceptions,16
-age_top,hold_slack_ns,0.006432
+age_top,hold_slack_ns,0.008558
 age_top,max_delays_ns,5.893
 age_top,period_ns,0.893
-age_top,power_mw,142.462
-age_top,setup_slack_ns,0.0912
+age_top,power_mw,141.975
+age_top,setup_slack_ns,0.072258
 age_top,synth_cells,10939
 age_top,timed_endpoints,24832
-age_top,wire_length_um,401130
+age_top,wire_length_um,399587
