@@ -181,11 +181,10 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        power under the sustained workload, and the M8/M9 grid and feed
        points are sized for the total.
      - top IR run with the tile power from ``test=workload``
-     - open: the whole sign-off run loads each tile with its own run's
-       9.12 mW and reads 2.77 % on VSS against 2.0 %; the grid and bump plan
-       are being reworked
+     - passed, after the bump plan and M7 straps were reworked: each tile is
+       loaded with its own run's 9.12 mW, and the drop reads 1.28 % on VSS
+       and 1.23 % on VDD against 2.0 % (was 2.77 % on VSS)
 
-The status column gives the state after the first whole sign-off runs of
-both levels (``runs/signoff.rst``). All eleven testbench runs pass, the tile
-passes its whole sign-off run, and the top passes every check but static IR
-drop.
+The status column gives the state after the whole sign-off runs of the
+rebuild of ``a653de3`` (``runs/signoff.rst``). All eleven testbench runs pass,
+and both levels give SIGNOFF PASS.

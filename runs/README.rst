@@ -119,6 +119,26 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 4,166 (standard cells)
      - `Whole sign-off of both levels <signoff.rst>`_
+   * - whole sign-off, tile, rebuild
+     - clean checkout of ``a653de3``
+     - SIGNOFF PASS (with ``--record``)
+     - +41.9 ps
+     - 0
+     - +30.2 ps, +6.8 ps at FF
+     - 0
+     - 0
+     - 2,361
+     - `Whole sign-off of both levels <signoff.rst>`_
+   * - whole sign-off, top, rebuild
+     - clean checkout of ``a653de3``
+     - SIGNOFF PASS (with ``--record``)
+     - +72.3 ps
+     - 0
+     - +29.6 ps, +8.6 ps at FF
+     - 0
+     - 0
+     - 3,998 (standard cells)
+     - `Whole sign-off of both levels <signoff.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

@@ -122,10 +122,88 @@ west edge while the VDD bumps start at 19 um, so the west SRAM pair has no
 VSS bump near it, and VSS has 84 feed points against 108 for VDD. The miss
 stands in ``signoff/pending`` while the grid and the bump plan are reworked.
 
+Rebuild from a clean checkout
+-----------------------------
+
+The bump plan was then moved to a 25 um checkerboard from (20, 12) um, VDD
+and VSS on alternate squares, so that every region of the die has a pad of
+each rail within about 18 um, and the M7 straps that join M6 to the M8 mesh
+went from a 10.8 um to a 5.4 um pitch for each net. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of ``a653de3`` then rebuilt both
+levels to GDS and ran the whole sign-off on the tile and the top, followed by
+the project's own checks. Both levels give SIGNOFF PASS::
+
+    SIGNOFF PASS age_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    PASS  ir           2 of 2 items passed, 264 s
+    SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - first runs (``c63d9ac``)
+     - rebuild (``a653de3``)
+   * - VSS drop
+     - 2.77 % (19.4 mV)
+     - 1.28 % (9.0 mV)
+   * - VDD drop
+     - 1.84 % (12.9 mV)
+     - 1.23 % (8.6 mV)
+   * - feed points VDD / VSS
+     - 108 / 84
+     - 231 / 213
+   * - setup at SS
+     - +91.2 ps
+     - +72.3 ps
+   * - hold at SS / FF
+     - +21.8 / +6.4 ps
+     - +29.6 / +8.6 ps
+   * - clock latency at SS, skew, port skew
+     - 321, 22.7, 16.9 ps
+     - 313, 30.7, 25.5 ps
+   * - power (typical)
+     - 142.5 mW
+     - 142.0 mW
+   * - standard-cell area
+     - 4,166 um2
+     - 3,998 um2
+
+The tile's figures are those of the first run. The top's layout moved with
+the denser M7 straps, which took routing tracks on M7, and its setup slack fell
+by 19 ps while staying well inside the period.
+
+Flat timing on the rebuild's extraction, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - stall register
+     - +167.1
+     - +207.0
+     - +515.1
+     - +89.7
+   * - weight feeders
+     - +105.9
+     - +176.1
+     - +491.2
+     - +83.3
+   * - activation feeders
+     - +313.0
+     - +172.7
+     - +598.2
+     - +72.4
+
+Skew within the compute domain, flat, is 39.1 ps at SS and 27.9 ps at FF. No
+cell is SLVT, the scan shift passes through 4 tile chains and 40 top chains,
+and no control output is unknown after reset.
+
 Not checked here
 ----------------
 
-The layouts were built from the flow of ``4e3dfe0`` with placement from the
-stages of ``a652b18``. The placement gates added later check the layout and
-do not change it, but a rebuild from a clean checkout (``make signoff``) has
-not been made yet.
+Figures through the SRAMs rest on their typical-only timing view and power
+and IR drop on their estimated 4 mW each, so those are estimates.
