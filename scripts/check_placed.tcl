@@ -246,6 +246,10 @@ proc trace_chain {chain} {
 }
 
 set database [input_file CHECK_DB [file join $place_dir placed.odb]]
+set stage [input_file CHECK_STAGE placed]
+if {$stage ni {placed routed}} {
+    error "CHECK_STAGE must be placed or routed, not $stage"
+}
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -274,21 +278,34 @@ report_check outline {
 }
 
 # utilization
+# Judged on the routed design without fill, since the tree and the last
+# repairs add several points after placement, where it is only reported.
 report_check utilization {
     set used 0
+    set fill 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            set fill [expr {$fill + $area}]
+        } else {
+            set used [expr {$used + $area}]
+        }
     }
     set core [$block getCoreArea]
     set percent [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+    set detail [format "%.1f %% of the core at the %s stage, %.0f um2 without fill" \
+        $percent $stage [expr {$used / $dbu / $dbu}]]
     if {$target_utilization eq ""} {
-        return [format "%.1f %% of the core, no target at this level" $percent]
+        return "$detail, no target at this level"
+    }
+    if {$stage eq "placed"} {
+        return [format "%s, target %.1f +- %.1f judged once routed" $detail $target_utilization $utilization_tolerance]
     }
     if {abs($percent - $target_utilization) > $utilization_tolerance} {
-        error [format "%.1f %%, target %.1f +- %.1f" $percent $target_utilization $utilization_tolerance]
+        error [format "%s, target %.1f +- %.1f" $detail $target_utilization $utilization_tolerance]
     }
-    format "%.1f %% (target %.1f +- %.1f)" $percent $target_utilization $utilization_tolerance
+    format "%s (target %.1f +- %.1f)" $detail $target_utilization $utilization_tolerance
 }
 
 # keep-outs

@@ -9,16 +9,19 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFL* DFFASR* SDF
 set macro_libraries {ss {} ff {}}
 
 # floorplan
-# The synthesized area is 1,905 um2, and 2,112 um2 once the 2,838 flops take
-# their scan twins. Repair buffers and the clock tree add 8 to 24 %, so about
-# 2,450 um2 is placed in the end, and 58 % of that sets a core of 4,240 um2.
-# The growth band maps to 54 to 62 %, and some of it comes only with the tree,
-# hence the tolerance of 5 points at placement. Die sides are multiples of
-# 0.432 um and 2.16 um so that every copy at the top lands on sites and tracks.
-set die_area {0 0 60.912 71.280}
-set core_area {0.486 0.270 60.426 71.010}
+# The outline comes from the routed standard-cell area without fill at
+# a653de3, 2,361 um2, at 58 % utilization: a core of about 4,071 um2. Die
+# sides are multiples of 0.432 um in x and 2.16 um in y so that every copy at
+# the top lands on sites and tracks, and the core stands 0.486 um and 0.27 um
+# inside them. 32 steps of 2.16 um give a core 68.58 um high, and 139 steps of
+# 0.432 um a core 59.076 um wide: 4,051 um2, so 2,361 um2 fills 58.3 % of it,
+# and the die takes 4,150 um2. The routed design without fill must hold
+# 58 +- 1 %; the placed figure, before the tree and the last repairs, is
+# reported beside it.
+set die_area {0 0 60.048 69.120}
+set core_area {0.486 0.270 59.562 68.850}
 set target_utilization 58.0
-set utilization_tolerance 5.0
+set utilization_tolerance 1.0
 set tap_distance 25
 
 # pins
@@ -29,7 +32,7 @@ set tap_distance 25
 # are in the south half, toward the drain under the spine, and the clock and
 # stall pins near the middle.
 set pin_runs {
-    {right M4 1.0 70.28 {
+    {right M4 1.0 68.12 {
         {drain_data[*]}
         {drain_read drain_addr[*]}
         {clk rst_n feed_stall feed_first feed_last}
