@@ -15,14 +15,14 @@ set macro_libraries [list \
     ff [list $sram_lib [file join $tile_dir age_tile_ff.lib]]]
 
 # floorplan
-# The width is a 3 um margin, four tile columns of 60.912 um, two plain
-# channels of 8.208 um, the 24.192 um spine and a 3 um margin, 290.304 um.
+# The width is a 3.024 um margin, four tile columns of 60.048 um, two plain
+# channels of 8.208 um, the 24.192 um spine and a 3.024 um margin, 286.848 um.
 # The height is the 56.16 um south band, a 4.32 um channel, two tile rows of
-# 71.28 um with 8.64 um between them and a 10.8 um north strip, 222.48 um.
+# 69.12 um with 8.64 um between them and a 10.8 um north strip, 218.16 um.
 # Tile corners lie on multiples of 0.432 um in x and 2.16 um in y, so that
 # sites and M4/M5 tracks line up.
-set die_area {0 0 290.304 222.48}
-set core_area {1.08 2.16 289.224 220.32}
+set die_area {0 0 286.848 218.16}
+set core_area {1.08 2.16 285.768 216.0}
 set outline_aspect {1.3 0.05}
 set target_utilization {}
 set tap_distance 25
@@ -30,28 +30,30 @@ set row_min_width 2.16
 
 # tile array
 set hardened_block age_tile
-set tile_columns {3.024 72.144 157.248 226.368}
-set tile_rows {60.48 140.4}
-set spine_x 145.152
+set tile_columns {3.024 71.28 155.52 223.776}
+set tile_rows {60.48 138.24}
+set spine_x 143.424
 set channel_limit 10.0
 
 # south band
-# Each direction's four SRAMs stand on the core's south edge as two pairs.
-# Within a pair the low word is mirrored, so both face a 6.48 um pin channel
-# with room for five hold buffers on each input. The pairs stand back to back
-# 2.16 um apart, and the ring stops sit between the two directions.
+# Each direction's four SRAMs stand on the core's south edge as two pairs,
+# the clockwise ones at the west end and the counter-clockwise ones at the
+# east end. Within a pair the low word is mirrored, so both face a 6.48 um
+# pin channel with room for five hold buffers on each input. The pairs stand
+# back to back 2.16 um apart. The middle of the band, under the spine, takes
+# the ring stops and the inject, weight and result logic beside their pins.
 set sram_master fakeram_256x64
 set sram_y 2.16
 set sram_channel 6.48
 set sram_back_gap 2.16
-set shard_buffers {u_cw_buf 3.024 u_ccw_buf 153.024}
+set shard_buffers {u_cw_buf 3.024 u_ccw_buf 201.824}
 set macro_halo 1.08
 set macro_pin_facing {fakeram_256x64 partner age_tile spine}
 
 # pins
-# The ring groups lie under the two stops and the inject, weight and result
-# groups under the east column. North pins are 1 um apart with clk on the
-# spine's centre line.
+# Every south pin lies in the middle of the band, between the two SRAM groups:
+# the ring groups first, then the inject, weight and result groups. North
+# pins are 1 um apart with clk on the spine's centre line.
 set pin_runs {
     {bottom M5 86.0 118.0 {
         {cw_in_data[*] cw_in_valid cw_in_credit}
@@ -61,12 +63,12 @@ set pin_runs {
         {ccw_in_data[*] ccw_in_valid ccw_in_credit}
         {ccw_out_data[*] ccw_out_valid ccw_out_credit}
     }}
-    {bottom M5 236.0 286.3 {
+    {bottom M5 154.0 200.8 {
         {inj_data[*] inj_valid inj_ready}
         {wgt_data[*] wgt_valid wgt_ready}
         {res_data[*] res_valid res_ready}
     }}
-    {top M5 94.152 196.152 {
+    {top M5 92.424 194.424 {
         {scan_in[*] cfg_in_data[*] cfg_in_valid cfg_rst_n cfg_clk clk rst_n scan_en cfg_out_data[*] cfg_out_valid
          scan_out[*]}
     }}
@@ -117,6 +119,7 @@ set sync_first_stage {*_sync.stage1_q*}
 # placement
 set signal_routing_layers M2-M7
 set place_density 0.55
+set ring_region {92.424 208.44 194.424 216.0}
 set place_seed 1
 set clock_wire_layer M5
 
