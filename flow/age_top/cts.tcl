@@ -27,9 +27,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options CTS_OPTIONS]
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that drives the nearest leaf of the ungated register tree. The SRAM is then
-# clocked with that leaf's registers, and its 25 fF pin loads no leaf net.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net of
+# the ungated register tree that brings its arrival closest to the mean
+# arrival of the band's registers. Its 25 fF pin then loads no leaf net.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -39,24 +39,22 @@ proc net_driver {net} {
     return NULL
 }
 
-set leaves {}
+proc clock_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# taps: every buffer output of the ungated tree, reached from clk through
+# buffers alone
+set taps {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} continue
-
-    # a leaf drives register clock pins alone, and no clock gate
-    set leaf 1
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK"
-                || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
-            set leaf 0
-        }
-    }
-    if {!$leaf} continue
-
-    # walk up to the clock port, through buffers only
-    set input [[$inst findITerm A] getNet]
-    set net $input
+    if {![string match BUF* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"
+            || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set net [[$inst findITerm A] getNet]
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -66,36 +64,103 @@ foreach inst [$block getInsts] {
         set net [[$driver findITerm A] getNet]
     }
     if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "clk"} {
-        lappend leaves $inst $input
+        lappend taps $inst [$output getNet]
     }
 }
-if {![llength $leaves]} {
-    error "no ungated leaf of the clk tree"
+if {![llength $taps]} {
+    error "no buffer in the ungated clk tree"
 }
 
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# band registers: clk registers of the top below the south tile row
+set band_top [expr {round([lindex $tile_rows 0] * [$block getDbUnitsPerMicron])}]
+set band_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[lindex [$inst getLocation] 1] < $band_top} {
+        lappend band_arrivals [clock_arrival $pin]
+    }
+}
+set band_mean [expr {[tcl::mathop::+ {*}$band_arrivals] / [llength $band_arrivals]}]
+puts [format "band registers: %d, clock arrival %.1f to %.1f ps, mean %.1f ps" [llength $band_arrivals] \
+    [tcl::mathfunc::min {*}$band_arrivals] [tcl::mathfunc::max {*}$band_arrivals] $band_mean]
+
+# The arrival at the pin is guessed from the tap's own arrival and its distance
+# at 0.6 ps/um plus 25 ps a buffer, and the six best guesses are then timed on
+# the placed wires. A tap farther than the reach of one buffer feeds a chain
+# of buffers spaced along the way, so that the clock slew limit holds.
+proc sram_chain {sram pin tap_net x y count} {
+    set block [ord::get_db_block]
+    set tap [net_driver $tap_net]
+    lassign [$tap getLocation] tap_x tap_y
+    set chain {}
+    set input_net $tap_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set name clkbuf_sram_${sram}_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] $name]
+        $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $index / double($count))}] \
+            [expr {round($tap_y + ($y - $tap_y) * $index / double($count))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        set net [odb::dbNet_create $block clknet_sram_${sram}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend chain $buffer $net
+        set input_net $net
+    }
+    $pin connect $input_net
+    return $chain
+}
+
+proc remove_chain {pin chain} {
+    $pin disconnect
+    foreach {buffer net} $chain {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+set sram_report [open [file join $route_dir reports sram_clock.rpt] w]
+puts $sram_report [format "band registers %d, mean clock arrival %.1f ps at SS" [llength $band_arrivals] $band_mean]
 foreach pin $sram_pins {
     lassign [$pin getAvgXY] found x y
-    set best ""
-    set nearest 1e18
-    foreach {leaf input} $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set best $input
-        }
-    }
     set sram [[$pin getInst] getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    set net [odb::dbNet_create $block clknet_sram_$sram]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts "$sram clock from [$best getName], [expr {$nearest / 1000.0}] um away"
+
+    set guesses {}
+    foreach {tap tap_net} $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+        set count [expr {max(1, int(ceil($distance / $sram_tap_reach)))}]
+        if {$count > 3} continue
+        set guess [expr {[clock_arrival [get_pins [$tap getName]/Y]] + 0.6 * $distance + 25.0 * $count}]
+        lappend guesses [list [expr {abs($guess - $band_mean)}] $tap_net $distance $count]
+    }
+    if {![llength $guesses]} {
+        error "no tap of the clk tree within [expr {3 * $sram_tap_reach}] um of $sram"
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $guesses] 0 5] {
+        lassign $candidate error tap_net distance count
+        set chain [sram_chain $sram $pin $tap_net $x $y $count]
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $sram/$sram_clock_pin]]
+        if {$best eq "" || abs($arrival - $band_mean) < abs([lindex $best 0] - $band_mean)} {
+            set best [list $arrival $tap_net $distance $count]
+        }
+        remove_chain $pin $chain
+    }
+    lassign $best arrival tap_net distance count
+    sram_chain $sram $pin $tap_net $x $y $count
+    set line [format "%s clock from %s, %.1f um away through %d buffers, arrival %.1f ps, %+.1f ps from the band's mean" \
+        $sram [$tap_net getName] $distance $count $arrival [expr {$arrival - $band_mean}]]
+    puts $line
+    puts $sram_report $line
 }
+close $sram_report
 global_connect
 detailed_placement
 

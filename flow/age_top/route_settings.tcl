@@ -24,10 +24,11 @@ set clock_cluster_size 32
 set clock_cluster_diameter 20
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_tap_reach 60.0
 
 # repair after the tree
 set setup_margin 10
-set hold_margin 2
+set hold_margin -0.01
 
 # routing
 set clock_routing_layers M5-M7
