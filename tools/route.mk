@@ -41,16 +41,18 @@ ROUTE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_ROUTE := build/age_tile/route
 $(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
-$(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/route.odb flow/age_tile/fill.json $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/eco.odb flow/age_tile/fill.json $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,views_ss,views,age_tile_ss.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ss))
 $(eval $(call route_stage,age_tile,views_ff,views,age_tile_ff.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ff))
 $(eval $(call route_stage,age_tile,views_tt,views,age_tile_tt.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=tt))
 $(eval $(call route_gds,age_tile,$(ROUTE_LEFS),$(ROUTE_GDS)))
 $(TILE_ROUTE)/final.def $(TILE_ROUTE)/final.v $(TILE_ROUTE)/final.spef $(TILE_ROUTE)/age_tile.lef: $(TILE_ROUTE)/final.odb
 
-.PHONY: cts-tile route-tile gds-tile views-tile layout
+.PHONY: cts-tile route-tile eco-tile gds-tile views-tile layout
 cts-tile: $(TILE_ROUTE)/cts.odb
 route-tile: $(TILE_ROUTE)/route.odb
+eco-tile: $(TILE_ROUTE)/eco.odb
 gds-tile: $(TILE_ROUTE)/final.gds
 TILE_ROUTE_VIEWS := $(TILE_ROUTE)/age_tile.lef $(addprefix $(TILE_ROUTE)/age_tile_,ss.lib ff.lib tt.lib)
 views-tile: $(TILE_ROUTE_VIEWS) $(TILE_ROUTE)/final.v
@@ -60,18 +62,48 @@ TOP_ROUTE := build/age_top/route
 TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
 $(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),))
-$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/route.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/eco.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
 $(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
 $(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
 $(eval $(call route_stage,age_top,views_tt,views,age_top_tt.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=tt))
 $(eval $(call route_gds,age_top,$(ROUTE_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(TILE_ROUTE)/age_tile.lef,$(ROUTE_GDS) $(TILE_ROUTE)/final.gds))
 $(TOP_ROUTE)/final.def $(TOP_ROUTE)/final.v $(TOP_ROUTE)/final.spef $(TOP_ROUTE)/age_top.lef: $(TOP_ROUTE)/final.odb
 
-.PHONY: cts-top route-top gds-top views-top
+.PHONY: cts-top route-top eco-top gds-top views-top
 cts-top: $(TOP_ROUTE)/cts.odb
 route-top: $(TOP_ROUTE)/route.odb
+eco-top: $(TOP_ROUTE)/eco.odb
 gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
 # both levels to GDS, the tile first since the top reads its views and layout
 layout: gds-tile gds-top
+
+# floorplan, scan and utilization checks on the routed design before fill
+define routed_check
+check-routed-$(2): build/$(1)/route/eco.odb
+	CHECK_LEVEL=$(1) CHECK_STAGE=routed CHECK_DB=build/$(1)/route/eco.odb $(LAYPNR) -threads 1 -no_init -exit \
+	    scripts/check_placed.tcl > build/$(1)/route/logs/check.log 2>&1; status=$$$$?; \
+	    grep -E '^(PASS|FAIL) |checks? (passed|failed)|^Error' build/$(1)/route/logs/check.log; exit $$$$status
+endef
+$(eval $(call routed_check,age_tile,tile))
+$(eval $(call routed_check,age_top,top))
+
+.PHONY: check-routed check-routed-tile check-routed-top check-routed-selftest
+check-routed: check-routed-tile check-routed-top
+
+# the same check on the routed tile against a target of 52 %, which must fail
+ROUTED_SELFTEST_DIR ?= build/flow_selftest/utilization_off_target
+check-routed-selftest: build/age_tile/route/eco.odb
+	rm -rf $(ROUTED_SELFTEST_DIR)
+	mkdir -p $(ROUTED_SELFTEST_DIR)
+	cp -r flow scripts signoff $(ROUTED_SELFTEST_DIR)/
+	sed -i 's/^set target_utilization 58.0/set target_utilization 52.0/' $(ROUTED_SELFTEST_DIR)/flow/age_tile/settings.tcl
+	grep -q '^set target_utilization 52.0' $(ROUTED_SELFTEST_DIR)/flow/age_tile/settings.tcl
+	@cd $(ROUTED_SELFTEST_DIR) && CHECK_LEVEL=age_tile CHECK_STAGE=routed CHECK_DB=$(CURDIR)/build/age_tile/route/eco.odb \
+	    $(LAYPNR) -threads 1 -no_init -exit scripts/check_placed.tcl > check.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "utilization_off_target: the routed check passed on a bad input"; exit 1; fi; \
+	    if ! grep -q '^FAIL utilization: .*target 52.0 +- 1.0' check.log; then \
+	        echo "utilization_off_target: the routed check failed, but not on utilization"; tail -n 20 check.log; exit 1; fi; \
+	    echo "utilization_off_target: the routed check failed as expected: $$(grep -m 1 '^FAIL utilization' check.log)"
