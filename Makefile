@@ -5,16 +5,16 @@
 
 all: test
 
--include mk/stamp.mk
--include tools/sim.mk
--include tools/synth.mk
--include tools/equiv.mk
--include tools/pnr.mk
--include tools/route.mk
--include tools/own_sim.mk
--include model/model.mk
--include mk/checks.mk
--include mk/own_checks.mk
+include mk/stamp.mk
+include tools/sim.mk
+include tools/synth.mk
+include tools/equiv.mk
+include tools/pnr.mk
+include tools/route.mk
+include tools/own_sim.mk
+include model/model.mk
+include mk/checks.mk
+include mk/own_checks.mk
 
 clean:
 	rm -rf build/*
