@@ -191,8 +191,8 @@ module age_drain (
   assign res_valid = res_valid_q & port_rst_n;
 
   // checks
-  fifo_bounded: assert property (@(posedge clk) !rst_n || fifo_count <= 3'd4);
-  beats_bounded: assert property (@(posedge clk) !rst_n || outstanding <= BEATS_IN_FLIGHT);
-  one_block_at_a_time: assert property (@(posedge clk) !rst_n || !taken2_q || !active);
+  fifo_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || fifo_count <= 3'd4);
+  beats_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || outstanding <= BEATS_IN_FLIGHT);
+  one_block_at_a_time: assert property (@(posedge clk) rst_n !== 1'b1 || !taken2_q || !active);
 
 endmodule

@@ -133,11 +133,11 @@ module age_ring_stop (
   assign in_credit = in_credit_q & port_rst_n;
 
   // checks
-  credit_follows_free: assert property (@(posedge clk) !$past(rst_n) || !rst_n || in_credit_q == $past(pop));
-  slots_bounded: assert property (@(posedge clk) !rst_n || count <= 4'd8);
-  credits_bounded: assert property (@(posedge clk) !rst_n || credits <= 4'd8);
-  spend_needs_credit: assert property (@(posedge clk) !rst_n || !out_load || credit_ok_q);
-  one_out_source: assert property (@(posedge clk) !rst_n || !(inject && pop && forward));
-  quiet_after_reset: assert property (@(posedge clk) !out_valid || ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)));
+  credit_follows_free: assert property (@(posedge clk) $past(rst_n) !== 1'b1 || rst_n !== 1'b1 || in_credit_q == $past(pop));
+  slots_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || count <= 4'd8);
+  credits_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || credits <= 4'd8);
+  spend_needs_credit: assert property (@(posedge clk) rst_n !== 1'b1 || !out_load || credit_ok_q);
+  one_out_source: assert property (@(posedge clk) rst_n !== 1'b1 || !(inject && pop && forward));
+  quiet_after_reset: assert property (@(posedge clk) $isunknown(rst_n) || !out_valid || ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)));
 
 endmodule

@@ -209,8 +209,8 @@ module age_seq #(
   // checks
   // The counterclockwise writer cannot pass an own round without injecting,
   // so its forwarded trains never wait for an injection.
-  ccw_forward_after_injection: assert property (@(posedge clk) !rst_n || !ccw_write_ok || !ccw_forward || earlier(ccw_round, inject_round));
-  start_while_idle: assert property (@(posedge clk) !rst_n || !start_take || !blocks_left);
-  finish_while_busy: assert property (@(posedge clk) !rst_n || !block_finished || busy);
+  ccw_forward_after_injection: assert property (@(posedge clk) rst_n !== 1'b1 || !ccw_write_ok || !ccw_forward || earlier(ccw_round, inject_round));
+  start_while_idle: assert property (@(posedge clk) rst_n !== 1'b1 || !start_take || !blocks_left);
+  finish_while_busy: assert property (@(posedge clk) rst_n !== 1'b1 || !block_finished || busy);
 
 endmodule

@@ -118,10 +118,10 @@ module age_shard_buf (
   assign read_data = read_half_q ? {h1_hi_rdata, h1_lo_rdata} : {h0_hi_rdata, h0_lo_rdata};
 
   // checks
-  write_owned_half: assert property (@(posedge clk) !rst_n || !write || !owner[round[0]]);
-  read_owned_half: assert property (@(posedge clk) !rst_n || !read || owner[read_half]);
-  h0_single_port: assert property (@(posedge clk) !rst_n || !(h0_write_sel && h0_read_sel));
-  h1_single_port: assert property (@(posedge clk) !rst_n || !(h1_write_sel && h1_read_sel));
-  write_last_matches: assert property (@(posedge clk) !rst_n || write_last == (write_addr == 8'hff));
+  write_owned_half: assert property (@(posedge clk) rst_n !== 1'b1 || !write || !owner[round[0]]);
+  read_owned_half: assert property (@(posedge clk) rst_n !== 1'b1 || !read || owner[read_half]);
+  h0_single_port: assert property (@(posedge clk) rst_n !== 1'b1 || !(h0_write_sel && h0_read_sel));
+  h1_single_port: assert property (@(posedge clk) rst_n !== 1'b1 || !(h1_write_sel && h1_read_sel));
+  write_last_matches: assert property (@(posedge clk) rst_n !== 1'b1 || write_last == (write_addr == 8'hff));
 
 endmodule

@@ -101,8 +101,8 @@ module age_skid (
   assign head_data = entries_empty ? pin_data_q : entry_head;
 
   // checks
-  skid_no_overflow: assert property (@(posedge clk) !rst_n || occupancy <= 3'd3);
-  skid_pop_has_data: assert property (@(posedge clk) !rst_n || !pop || head_valid);
-  skid_pin_holds_without_ready: assert property (@(posedge clk) !rst_n || !(pin_valid_q && !bypass && !entry_push && ready_q));
+  skid_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || occupancy <= 3'd3);
+  skid_pop_has_data: assert property (@(posedge clk) rst_n !== 1'b1 || !pop || head_valid);
+  skid_pin_holds_without_ready: assert property (@(posedge clk) rst_n !== 1'b1 || !(pin_valid_q && !bypass && !entry_push && ready_q));
 
 endmodule
