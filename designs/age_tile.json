@@ -33,6 +33,7 @@
       "rtl/age_seq.v",
       "rtl/age_cfg_ring.v",
       "rtl/age_top.v",
+      "tb/macros/fakeram_256x64.sv",
       "tb/age_ref_pkg.sv",
       "tb/age_tb_pkg.sv",
       "tb/age_tb_core.sv",

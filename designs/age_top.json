@@ -25,6 +25,7 @@
   "bench": {
     "top": "age_tb",
     "files": [
+      "tb/macros/fakeram_256x64.sv",
       "tb/age_ref_pkg.sv",
       "tb/age_tb_pkg.sv",
       "tb/age_tb_core.sv",

@@ -318,6 +318,16 @@ written, and back to the writer when the array has read its 256th feature.
 The other side may use the half from the next cycle. A
 single-port SRAM therefore never sees a read and a write in one cycle.
 
+Both SRAMs of a half share one enable. It is asserted only in a cycle in which
+a flit is written into the half, or in which the array reads a feature from
+it. A flit is written into a half while the writer owns it and the writer's
+round uses it, and a feature is read while the array owns it. In every other
+cycle the enable is low, including the cycles in which the owner of the half
+has nothing to write or read. The access takes place at the rising edge that
+ends the cycle. Between compute resets each SRAM is therefore written at
+addresses 0 to 255 in order and then read at addresses 0 to 255 in order,
+once for every round that uses its half.
+
 Order rules
 ~~~~~~~~~~~
 

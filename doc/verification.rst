@@ -7,9 +7,11 @@ core's ring stop and shard buffers, and a host drives the register ring. The
 bench checks what is seen at the ports against a reference model written from
 the Anglesite-AGE interface specification. It never looks inside the design,
 overrides no parameter and writes no file, so the same bench runs on RTL and on
-netlists. The tile ``age_tile`` is checked where it stands, as ``dut.u_tile0``
-to ``dut.u_tile7``, and also by a small bench of its own (see `Tile bench`_)
-for the port timing that the top never exercises.
+netlists. Its one check below the ports is made by the SRAM model that it
+supplies, at the model's own pins (see `SRAM accesses`_). The tile
+``age_tile`` is checked where it stands, as ``dut.u_tile0`` to
+``dut.u_tile7``, and also by a small bench of its own (see `Tile bench`_) for
+the port timing that the top never exercises.
 
 Bench structure
 ---------------
@@ -43,7 +45,9 @@ Bench structure
    * - ``tb/age_tile_tb.sv``
      - bench of ``age_tile`` alone: feed, drain windows, rows offered in reset
    * - ``tb/macros/fakeram_256x64.sv``
-     - SRAM model for the project's own runs (a write replaces the word)
+     - SRAM model (a write replaces the word) and its access order check;
+       listed with the bench's files, so the sign-off command's runs use it
+       in place of the kit's model
 
 The clock ``clk`` takes its period from ``+period_ns`` (0.893 ns by default)
 and ``cfg_clk`` runs at 5 ns with a phase that drifts against ``clk``. The core
@@ -86,7 +90,8 @@ Checks
 A domain counts as in reset from the fall of its pin until the third rising
 edge of its clock after the pin rises, and the first cycle after that edge is
 the first cycle after release. The bench models each three-flop release to
-know this window, with one more flop for the first cycle after release.
+know this window, with one more flop for the first cycle after release. Both
+reset pins fall at time 0.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +138,9 @@ know this window, with one more flop for the first cycle after release.
        read comes back as one response; nothing else appears
    * - registers
      - values read back in each run, as listed under `Runs`_
+   * - SRAM accesses
+     - each shard-buffer SRAM enabled only to write a flit or to read a
+       feature for the array (see `SRAM accesses`_)
 
 A forwarded flit is taken as unblocked when it is not the first flit of its
 train, the previous flit of the train left on the out-link no later than two
@@ -149,7 +157,24 @@ credit timing is checked for forwarded flits only. Reads of ``STATUS`` and
 and of ``BLOCKS_DONE`` in the three after a compute reset starts, may return
 any value and are never checked. The rule that
 the stall register reaches every tile enable in one cycle is checked by an
-assertion inside the RTL.
+assertion inside the RTL. The RTL's assertions skip every clock edge at which
+the synchronized reset is low or unknown, so a synchronizer that has not yet
+seen its pin does not make them fire.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+The SRAM model checks the rule of the interface specification (section Shard
+buffer halves) that a shard-buffer SRAM is enabled only in a cycle in which a
+flit is written into it or a feature is read from it for the array. From the
+release of the compute reset on, every instance expects at its pins writes of
+addresses 0 to 255 in order, then reads of 0 to 255 in order, and so on. An
+enable in a cycle with no such access repeats an address, skips one or goes
+the wrong way, and fails the run at the access after it at the latest.
+``age_tb`` turns the check on and tells the model in which cycles ``clk``'s
+domain is in reset. Accesses in reset are not checked, and the order starts
+again at a write of address 0 after each compute reset. The other benches that
+use the model leave the check off.
 
 Runs
 ----
@@ -282,7 +307,8 @@ last row of the block before. During each, rows are offered with
 be taken, so the bank must still hold the previous block afterwards. The run
 fails if fewer than 24 blocks, 240 checked cycles or 24 window edges are seen,
 or after 5,000 cycles. The sign-off command runs it for the tile as an extra
-bench with ``+seed=1`` and ``+seed=2``.
+bench with ``+seed=1`` and ``+seed=2``, and ``make test`` runs the same two
+runs in both simulators.
 
 Results
 -------
@@ -303,33 +329,31 @@ every run together, including the tile bench for ``age_tile``.
      - 148 of 148
      - 6 of 6
    * - mutants caught, all modules
-     - 29 of 30 (one replaced as proved equivalent)
+     - 30 of 30 (one more replaced as proved equivalent)
      - 30 of 30
    * - mutants caught, control logic
      - 20 of 20
      - 20 of 20 (two redrawn as scan-mode or idle-only changes)
 
-The survivor at the top, ``u_cw_buf.u_h0_hi.enable`` stuck at 1 at the
-``ce_in`` of the low SRAM of half A, cannot be caught. While the writer owns
-the half, the SRAM then writes the current data at the write pointer in every
-cycle. That address is written again with its own flit before the pointer
-moves on, and the half passes to the array in the cycle of its last write, so
-no word that the array reads ever changes.
+The top's mutant figures are from ``make mutants-top`` on the working tree
+of 22 December 2026, with the SRAM access check in place. Before that check,
+``u_cw_buf.u_h0_hi.enable`` stuck at 1 survived, because no word that the
+array reads ever changes under it. The SRAM then writes the current data at
+the write pointer in every cycle, and that address is written again with its
+own flit before the pointer moves on. The SRAM access check now catches it,
+first in ``+test=cfg_chain``.
 
 Known weaknesses
 ----------------
 
-* The RTL's concurrent assertions are written as ``!rst_n || ...``, so they
-  fire at the first clock edge if the reset pin falls exactly at time 0,
-  while the synchronizer output is still unknown. The benches assert the
-  resets a little after time 0 to avoid this.
 * A freed slot is seen at the ports only for a forwarded flit, so the credit
   timing of a flit that ends at this core is checked by the ring stop model
   and the RTL's own assertion, not by the bench.
 * ``credits above the slot count`` is checked at the links of the core under
   test only. The seven neighbours are models.
-* The tile bench runs only through the sign-off command's coverage and mutant
-  checks, not through ``make test``.
+* An SRAM enable in a cycle with no access is seen only through the access
+  after it, so one in the last cycles before a compute reset or before the
+  end of a run goes unseen.
 * The flat timing groups start at the stall register and the activation and
   weight broadcast registers. The first and last flags, the drain controls and
   the drain data are timed by the top's sign-off against the tile's timing
@@ -338,12 +362,17 @@ Known weaknesses
 Running
 -------
 
-``make test`` builds the bench and runs every entry of the bench's plusargs in
-``designs/age_top.json`` in both simulators, with output under
-``build/sim/``, and fails when any run fails. ``make test-verilator`` runs
-them in Verilator alone. The sign-off command runs the same list from the same
-file with ``signoff run signoff/age_top.toml --only design,bench``, and the
-tile bench with the coverage and mutant checks of ``signoff/age_tile.toml``.
-The eleven runs take about 2 seconds together in Verilator on the RTL.
+``make test`` builds both benches and runs them in both simulators, and fails
+when any run fails. The top's bench runs every entry of the bench's plusargs
+in ``designs/age_top.json``, with output under ``build/sim/``. The tile bench
+runs the plusargs of its ``[[extra_bench]]`` entry in
+``signoff/age_tile.toml``, with output under ``build/sim/tile/``.
+``make test-verilator`` runs both in Verilator alone. The sign-off command
+runs the top's list from the same file with
+``signoff run signoff/age_top.toml --only design,bench``, and the tile bench
+with the coverage and mutant checks of ``signoff/age_tile.toml``. In
+``make test`` on the working tree of 22 December 2026 the eleven runs of the
+top took about 1 second together in Verilator on the RTL, and the two tile
+runs a few hundredths of a second.
 
 The simulators and their options are described in ``tools/README.rst``.

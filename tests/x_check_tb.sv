@@ -8,8 +8,10 @@ module x_check_tb;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic rst_n;
-  logic cfg_rst_n;
+  // Both resets are low from time 0 with no falling edge, so the
+  // synchronizers stay unknown until the first edge of their clocks.
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
 
   logic [127:0] cw_in_data = '0;
   logic         cw_in_valid = 1'b0;
@@ -184,12 +186,7 @@ module x_check_tb;
     cfg_bytes += cfg_out_valid === 1'b1;
 
   initial begin
-    // both resets fall just after time 0 rather than at it, so that the
-    // synchronizers see a falling edge before the first clock edge
     $timeformat(-9, 3, " ns", 12);
-    #0.1;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
     repeat (4) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
