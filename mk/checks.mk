@@ -69,3 +69,12 @@ runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_pictu
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
 	    > build/age_top/route/picture.log 2>&1 || { tail -n 20 build/age_top/route/picture.log; exit 1; }
 	convert build/age_top/route/age_top_routed.png -resize 640x -colors 64 -strip $@
+
+# cells that layout added to each level, by repair and by where their chains end
+.PHONY: repair-buffers
+repair-buffers: build/age_tile/route/final.v build/age_top/route/final.v
+	@mkdir -p build/own
+	python3 scripts/repair_buffers.py --synth build/age_tile/synth/synth.v --netlist build/age_tile/route/final.v \
+	    --report build/own/repair_buffers_tile.rpt
+	python3 scripts/repair_buffers.py --synth build/age_top/synth/synth.v --netlist build/age_top/route/final.v \
+	    --report build/own/repair_buffers_top.rpt
