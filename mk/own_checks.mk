@@ -83,14 +83,18 @@ define expect_failure
 	@echo "$(1): failed as expected"
 endef
 
-# the edited top netlists no longer match the parasitics, so they are timed
-# without them
+# the edited netlists no longer match the parasitics, so they are timed without
+# them
 flat-timing-selftest:
-	@mkdir -p $(SELFTEST_OUT)/stall_chain $(SELFTEST_OUT)/no_stall_register
+	@mkdir -p $(addprefix $(SELFTEST_OUT)/,stall_chain no_stall_register extra_tile_port tied_address_bit)
 	python3 tests/cases/delay_chain.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/stall_chain/top.v age_top u_tile5 feed_stall 60
-	$(call expect_failure,stall_chain,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/stall_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,flat timing at ss: FAIL)
+	$(call expect_failure,stall_chain,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/stall_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,flat timing at ss: stall setup FAIL)
 	sh tests/cases/renamed_stall.sh $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/no_stall_register/top.v
 	$(call expect_failure,no_stall_register,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/no_stall_register/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,no register matches)
+	python3 tests/cases/extra_tile_port.py $(FLAT_TILE_NETLIST) $(SELFTEST_OUT)/extra_tile_port/tile.v feed_spare
+	$(call expect_failure,extra_tile_port,flat-timing-ss FLAT_TILE_NETLIST=$(SELFTEST_OUT)/extra_tile_port/tile.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,in no flat timing group: feed_spare)
+	python3 tests/cases/tied_tile_pin.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/tied_address_bit/top.v age_top u_tile3 drain_addr 1
+	$(call expect_failure,tied_address_bit,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/tied_address_bit/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,address setup FAIL no path through u_tile3/drain_addr.1.)
 
 clock-skew-selftest:
 	@mkdir -p $(SELFTEST_OUT)/clock_chain

@@ -116,7 +116,7 @@ foreach cell [all_registers -cells] {
     }
 }
 
-proc feeder_registers {pattern} {
+proc registers_matching {pattern} {
     set found [dict values [dict filter $::top_registers key $pattern]]
     if {![llength $found]} {
         error "no register matches $pattern"
@@ -124,10 +124,46 @@ proc feeder_registers {pattern} {
     return $found
 }
 
+# groups: name, direction, start registers in the top, tile pins
+# the drain data starts at each tile's own registers
 set groups [list \
-    stall [feeder_registers {u_feeder.stall_q*}] feed_stall \
-    weight [feeder_registers {u_feeder.wgt_q*}] {feed_wgt[*]} \
-    activation [feeder_registers {u_feeder.act_q*}] {feed_act[*]}]
+    stall in [registers_matching {u_feeder.stall_q*}] feed_stall \
+    first in [registers_matching {u_feeder.first_q*}] feed_first \
+    last in [registers_matching {u_feeder.last_q*}] feed_last \
+    weight in [registers_matching {u_feeder.wgt_q*}] {feed_wgt[*]} \
+    activation in [registers_matching {u_feeder.act_q*}] {feed_act[*]} \
+    reset in [registers_matching {u_rst_sync.stage3_q*}] rst_n \
+    read in [registers_matching {u_drain.read_q*}] drain_read \
+    address in [registers_matching {u_drain.addr_q*}] {drain_addr[*]} \
+    drain out {} {drain_data[*]}]
+
+# every data pin of the tile in a group
+# clk is the clock, and scan_en, scan_in and scan_out carry only the shift mode's
+# data, so they are left out. func.sdc holds scan_en at 0, and the scan shift
+# simulation checks the chains.
+set grouped {}
+foreach {group direction starts tile_pins} $groups {
+    set pins [get_pins -quiet u_tile0/$tile_pins]
+    if {![llength $pins]} {
+        error "no age_tile pin matches $tile_pins"
+    }
+    foreach pin $pins {
+        dict set grouped [get_full_name $pin] $group
+    }
+}
+set ungrouped {}
+foreach pin [get_pins u_tile0/*] {
+    set name [string range [get_full_name $pin] [string length u_tile0/] end]
+    if {[regexp {^(clk|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$} $name]} {
+        continue
+    }
+    if {![dict exists $grouped u_tile0/$name]} {
+        lappend ungrouped $name
+    }
+}
+if {[llength $ungrouped]} {
+    error "age_tile pins in no flat timing group: [join $ungrouped {, }]"
+}
 
 set report [open $report_file w]
 puts $report "corner $corner, clocks $clocks"
@@ -136,34 +172,130 @@ puts $report "tile netlist $tile_netlist"
 puts $report "top parasitics [expr {$top_spef eq "" ? "none" : $top_spef}]"
 puts $report "tile parasitics [expr {$tile_spef eq "" ? "none" : $tile_spef}]"
 puts $report "constraints $sdc_file"
+puts $report "endpoints are counted once for each tile they are reached from"
 puts $report ""
-puts $report [format "%-10s %-5s %8s %9s %10s  %s" group check starts endpoints "slack ps" "worst endpoint"]
+puts $report [format "%-10s %-5s %6s %9s %10s  %-6s %s" group check starts endpoints "slack ps" at "worst endpoint"]
 
-# every path from the group's registers that enters a tile, one per endpoint
+# facts of each path
+# They are read at once, because the next search frees the paths. A path
+# crosses the tile pin whose inner net holds its first leaf pin inside a tile on
+# the way in, or its last one on the way out.
+proc path_facts {paths direction} {
+    set facts {}
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set start [get_full_name [get_property $path startpoint]]
+        set names [lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+        set inside [lsearch -all -inline -regexp $names {^u_tile\d+/}]
+        set leaf [lindex $inside [expr {$direction eq "in" ? 0 : "end"}]]
+        lappend facts [dict create tile [lindex [split $leaf /] 0] leaf $leaf \
+            start [string range $start 0 [string last / $start]-1] endpoint [get_full_name $endpoint] \
+            role [$path check_role] at [get_property $endpoint lib_pin_name] slack [get_property $path slack]]
+    }
+    return $facts
+}
+
+proc listed {names} {
+    set shown [join [lrange $names 0 3] {, }]
+    if {[llength $names] > 4} {
+        append shown " and [expr {[llength $names] - 4}] more"
+    }
+    return $shown
+}
+
+# every path that crosses the group's tile pins, one per endpoint and tile
+# Inputs are searched from the group's registers in one pass. Outputs are
+# searched tile by tile, because the drain data of all tiles ends at the same
+# select registers. A tile pin that no path was seen to cross gets a search of
+# its own and must have a path.
 set failures 0
+set checks 0
 set worst_paths {}
-foreach {group starts tile_pins} $groups {
-    set through [get_pins [lmap tile $tiles { string cat $tile / $tile_pins }]]
-    foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -from $starts -through $through -path_delay $delay \
-            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-        set reached {}
-        set worst ""
-        set worst_endpoint ""
-        foreach path $paths {
-            set endpoint [get_full_name [get_property $path endpoint]]
-            dict incr reached [lindex [split $endpoint /] 0]
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set worst_endpoint $endpoint
+foreach {group direction starts tile_pins} $groups {
+    set group_pins {}
+    set inner {}
+    foreach tile $tiles {
+        foreach pin [get_pins $tile/$tile_pins] {
+            set name [get_full_name $pin]
+            dict set group_pins $name $pin
+            foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+                dict lappend inner [get_full_name $leaf] $name
             }
         }
+    }
+    if {$direction eq "in"} {
+        set from [list -from $starts]
+        set searches [list [list -through [dict values $group_pins]]]
+    } else {
+        set from {}
+        set searches [lmap tile $tiles { list -through [get_pins $tile/$tile_pins] }]
+    }
+
+    foreach {check delay} {setup max hold min} {
+        incr checks
+        set facts {}
+        foreach search $searches {
+            lappend facts {*}[path_facts [find_timing_paths {*}$from {*}$search -path_delay $delay \
+                -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] $direction]
+        }
+        set crossed {}
+        foreach fact $facts {
+            set leaf [dict get $fact leaf]
+            if {[dict exists $inner $leaf] && [llength [dict get $inner $leaf]] == 1} {
+                dict set crossed [lindex [dict get $inner $leaf] 0] 1
+            }
+        }
+        set uncrossed {}
+        dict for {name pin} $group_pins {
+            if {[dict exists $crossed $name]} {
+                continue
+            }
+            set single [path_facts [find_timing_paths {*}$from -through $pin -path_delay $delay \
+                -group_path_count 1 -endpoint_path_count 1] $direction]
+            if {[llength $single]} {
+                lappend facts {*}$single
+            } else {
+                lappend uncrossed $name
+            }
+        }
+
+        set reached {}
+        set seen_starts {}
+        set roles {}
+        set endpoint_pins {}
+        set worst ""
+        set worst_endpoint ""
+        foreach fact $facts {
+            dict with fact {
+                dict set reached $tile $endpoint 1
+                dict set seen_starts $start 1
+                dict set roles $role 1
+                dict set endpoint_pins $at 1
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                    set worst_endpoint $endpoint
+                }
+            }
+        }
+        set paths [llength $facts]
+        set endpoints 0
+        foreach tile [dict keys $reached] {
+            incr endpoints [dict size [dict get $reached $tile]]
+        }
         set unreached [lmap tile $tiles { if {[dict exists $reached $tile]} continue; set tile }]
-        if {![llength $paths]} {
+
+        set unused [lmap start $starts {
+            if {[dict exists $seen_starts [get_full_name $start]]} continue
+            get_full_name $start
+        }]
+        if {!$paths} {
             set verdict "FAIL no path found"
         } elseif {[llength $unreached]} {
-            set verdict "FAIL no path into [join $unreached {, }]"
+            set verdict "FAIL no path through [listed $unreached]"
+        } elseif {[llength $uncrossed]} {
+            set verdict "FAIL no path through [listed $uncrossed]"
+        } elseif {[llength $unused]} {
+            set verdict "FAIL no path from [listed $unused]"
         } elseif {$worst < 0} {
             set verdict FAIL
         } else {
@@ -171,27 +303,29 @@ foreach {group starts tile_pins} $groups {
         }
         if {[string match FAIL* $verdict]} {
             incr failures
+            puts "flat timing at $corner: $group $check $verdict"
         }
+        set role [expr {[dict size $roles] ? [join [lsort [dict keys $roles]] /] : $check}]
         set shown [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
-        puts $report [format "%-10s %-5s %8d %9d %10s  %s  %s" \
-            $group $check [llength $starts] [llength $paths] $shown $worst_endpoint $verdict]
-        if {[llength $paths]} {
-            lappend worst_paths $group $check $starts $through $delay
+        puts $report [format "%-10s %-5s %6d %9d %10s  %-6s %s  %s" $group $role [dict size $seen_starts] \
+            $endpoints $shown [join [lsort [dict keys $endpoint_pins]] ,] $worst_endpoint $verdict]
+        if {$paths} {
+            lappend worst_paths $group $check $from [dict values $group_pins] $delay
         }
     }
 }
 
 # worst path of each group
-foreach {group check starts through delay} $worst_paths {
+foreach {group check from through delay} $worst_paths {
     puts $report "\n$group $check"
     close $report
-    report_checks -from $starts -through $through -path_delay $delay -fields {slew cap fanout} -digits 1 \
+    report_checks {*}$from -through $through -path_delay $delay -fields {slew cap fanout} -digits 1 \
         >> $report_file
     set report [open $report_file a]
 }
 
 if {$failures} {
-    puts $report "flat timing at $corner: FAIL ($failures of [expr {[llength $groups] / 3 * 2}] checks)"
+    puts $report "flat timing at $corner: FAIL ($failures of $checks checks)"
 } else {
     puts $report "flat timing at $corner: PASS"
 }
