@@ -100,11 +100,13 @@ set mesh_offset 2.0
 # bumps
 # The pads of both rails stand on one 25 um grid and alternate like a
 # checkerboard, VDD where column plus row is even. Each rail then has a pad
-# within 25 um of every point between the outer pads, which stand 12 to 20 um
-# inside the die edges. A 16 um pad feeds every strap of its rail under it,
-# so each bump becomes several feed points on M9.
+# within 25 um of every point between the outer pads. Nine rows fit the
+# 218.16 um height with the outer ones 9 um inside the south and north edges,
+# and eleven columns stand 17 to 20 um inside the west and east edges. A 16 um
+# pad feeds every strap of its rail under it, so each bump becomes several
+# feed points on M9.
 set bump_pitch 25.0
-set bump_origin {20.0 12.0}
+set bump_origin {20.0 9.0}
 set bump_pad 16.0
 
 # scan
