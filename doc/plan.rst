@@ -31,7 +31,7 @@ drain, the sequencer and the register ring.
      - ``u_tile0`` to ``u_tile7``
      - 11,899 each
      - 14,261 each
-     - 52,000
+     - 24,000
    * - top
      - ``age_top``
      - one
@@ -42,10 +42,14 @@ drain, the sequencer and the register ring.
 The cell limits are the specification's and apply to the synthesized
 netlist. The top is synthesized with the tile as a black box, so its own count
 excludes the tiles. Layout counts exclude taps and fill, and include the
-buffers that repair and the clock tree add. The plan had estimated 26,000
-cells for each tile and 220,000 in all. The tile came out at about half of
-that, so the whole design is about half the planned size, and no logic is
-added to reach it.
+buffers that repair and the clock tree add.
+
+The planned size is about 12,000 cells for each tile and about 106,000 in all.
+A tile holds 2,838 flops and 32 INT8 multipliers with their adders and INT32
+accumulators, and synthesis maps that to 11,899 cells. An earlier estimate of
+26,000 cells for each tile and 220,000 in all was about twice what this logic
+maps to. No logic is added for size, and the tile's limit of
+24,000 cells is twice the corrected estimate.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +132,8 @@ Sizing parameter
 With 2, the shadow bank holds a finished block while the next one
 accumulates, and a block takes 2,048 cycles. With 1 the array stops for about
 64 drain cycles per block. The value is 2. In the first synthesis two banks
-gave 106,131 cells in all and one bank 96,938, so two banks come nearer
-220,000, and only two banks meet the specification's goal of 2,048 cycles per
-block. Every size in this plan is for two banks.
+gave 106,131 cells in all and one bank 96,938, and only two banks meet the
+specification's goal of 2,048 cycles per block. Every size in this plan is for two banks.
 
 Clocks, modes and corners
 -------------------------
@@ -232,9 +235,10 @@ own.
 Floorplan
 ---------
 
-The sizes below were re-derived from the first synthesis, before the first
-placement. The plan had sized the tile at 72 by 85 um from 26,000 estimated
-cells.
+The tile's outline comes from the measured routed cell area of an earlier
+layout, and the top's outline from the tile, the channels, the spine and the
+south band. Both are locked by the specification's die-area goals of
+4,170 um2 for the tile and 63,000 um2 for the top.
 
 Tile
 ~~~~
@@ -247,51 +251,48 @@ Tile
      - derivation
    * - cells
      - 11,899
-     - first synthesis
-   * - synthesized area
-     - 1,905 um2
-     - first synthesis
-   * - synthesized area with scan flops
-     - 2,112 um2
-     - 2,838 flops as their ``SDFH`` twins
-   * - placed area
-     - 2,450 um2
-     - 16 %, the middle of the 8 to 24 % that repair, hold buffers and the
-       clock tree add on ASAP7
+     - synthesis
+   * - routed cell area without fill
+     - 2,361 um2
+     - the routed tile of the earlier 60.912 by 71.280 um outline, at
+       ``a653de3``
    * - core
-     - 59.94 by 70.74 um, 4,240 um2
-     - 2,450 / 0.58 = 4,224 um2, rounded up to the grid
+     - 59.076 by 68.580 um, 4,051 um2
+     - 2,361 / 0.58 = 4,071 um2, on the site and track grid
    * - die
-     - 60.912 by 71.280 um
-     - core and margins, sides on multiples of 0.432 um and 2.16 um so that
-       every copy lands on sites and M4/M5 tracks at the top
-   * - utilization over the growth range
-     - 54 to 62 %
-     - 2,281 to 2,619 um2 placed
+     - 60.048 by 69.120 um, 4,150 um2
+     - the core with margins of 0.486 um in x and 0.27 um in y, sides on
+       multiples of 0.432 um and 2.16 um so that every copy lands on sites
+       and M4/M5 tracks at the top
+   * - utilization, routed without fill
+     - 58 +- 1 %
+     - judged by the routed floorplan check
 
-The measured utilization is 53.8 % after the first placement (2,282 um2,
-13,207 cells after scan and repair and 788 taps), 55.6 % after the clock tree
-and 56.2 % in the first routed layout (2,384 um2).
+The die's height is 32 steps of 2.16 um and its width 139 steps of 0.432 um,
+the pair that puts 2,361 um2 nearest 58 % of the core within the goal. The
+placed utilization, before the clock tree, the routed repair and the hold
+buffers, is reported beside the routed figure and not judged.
 
-The tile's 290 pins lie on M4 on its east edge, which faces the spine, spread
-over 69.3 um of the 71.28 um edge. From south to north they are
-``drain_data``, ``drain_read`` and ``drain_addr``, ``clk``, ``rst_n``,
-``feed_stall``, ``feed_first`` and ``feed_last``, ``feed_act``, ``feed_wgt``
-and the scan ports. West of the spine the tile is placed as drawn, and east of
-it mirrored about its y axis, so every pin edge faces the spine.
+The tile's 290 pins lie on M4 on its east edge (69.12 um), which faces the
+spine, from y = 1.02 to 68.08 um. They stand 0.24 um apart (five M4 tracks)
+within a group and 0.192 um (four tracks) where the rounding of the spread
+falls, 0.232 um on average. From south to north they are ``drain_data``,
+``drain_read`` and ``drain_addr``, ``clk``, ``rst_n``, ``feed_stall``,
+``feed_first`` and ``feed_last``, ``feed_act``, ``feed_wgt`` and the scan
+ports. West of the spine the tile is placed as drawn, and east of it mirrored
+about its y axis, so every pin edge faces the spine.
 
 Top outline
 ~~~~~~~~~~~
 
-The width is two 3.024 um edge margins, four tile columns (4 x 60.912 um),
-two plain channels of 8.208 um and the 24.192 um spine, 290.304 um in all. The
+The width is two 3.024 um edge margins, four tile columns (4 x 60.048 um),
+two plain channels of 8.208 um and the 24.192 um spine, 286.848 um in all. The
 height is the 56.16 um south band, a 4.32 um channel, two tile rows
-(2 x 71.28 um) 8.64 um apart and a 10.8 um north strip, 222.48 um in all. The
-outline is therefore 290.304 by 222.48 um (64,587 um2, 1.305:1) with the wide
-edge south. The widest plain channel is the 8.64 um one between the rows. The
-tiles take 34,734 um2 (54 %), the SRAMs 5,618 um2 (9 %), and the top's own
-cells about 4,170 um2 in the first routed layout. Tile corners lie on
-multiples of 0.432 um in x and 2.16 um in y.
+(2 x 69.12 um) 8.64 um apart and a 10.8 um north strip, 218.16 um in all. The
+outline is therefore 286.848 by 218.16 um (62,579 um2, 1.315:1) with the wide
+edge south. The widest plain channel is the 8.64 um one between the rows.
+The tiles take 33,204 um2 (53 %) and the SRAMs 5,618 um2 (9 %). Tile corners
+lie on multiples of 0.432 um in x and 2.16 um in y.
 
 .. list-table::
    :header-rows: 1
@@ -299,26 +300,26 @@ multiples of 0.432 um in x and 2.16 um in y.
    * - tile column
      - x (um)
    * - 0 (``u_tile0``, ``u_tile4``)
-     - 3.024 to 63.936
+     - 3.024 to 63.072
    * - 1 (``u_tile1``, ``u_tile5``)
-     - 72.144 to 133.056
+     - 71.280 to 131.328
    * - spine
-     - 133.056 to 157.248
+     - 131.328 to 155.520
    * - 2 (``u_tile2``, ``u_tile6``), mirrored
-     - 157.248 to 218.160
+     - 155.520 to 215.568
    * - 3 (``u_tile3``, ``u_tile7``), mirrored
-     - 226.368 to 287.280
+     - 223.776 to 283.824
 
-The south row (``u_tile0`` to ``u_tile3``) spans y = 60.48 to 131.76 um and
-the north row (``u_tile4`` to ``u_tile7``) y = 140.40 to 211.68 um.
+The south row (``u_tile0`` to ``u_tile3``) spans y = 60.48 to 129.60 um and
+the north row (``u_tile4`` to ``u_tile7``) y = 138.24 to 207.36 um.
 
 South band
 ~~~~~~~~~~
 
 The band is 56.16 um deep. The SRAMs (16.72 by 42 um) stand on the core's
-south edge at y = 2.16 um, and the strip above them carries the east-west
-wiring and the logic that joins the units. The units follow the spine order
-from west to east.
+south edge at y = 2.16 um, the clockwise ones at the west end and the
+counterclockwise ones at the east end. The middle of the band lies under the
+spine's foot and holds the logic behind every south pin.
 
 .. list-table::
    :header-rows: 1
@@ -328,21 +329,21 @@ from west to east.
    * - 3.024 to 85.024
      - ``u_cw_buf`` with the pairs ``u_h0_lo``, ``u_h0_hi`` (from 3.024)
        and ``u_h1_lo``, ``u_h1_hi`` (from 45.104)
-   * - 85.024 to 153.024
-     - ``u_cw_stop`` and ``u_ccw_stop``, above the ring pins
-   * - 153.024 to 235.024
-     - ``u_ccw_buf``, the same two pairs (from 153.024 and 195.104)
-   * - 235.024 to 287.280
-     - planned for ``u_inj_skid``, ``u_feeder/u_wgt_skid`` and the result
-       queue and result register of ``u_drain``, above the ``inj_``,
-       ``wgt_`` and ``res_`` pins
-   * - strip at the spine's foot, near x = 145
-     - read and hold stages of ``u_feeder``, ``u_seq``, ``u_rst_sync`` and
-       the tile select register of ``u_drain``
+   * - 85.024 to 201.824
+     - ``u_cw_stop`` and ``u_ccw_stop`` above the ring pins, ``u_inj_skid``,
+       ``u_feeder`` with ``u_wgt_skid``, ``u_drain`` with the result queue
+       and register above the ``inj_``, ``wgt_`` and ``res_`` pins,
+       ``u_seq`` and ``u_rst_sync``
+   * - 201.824 to 283.824
+     - ``u_ccw_buf``, the same two pairs (from 201.824 and 243.904)
+   * - strip above the SRAMs, y = 44.16 to 58.32 um
+     - east-west wiring, repair buffers, the SRAM clock buffers
 
-In the first placement the east column was left sparsely used, because the
-placer pulls the inject, weight and result logic toward the spine's foot,
-about 100 um from their pins. Setup and hold are met with the logic there.
+An earlier layout had both SRAM groups west of x = 235 um and the inject,
+weight and result pins at the east end, where the placer left the band empty
+and pulled that logic about 100 um toward the spine's foot. With every south
+pin between the two groups, the logic lies beside its pins and no part of the
+band is idle.
 
 The two SRAMs of a half form a pair. The SRAM pins are on the west edge on M4,
 so the low word (``lo``) of each pair is mirrored about its y axis and the two
@@ -357,15 +358,9 @@ a direction stand back to back 2.16 um apart, so one direction takes
 
 The SRAMs lie on the rows' grid in y, and every signal pin lies on a track of
 its layer, which the flow's macro gate checks after macro placement. In x the
-``hi`` SRAMs are off the site grid by design, because the SRAM width is no
-multiple of the site width. The gate also fails a macro that lies outside the
-core, overlaps another or is rotated.
-
-About 512 signals cross the band east of the spine's foot (counterclockwise
-read data, weight rows, the local shard and result beats). M6 over the whole
-band depth and M4 in the strip carry them at about 75 % of their tracks. This
-is the band's main routing risk and is checked at the first global route of
-the top.
+SRAMs are off the site grid by design, because the SRAM width is no multiple
+of the site width. The gate also fails a macro that lies outside the core,
+overlaps another or is rotated.
 
 Tile array and feeder spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,27 +370,26 @@ between tiles are plain, 8.208 um between columns and 8.64 um between the
 rows, inside the specification's 10 um.
 
 The feeder spine runs north between the second and third columns, 24.192 um
-wide with its centre line at x = 145.152 um. It holds ``stall_q``, the first
+wide with its centre line at x = 143.424 um. It holds ``stall_q``, the first
 level of the tile select (a 4:1 for each row) beside each row, the repeaters,
-and the clock trunk. In the first routed layout ``stall_q`` sits in the spine
-beside the south row (x = 146.7 um, y = 93.2 um). Signals reach the outer
-columns on M6 over the inner tiles, which use nothing above M5. The busiest
-section, between the band and the south row, carries about 530 signals
-(258 from the hold stage to the broadcast registers, 256 drain bits after the
-row select, drain control and reset). At a 64 nm M7 pitch and 60 % use that
-is about 56 um of M7, so the bundle spreads from the spine over about 18 um of
-each inner column.
+and the clock trunk. Signals reach the outer columns on M6 and M7 over the
+inner tiles, which use nothing above M5.
 
-The farthest tile enable (a clock gate in a corner tile) was planned about
-250 um from ``stall_q``, about 300 ps at SS with repeaters. The flat timing of
-the first routed layout gives the stall path +183.8 ps of setup slack at SS
-(see `Paths inside the core`_).
+Register ring
+~~~~~~~~~~~~~
+
+The ``cfg_clk`` registers and the logic in front of their D inputs (236 cells
+with ``u_cfg_rst_sync``) are held by an inclusive region to the north strip,
+x = 92.424 to 194.424 um and y = 208.44 to 216.0 um, under the north pins.
+Their tree then stays in the strip too. The crossings into ``clk`` are bounded
+to one ``clk`` period, which the about 100 um from the strip to the spine's
+middle meets with a wide margin.
 
 Pins
 ~~~~
 
-Top signal pins are on M5. On the south edge each group lies above the unit
-behind it, in the order and bit order of "Anglesite-AGE interface", section
+Top signal pins are on M5. On the south edge every group lies in the middle
+of the band, in the order and bit order of "Anglesite-AGE interface", section
 "Top-level ports".
 
 .. list-table::
@@ -411,10 +405,10 @@ behind it, in the order and bit order of "Anglesite-AGE interface", section
      - 120.0 to 152.0
      - ``ccw_in_`` and ``ccw_out_`` groups (260)
    * - south
-     - 236.0 to 286.3
+     - 154.0 to 200.8
      - ``inj_``, ``wgt_`` and ``res_`` groups (390)
    * - north
-     - 94.152 to 196.152
+     - 92.424 to 194.424
      - the list below, 1 um apart, ``clk`` on the spine's centre line
 
 The north edge pins are in this order from west to east:
@@ -427,10 +421,7 @@ The north edge pins are in this order from west to east:
 #. ``cfg_out_data[0]`` to ``cfg_out_data[7]``, ``cfg_out_valid``
 #. ``scan_out[0]`` to ``scan_out[39]``
 
-``u_cfg`` and ``u_cfg_rst_sync`` were planned in the north strip. In the
-first routed layout they sit between the north tiles in the spine, at
-y = 175 to 195 um, below their pins. The exact pin positions are in the
-top's LEF.
+The exact pin positions are in the top's LEF.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -462,9 +453,12 @@ clock pin that much before the top's registers.
 
 The SRAM clock pins are taken off the net before the tree is built, so that
 the builder does not put them on one tree with the tiles. Each SRAM then gets
-a buffer of its own beside its clock pin, fed from the nearest leaf of the
-ungated register tree. ``cfg_clk`` gets a small tree of its own around
-``u_cfg``, between the north tiles at y = 175 to 195 um.
+a buffer of its own beside its clock pin, fed from the tap of the ungated
+register tree whose timed arrival at the pin comes closest to the mean
+arrival of the band's registers. A tap more than 60 um away feeds the pin
+through a chain of two or three buffers, so that the clock slew limit holds.
+``cfg_clk`` gets a small tree of its own in the north strip, beside its
+registers.
 
 Inside the tile each clock gate drives up to 1,024 registers from the east
 edge, with four levels of buffers behind it. That tree takes 190 ps at SS in
