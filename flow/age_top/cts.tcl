@@ -124,6 +124,7 @@ proc remove_chain {pin chain} {
     }
 }
 
+file mkdir [file join $route_dir reports]
 set sram_report [open [file join $route_dir reports sram_clock.rpt] w]
 puts $sram_report [format "band registers %d, mean clock arrival %.1f ps at SS" [llength $band_arrivals] $band_mean]
 foreach pin $sram_pins {
