@@ -285,3 +285,86 @@ The tile's folder holds the same views, ``age_tile.lef``,
 typical view with a 10 % derate and is an estimate. The views of the first
 routed layout are not yet signed off, since the whole sign-off run is still
 pending.
+
+Hand-off folder
+~~~~~~~~~~~~~~~
+
+``make handoff`` collects the views of both levels into
+``build/handoff/age_top/`` and ``build/handoff/age_tile/``. The files of the
+top are listed below, and the tile's folder holds the same files named after
+``age_tile``, rebuilt by ``make gds-tile`` and ``make views-tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - rebuilt by
+   * - layout
+     - ``age_top.gds``
+     - none
+     - ``make gds-top``
+   * - abstract
+     - ``age_top.lef``
+     - none
+     - ``make views-top``
+   * - timing
+     - ``age_top_ss.lib``, ``age_top_tt.lib``, ``age_top_ff.lib``
+     - SS, TT, FF
+     - ``make views-top``
+   * - netlist
+     - ``age_top.v``
+     - none
+     - ``make views-top``
+   * - parasitics
+     - ``age_top_ss.spef``, ``age_top_tt.spef``, ``age_top_ff.spef``
+     - SS, TT, FF
+     - ``make signoff``
+   * - constraints
+     - ``age_top_func.sdc``, ``age_top_shift.sdc``
+     - ``func``, ``shift``
+     - ``make handoff``
+
+``build/handoff/MANIFEST.txt`` lists every file with its level, view, corner
+or mode, size in bytes and SHA-256, and the file it was copied from.
+``MANIFEST.tsv`` and ``MANIFEST.json`` hold the same in columns. Each entry
+names the commit of the checkout (``git rev-parse HEAD``) and is marked dirty
+when the tree has changed or untracked files. The notes at the end give the
+findings of the checks below.
+
+The parasitics are sign-off's own extraction, copied from
+``build/signoff/<level>/parasitics/``. ``HANDOFF_TILE_SPEF`` and
+``HANDOFF_TOP_SPEF`` can name the folder of another run. The target fails
+when that folder is missing. ASAP7 has one set of extraction rules, so the
+three files of a level are the same.
+
+The constraints are written from the routed database of each level once the
+tree is built, so every port delay names the register nearest the mean clock
+arrival at SS and FF as its reference pin. Unlike the files in
+``constraints/``, they read without the sign-off timing script. The driving
+cell is given without a library, so that the file reads at every corner.
+Times are in ps and capacitances in fF, the units of the ASAP7 Liberty. Each
+file is read back in OpenSTA with the level's routed netlist and the Liberty
+of SS, TT and FF (for the top also ``fakeram_256x64`` and the tile's view),
+and any warning fails the target.
+
+The GDS check requires a single top cell and no empty cell other than the
+SRAM. At the top, ``age_tile`` must be placed with its layout and
+``fakeram_256x64`` must be placed as an empty cell, and the notes give how
+many of each there are (eight in the current top). The chip must merge the
+SRAM's own layout.
+
+The target fails when a view is missing or older than the level's
+``final.odb``, compared by modification time. A stage is redone only when the
+content of its inputs changes, so a layout run that rewrites the same
+database leaves the GDS and Liberty views with their earlier dates, and the
+hand-off refuses them. They are made again by removing
+``build/<level>/route/stamps/gds.stamp`` or ``views_*.stamp`` and running the
+target that rebuilds them.
+
+``make handoff-selftest`` runs each check on a bad input, which must fail.
+The inputs are a written SDC with ``drain_read`` misspelt, the repository's
+own SDC, which sources the sign-off timing script, a top whose tile cell is
+empty and whose SRAM is drawn, a view older than its database and a missing
+sign-off folder.
