@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
 include tools/route.mk
+include tools/handoff.mk
 include tools/own_sim.mk
 include model/model.mk
 include mk/checks.mk
