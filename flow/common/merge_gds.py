@@ -1,7 +1,16 @@
+import os
 import re
 import sys
 
 import pya
+
+
+# KLayout turns sys.exit(message) into a silent exit status of 0, so errors
+# leave the process directly
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.stderr.flush()
+    os._exit(1)
 
 names = globals()
 tech_file = names["tech"]
@@ -29,7 +38,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"error: {def_file} has no cell {top_name}")
+    fail(f"error: {def_file} has no cell {top_name}")
 
 # cell abstracts make way for the drawn cells; vias and fill come from the DEF
 for cell in layout.each_cell():
@@ -64,7 +73,7 @@ for file in gds_files:
     source = pya.Layout()
     source.read(file)
     if abs(source.dbu - layout.dbu) > 1e-12:
-        sys.exit(f"error: {file} has a database unit of {source.dbu}, the layout {layout.dbu}")
+        fail(f"error: {file} has a database unit of {source.dbu}, the layout {layout.dbu}")
     done = {}
     for source_cell in source.each_cell():
         if layout.cell(source_cell.name) is not None:
@@ -91,7 +100,7 @@ for cell in result.each_cell():
         print(f"error: orphan cell {cell.name}")
         errors += 1
 if errors:
-    sys.exit(f"error: {errors} faults, no GDS written")
+    fail(f"error: {errors} faults, no GDS written")
 
 result.write(out_file)
 print(f"wrote {out_file} with {result.cells()} cells")
