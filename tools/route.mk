@@ -77,8 +77,8 @@ eco-top: $(TOP_ROUTE)/eco.odb
 gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
-# both levels to GDS, the tile first since the top reads its views and layout
-layout: gds-tile gds-top
+# both levels to GDS and timing views, the tile first since the top reads its views and layout
+layout: gds-tile gds-top views-top
 
 # floorplan, scan and utilization checks on the routed design before fill
 define routed_check
