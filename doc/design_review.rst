@@ -115,20 +115,20 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        of hold margin.
      - sign-off slack check at SS and FF, flat timing script's hold report
        at both corners
-     - passed on the first routed layout (partial sign-off runs): hold
-       +6.8 ps (tile) and +6.4 ps (top) at FF, flat hold at least +86.7 ps at
-       FF and +190.8 ps at SS
+     - passed at ``f558e0b``: hold +7.0 ps (tile) and +4.2 ps (top) at FF,
+       flat hold at least +47.1 ps at FF and +112.0 ps at SS
    * - R10
      - tiles sized from the synthesized area miss 58 % once placed
      - 66 by 80 um is 58 % of the 3,060 um2 that 26,000 cells with scan
        synthesize to. Repair, hold buffers and the tree add 8 to 24 %, which
        puts the placed utilization at 63 to 72 %.
      - minor
-     - The tile is sized from its placed area, re-derived from the first
-       synthesis at 60.912 by 71.28 um, and the top outline follows at
-       290.304 by 222.48 um.
-     - floorplan check of each tile's utilization after the tree and routing
-     - passed: 53.8 % placed, 56.2 % in the first routed layout
+     - The tile is sized from the routed cell area of an earlier layout
+       (2,361 um2) at 58 %, at 60.048 by 69.12 um, and the top outline
+       follows at 286.848 by 218.16 um.
+     - routed floorplan check of the tile's utilization, 58 +- 1 % without
+       fill
+     - passed: 54.9 % placed, 57.7 % routed at ``f558e0b``
    * - S1
      - eight identical cores have no distinct address on the register ring
      - A frame addressed by a fixed core number is taken by all eight copies
@@ -155,9 +155,9 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        to 1,024 registers and the tile's tree measured 190 ps.
      - sign-off timing after the clock tree with port budgets at the mean
        arrival, and the insertion delay against its budget
-     - met at the raised budgets in the first routed layout: ring port
-       registers up to 340 ps (budget 350 ps), top's registers 321 ps on
-       average, tile tree 190 ps (limit 200 ps), sign-off slack check passed
+     - met at the raised budgets at ``f558e0b``: top's registers 343 ps on
+       average with 7.2 ps of port skew (budget 350 ps), tile tree 192 ps
+       (limit 200 ps), sign-off slack check passed
    * - S3
      - a register-ring reset during a start can load a corrupted ring
        position
@@ -182,9 +182,9 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        points are sized for the total.
      - top IR run with the tile power from ``test=workload``
      - passed, after the bump plan and M7 straps were reworked: each tile is
-       loaded with its own run's 9.12 mW, and the drop reads 1.28 % on VSS
-       and 1.23 % on VDD against 2.0 % (was 2.77 % on VSS)
+       loaded with its own run's 8.94 mW, and the drop reads 1.45 % on VSS
+       and 1.39 % on VDD against 2.0 % at ``f558e0b`` (was 2.77 % on VSS)
 
-The status column gives the state after the whole sign-off runs of the
-rebuild of ``a653de3`` (``runs/signoff.rst``). All eleven testbench runs pass,
+The status column gives the state after the whole sign-off runs of a clean
+checkout of ``f558e0b`` (``runs/signoff.rst``). All eleven testbench runs pass,
 and both levels give SIGNOFF PASS.

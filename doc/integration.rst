@@ -6,7 +6,9 @@ The NPU places eight copies of ``age_top`` along its ring spine, and the eight
 copies work in lockstep. These notes give what the chip must provide for
 that, and what it can rely on. Port behaviour is specified in "Anglesite-AGE
 interface", and the floorplan and clocking in "Anglesite-AGE implementation
-plan". Figures that rest on a run not yet made are marked pending.
+plan". Every figure names the run that made it. Figures that rest on the
+SRAM's typical-only timing view or on its estimated 4 mW are estimates and
+are marked so.
 
 Ring connections
 ----------------
@@ -111,33 +113,51 @@ stops the array. No beat is lost.
 Clocks
 ------
 
-``clk`` runs at 1.12 GHz (893 ps). The chip must balance the ``clk`` pins of
-the eight cores, because every ring link is timed from one core's port
-registers to its neighbour's. Within a core the insertion delay at SS from
-the ``clk`` pin to the ring port registers is budgeted at 350 ps, and that
-figure adds to the chip's own clock latency. The budget was raised from
-300 ps once the tile's own tree was measured at 190 ps, because the top's
-registers are balanced to the tile clock pins plus that tree.
+``clk`` runs at 1.12 GHz (893 ps). Port budgets count from the mean clock
+arrival at the core's port registers, so the core's own insertion delay does
+not reduce them, but it adds to the chip's clock latency. The chip's tree
+must deliver ``clk`` to the eight cores' ``clk`` pins so that the two ends of
+every ring link see their registers clocked together:
+
+* For setup, the launching core's clock may arrive before the receiving
+  core's, and the difference plus the link's wire delay must stay within
+  114 ps at SS (see `Port budgets`_).
+* For hold, the inputs and outputs have minimum budgets of 0, so the
+  receiving core's clock must not arrive later than the launching core's by
+  more than the link's minimum wire delay at FF.
+* The two cores' own insertion delays cancel on a link, because they are the
+  same layout, except for on-chip variation, which the chip must add to its
+  own skew: 5 % of each core's insertion on each end, about 34 ps at SS and
+  20 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - insertion delay at SS from the ``clk`` pin
-     - first routed layout
-   * - to the top's registers, mean
-     - 321 ps
-   * - to the ring port registers
-     - up to 340 ps
-   * - inside the tile, from its ``clk`` pin
-     - 190 ps
-
-Because the eight cores are the same layout, their latencies cancel on a
-link except for on-chip variation, which at 5 % of 340 ps on each end can
-reach 34 ps.
+   * - from the ``clk`` pin, mean arrival
+     - SS
+     - FF
+     - run
+   * - to the core's registers
+     - 343 ps
+     - 203 ps
+     - sign-off clocks check, ``make signoff`` at ``f558e0b``
+   * - skew among the core's ``clk`` registers, flat
+     - 44.3 ps
+     - 28.4 ps
+     - own skew check on the same run
+   * - spread of the port registers around their mean
+     - 7.2 ps
+     -
+     - sign-off clocks check (port skew)
+   * - inside a tile, from its ``clk`` pin
+     - 192 ps
+     -
+     - the tile's sign-off clocks check
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
-cores and the host's register-ring clock must be balanced as one clock.
+cores and the host's register-ring clock must be balanced as one clock. The
+core's own ``cfg_clk`` insertion is 108 ps at SS and 63 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
 
@@ -174,7 +194,7 @@ to 376 ps, which leaves 893 - 27 - 2 x 376 = 114 ps for the wire across the
 spine and the clock skew between the two cores. Every functional port is
 registered at the pin, except ``res_ready``, so the times in the hand-off
 Liberty are expected to be well inside the budgets. The Liberty views of the
-first routed top hold those times, and the chip times its links with them.
+signed-off top hold those times, and the chip times its links with them.
 
 Pins
 ----
@@ -183,10 +203,11 @@ The wide interfaces are on the south edge, in the order and bit order of
 "Anglesite-AGE interface", section "Top-level ports". The register ring,
 clocks, resets and scan are on the north edge, in the order of
 "Anglesite-AGE implementation plan", section "Pins". All signal pins are on
-M5. On the south edge the ring groups lie at x = 86.0 to 152.0 um and the
-inject, weight and result groups at x = 236.0 to 286.3 um. The north pins lie
-at x = 94.152 to 196.152 um, 1 um apart, with ``clk`` at x = 145.152 um. The
-exact coordinates are in the top's LEF.
+M5. The core is 286.848 by 218.16 um. On the south edge the ring groups lie
+at x = 86.0 to 152.0 um and the inject, weight and result groups at
+x = 154.0 to 200.8 um. The north pins lie at x = 92.424 to 194.424 um, 1 um
+apart, with ``clk`` at x = 143.424 um. The exact coordinates are in the top's
+LEF.
 
 A core may be mirrored about its x axis so that it faces the spine from the
 other side, which keeps the west-to-east order of the south edge. A rotation
@@ -195,16 +216,43 @@ by 180 degrees would reverse that order and must not be used.
 Power
 -----
 
-The core's supply is taken on its M9 straps at the feed points listed in
-"Anglesite-AGE implementation plan", section "Power grid and IR drop". The
-core's static drop from those points is at most 2.0 % at the top and 1.0 %
-inside the tiles. The chip's own drop up to the feed points comes on top. The
-bumps are 16 um pads on a 25 um checkerboard from (20, 12) um, VDD and VSS on
-alternate squares, so each rail has a pad every 35.4 um along the diagonals.
-The feed points are the M9 straps under those pads. The core draws 142.0 mW
-at the typical corner under the sustained workload, and its worst static drop
-is 1.23 % on VDD and 1.28 % on VSS, from the whole sign-off run of the
-rebuild of ``a653de3``.
+The core is supplied through bumps on its M9 straps. The pads are 16 um
+squares on a 25 um checkerboard whose first pad is centred at (20, 9) um, with
+VDD where column plus row is even and VSS on the other squares: eleven
+columns at x = 20 to 270 um and nine rows at y = 9 to 209 um. Every M9 strap
+of a rail under one of its pads is a feed point, 231 points for VDD and 213
+for VSS. The chip must deliver the supply at these pads, and its own drop up
+to them comes on top of the core's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (typical, 0.7 V, sustained workload)
+     - value
+     - run
+   * - core power, tiles and SRAMs included
+     - 140.4 mW (estimate)
+     - sign-off power check, ``make signoff`` at ``f558e0b``
+   * - supply current, each of VDD and VSS
+     - 201 mA (estimate)
+     - the power above at 0.7 V
+   * - one tile
+     - 8.94 mW
+     - the tile's sign-off power check
+   * - the eight SRAMs
+     - 8 x 4 mW (estimate)
+     - the specification's figure, as the SRAM view has no power
+   * - static drop, top level, VDD and VSS (limit 2.0 %)
+     - 1.39 %, 1.45 %
+     - sign-off IR check
+   * - static drop inside a tile (limit 1.0 %)
+     - 0.24 %
+     - the tile's sign-off IR check
+
+The 3 % budget of the supply is shared as 2.0 % for the top's grid and 1.0 %
+for each tile's. The top's run loads each tile's supply pins with the tile's
+own measured power, and the SRAMs with their estimated 4 mW, so the drop
+figures are estimates too.
 
 Scan
 ----
@@ -282,9 +330,8 @@ The tile's folder holds the same views, ``age_tile.lef``,
 ``age_tile_ss.lib``, ``age_tile_tt.lib``, ``age_tile_ff.lib``, ``final.gds``,
 ``final.v``, ``final.spef`` and ``final.def``, with its constraints in
 ``constraints/age_tile/``. Timing that passes through an SRAM rests on its
-typical view with a 10 % derate and is an estimate. The views of the first
-routed layout are not yet signed off, since the whole sign-off run is still
-pending.
+typical view with a 10 % derate and is an estimate. The views are those of
+the signed-off layout of both levels.
 
 Hand-off folder
 ~~~~~~~~~~~~~~~

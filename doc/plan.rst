@@ -24,19 +24,19 @@ drain, the sequencer and the register ring.
      - module
      - instances
      - cells, first synthesis
-     - cells, first routed layout
+     - cells, signed-off layout
      - cell limit
    * - tile
      - ``age_tile``
      - ``u_tile0`` to ``u_tile7``
      - 11,899 each
-     - 14,261 each
+     - 13,919 each
      - 24,000
    * - top
      - ``age_top``
      - one
      - 10,939 of its own, 106,131 with the tiles
-     - 29,433 of its own
+     - 26,392 of its own
      - 24,000 of its own
 
 The cell limits are the specification's and apply to the synthesized
@@ -495,32 +495,32 @@ therefore budgeted at 350 ps.
      - run
    * - tile tree, ``clk`` pin to the tile's registers
      - 200 ps (120 ps before)
-     - 190 ps
-     - sign-off clocks check, first routed tile
+     - 192 ps
+     - the tile's sign-off clocks check, ``f558e0b``
    * - ``clk`` pin to the top's registers, mean
      -
-     - 321 ps
-     - sign-off clocks check, first routed top
+     - 343 ps
+     - the top's sign-off clocks check, ``f558e0b``
    * - ``clk`` pin to the ring port registers
      - 350 ps (300 ps before)
-     - up to 340 ps
-     - first routed top
-   * - SRAM clock pins after the feeder registers
-     -
-     - about 95 ps (``u_cw_buf.u_h0_*``)
-     - first routed top, estimate
+     - 343 ps, port skew 7.2 ps
+     - the top's sign-off clocks check, ``f558e0b``
+   * - SRAM clock pins against the top's registers (flat)
+     - within their range
+     - 344.7 to 350.8 ps against 335.9 to 354.6 ps
+     - own skew check, ``f558e0b``, estimate
 
-The SRAMs of ``u_cw_buf.u_h0_*`` are clocked about 95 ps after the feeder
-registers that take their read data. That time adds to the read path, which
-keeps +137 ps of setup slack. The figure rests on the SRAM's typical view and
-is an estimate.
+Each SRAM's clock pin is fed from the tap of the register tree that brings it
+nearest the band registers' mean arrival (see `Clock structure`_), so its
+read and write paths see no skew of their own. The SRAM figures rest on its
+typical view and are estimates.
 
 Skew
 ~~~~
 
 Skew is the spread, over every ``clk`` register of the compute domain, of the
 mean of the early and the late clock arrival. It is measured flat across the
-hierarchy on the routed netlists of both levels with the router's parasitics.
+hierarchy on the routed netlists of both levels with sign-off's extraction.
 Clock gates are excluded, and the SRAM clock pins are reported separately and
 not judged. The limit is the specification's 100 ps.
 
@@ -533,26 +533,23 @@ not judged. The limit is the specification's 100 ps.
      - run
    * - inside a tile
      - 30 ps
-     - 8.8 ps (7.6 ps in the tile's sign-off check)
-     - flat, first routed layout
+     - 14.3 ps
+     - the tile's sign-off clocks check, ``f558e0b``
    * - among the top's own registers
      - 30 ps
-     - 33.1 ps
-     - flat, first routed layout
+     - 18.7 ps
+     - flat, ``f558e0b``
    * - compute domain, 27,682 registers
      - 100 ps (the specification's)
-     - 39.5 ps (19.1 ps at FF)
-     - flat, first routed layout
+     - 46.5 ps (30.6 ps at FF)
+     - flat, ``f558e0b``
    * - SRAM clock pins, eight
      - not judged
-     - 110.5 ps
-     - flat, first routed layout
+     - 6.2 ps (4.4 ps at FF)
+     - flat, ``f558e0b``
 
-The top's own registers spread 3 ps more than their share, and the whole
-domain stays well inside its limit. The port registers of each interface stay
-within 30 ps of their mean arrival at every corner. The sign-off clocks check
-of the first routed layout measures 3.8 ps at the tile's ports and 16.9 ps at
-the top's.
+The sign-off clocks check measures 8.2 ps of port skew at the tile's ports and
+7.2 ps at the top's.
 
 Power grid and IR drop
 ----------------------
@@ -597,22 +594,22 @@ total within 2.0 %. Without the tile current the run would see about 40 of
      - 128 mW, 183 mA per rail
      -
 
-The whole sign-off runs measure 9.12 mW for the routed tile under
-``test=workload`` and 142.0 mW for the top with its tiles and SRAMs, which is
-203 mA per rail. The drop run uses those figures.
+The whole sign-off runs of ``f558e0b`` measure 8.94 mW for the routed tile
+under ``test=workload`` and 140.4 mW for the top with its tiles and SRAMs,
+which is 201 mA per rail. The drop run uses those figures.
 
-The bumps are 16 um pads on a 25 um checkerboard that starts at
-(20, 12) um, with VDD and VSS on alternate squares. Each rail therefore has a
-pad every 35.4 um along the diagonals and every 50 um along the axes (50 VDD
-and 49 VSS pads). Every M9 strap of a rail under one of its pads takes three
+The bumps are 16 um pads on a 25 um checkerboard that starts at (20, 9) um,
+with VDD and VSS on alternate squares, in eleven columns and nine rows. Each
+rail therefore has a pad every 35.4 um along the diagonals and every 50 um
+along the axes. Every M9 strap of a rail under one of its pads takes three
 feed points 5 um apart. The top's power grid stage writes these points (231
 for VDD, 213 for VSS), and they are given to sign-off as the supply sources in
 ``signoff/age_top.power.toml``, which sign-off compares with the built list.
 
-The measured load averages 203 mA / 64,587 um2 = 3.1 uA per um2 (J). M8 and
+The measured load averages 201 mA / 62,579 um2 = 3.2 uA per um2 (J). M8 and
 M9 are taken at about 0.4 ohm per square, so the mesh acts as a sheet of
 0.4 x 10.8 / 1.6 = 2.7 ohm per square (R). With a rail's pads 35.4 um apart
-(P), the worst drop in the mesh is about J x R x P² / 2, 5.2 mV or 0.7 %.
+(P), the worst drop in the mesh is about J x R x P² / 2, 5.4 mV or 0.8 %.
 The M7 and M6 straps and their vias down to the tile pins come on top.
 
 .. list-table::
@@ -622,7 +619,7 @@ The M7 and M6 straps and their vias down to the tile pins come on top.
      - estimate
      - budget
    * - M8 and M9 mesh from the feed points
-     - 0.7 %
+     - 0.8 %
      - 1.2 %
    * - M7 and M6 straps and vias down to the tile pins
      -
@@ -631,17 +628,17 @@ The M7 and M6 straps and their vias down to the tile pins come on top.
      -
      - 0.5 %
    * - top, worst node
-     - 1.23 % (VDD), 1.28 % (VSS), measured
+     - 1.39 % (VDD), 1.45 % (VSS), measured
      - 2.0 % (the specification's)
    * - tile, M5 pins to its cells
-     - 0.30 %, measured
+     - 0.24 %, measured
      - 1.0 % (the specification's)
 
-The measured figures come from the whole sign-off runs of the rebuild from a
-clean checkout of ``a653de3`` (``runs/signoff.rst``), with each tile loaded by
-its own run's 9.12 mW. A first bump plan, with each rail's pads 50 um apart in
-both directions and M7 straps at 10.8 um, read 2.77 % on VSS. A tile cell
-therefore sees at most 1.6 %.
+The measured figures come from the whole sign-off runs of a clean checkout
+of ``f558e0b`` (``runs/signoff.rst``), with each tile loaded by its own run's
+8.94 mW and each SRAM by its estimated 4 mW, so they are estimates. A first
+bump plan, with each rail's pads 50 um apart in both directions and M7 straps
+at 10.8 um, read 2.77 % on VSS. A tile cell therefore sees at most 1.7 %.
 
 Timing budgets
 --------------
@@ -721,9 +718,13 @@ stays inside its stop column, beside the SRAMs whose writes free the slot.
 The SRAM read to the feeder's read stage crosses at most 160 um of the band
 and rests on the typical SRAM view, so its slack is an estimate.
 
-The flat timing script times these paths across the hierarchy on the routed
-netlists of both levels with the router's parasitics. The figures below are
-from the first routed layout.
+The flat timing script times every path between the top and the tiles
+across the hierarchy, on the routed netlists of both levels with sign-off's
+extraction, and fails when a data port of the tile is in no group. The scan
+ports are left out, because they carry data only in ``shift``, where
+``scan_en`` is high and the chains are checked by the scan shift simulation.
+The figures below are from ``make signoff`` on a clean checkout of
+``f558e0b``.
 
 .. list-table::
    :header-rows: 1
@@ -736,26 +737,46 @@ from the first routed layout.
      - setup at FF
    * - stall, ``stall_q`` to the tile enables
      - 16
-     - +183.8 ps
-     - +91.7 ps
-     - +211.3 ps
-     - +524.1 ps
+     - +277.1 ps
+     - +100.5 ps
+     - +226.6 ps
+     - +557.8 ps
+   * - first and last flags
+     - 8 each
+     - +280.4 ps
+     - +104.1 ps
+     - +228.9 ps
+     - +565.2 ps
    * - weight, broadcast registers to the tiles
      - 1,024
-     - +148.5 ps
-     - +92.2 ps
-     - +190.8 ps
-     - +492.8 ps
+     - +120.0 ps
+     - +106.6 ps
+     - +211.4 ps
+     - +483.3 ps
    * - activation, broadcast registers to the tiles
      - 128
-     - +271.7 ps
-     - +86.7 ps
-     - +200.7 ps
-     - +579.7 ps
-
-The first and last flags, the drain controls and the drain data are not yet
-in the flat timing groups. They are timed at each level against the tile's
-port budgets.
+     - +188.2 ps
+     - +101.4 ps
+     - +214.7 ps
+     - +527.3 ps
+   * - synchronized reset into the tiles
+     - 16
+     - +142.2 ps
+     - +139.0 ps
+     - +288.2 ps
+     - +503.2 ps
+   * - drain read enables and address
+     - 8 and 1,024
+     - +115.6 ps
+     - +103.8 ps
+     - +216.6 ps
+     - +453.3 ps
+   * - drain data, tiles to the top's select
+     - 1,024
+     - +160.7 ps
+     - +47.1 ps
+     - +112.0 ps
+     - +524.6 ps
 
 Placed timing at SS must be within 5 % of the period (45 ps) before the flow
 goes on to the clock tree. Hold is repaired and signed off at SS and FF, and
@@ -815,9 +836,9 @@ The project's own scripts check what sign-off does not measure:
   scan chains, routing layers and the SLVT share).
 * The pin-order check compares the placed south-edge pins with the spine
   order and reports every mismatch.
-* The flat timing script times the stall register and the broadcast registers
-  to every tile endpoint across the hierarchy, for setup and hold at SS and
-  FF.
+* The flat timing script times every path between the top and the tiles
+  across the hierarchy, for setup and hold at SS and FF, and fails when a
+  data port of the tile is in no group.
 * The skew script measures the skew of the compute domain as defined in
   `Skew`_.
 * The Vt script counts the threshold voltages as given in
@@ -826,7 +847,7 @@ The project's own scripts check what sign-off does not measure:
 * A four-state simulation checks that no control output is unknown after
   reset.
 
-On the first routed layout the flat timing, skew and Vt checks pass with the
+On the signed-off layout of ``f558e0b`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
 levels, and no control output is unknown after reset.
 

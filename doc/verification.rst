@@ -354,10 +354,13 @@ Known weaknesses
 * An SRAM enable in a cycle with no access is seen only through the access
   after it, so one in the last cycles before a compute reset or before the
   end of a run goes unseen.
-* The flat timing groups start at the stall register and the activation and
-  weight broadcast registers. The first and last flags, the drain controls and
-  the drain data are timed by the top's sign-off against the tile's timing
-  model, not flat.
+* The flat timing drain data group searches every path through the tiles'
+  ``drain_data`` pins without naming its start and end registers, because a
+  search between named registers took 13 minutes a corner. Its paths start at
+  the tiles' ``drain_data`` registers and end at ``u_drain.select_q``, but
+  the script does not require that. The asynchronous assertion of ``rst_n``
+  through the synchronizer's clear is bounded by its maximum delay at the top
+  and is not timed flat.
 
 Running
 -------

@@ -139,6 +139,66 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 3,998 (standard cells)
      - `Whole sign-off of both levels <signoff.rst>`_
+   * - re-floorplan, top
+     - new outlines, nearest-leaf SRAM clocks, hold margin 2 ps
+     - routed with ECO (no change)
+     - +87.1 ps
+     - 0
+     - +25.1 ps, +5.2 ps at FF
+     - 0
+     - 0
+     - 15,834 cells added by layout
+     - `Re-floorplan at the locked outlines <floorplan.rst>`_
+   * - SRAM clocks at the band's mean, no hold padding, top
+     - working tree at ``5fca672``
+     - routed with ECO (no change)
+     - +46.9 ps
+     - 0
+     - +25.0 ps, +5.0 ps at FF
+     - 0
+     - 0
+     - 15,698 cells added by layout
+     - `Re-floorplan at the locked outlines <floorplan.rst>`_
+   * - ECO trial with padding, tile
+     - first ECO script, before ``c174c56``
+     - ECO added 371 hold buffers, routed clean
+     - +29.1 ps
+     - 0
+     - +37.8 ps, +13.1 ps at FF
+     - 0
+     - 0
+     - 2,365
+     - `Re-floorplan at the locked outlines <floorplan.rst>`_
+   * - partial sign-off, tile and top
+     - working build at ``766f2ad``
+     - every layout and timing check passed
+     - +36.8 ps (tile), +76.3 ps (top)
+     - 0
+     - +7.0 ps (tile), +4.2 ps (top) at FF
+     -
+     - 0
+     - 2,315 (tile), 3,885 (top)
+     - `Re-floorplan at the locked outlines <floorplan.rst>`_
+   * - whole sign-off, tile, locked outline
+     - clean checkout of ``f558e0b``
+     - SIGNOFF PASS (with ``--record``)
+     - +36.8 ps
+     - 0
+     - +25.5 ps, +7.0 ps at FF
+     - 0
+     - 0
+     - 2,315
+     - `Whole sign-off of both levels <signoff.rst>`_
+   * - whole sign-off, top, locked outline
+     - clean checkout of ``f558e0b``
+     - SIGNOFF PASS (with ``--record``)
+     - +76.3 ps
+     - 0
+     - +23.0 ps, +4.2 ps at FF
+     - 0
+     - 0
+     - 3,885 (standard cells)
+     - `Whole sign-off of both levels <signoff.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

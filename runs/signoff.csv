@@ -1,28 +1,28 @@
 name,figure,value
 age_tile,bench_block_cycles,2048
-age_tile,cell_area_um2,2361.26
-age_tile,core_area_um2,4240.16
-age_tile,die_area_um2,4341.81
+age_tile,cell_area_um2,2315.03
+age_tile,core_area_um2,4051.43
+age_tile,die_area_um2,4150.52
 age_tile,excepted_endpoints,0
 age_tile,exceptions,2
-age_tile,hold_slack_ns,0.006754
+age_tile,hold_slack_ns,0.006975
 age_tile,period_ns,0.893
-age_tile,power_mw,9.12013
-age_tile,setup_slack_ns,0.041883
+age_tile,power_mw,8.9386
+age_tile,setup_slack_ns,0.036809
 age_tile,synth_cells,11899
 age_tile,timed_endpoints,11626
-age_tile,wire_length_um,70103
+age_tile,wire_length_um,68995.2
 age_top,bench_block_cycles,2048
-age_top,cell_area_um2,3998.35
-age_top,core_area_um2,62861.5
-age_top,die_area_um2,64586.8
+age_top,cell_area_um2,3884.94
+age_top,core_area_um2,60877.7
+age_top,die_area_um2,62578.8
 age_top,excepted_endpoints,236
 age_top,exceptions,16
-age_top,hold_slack_ns,0.008558
+age_top,hold_slack_ns,0.004188
 age_top,max_delays_ns,5.893
 age_top,period_ns,0.893
-age_top,power_mw,141.975
-age_top,setup_slack_ns,0.072258
+age_top,power_mw,140.412
+age_top,setup_slack_ns,0.076348
 age_top,synth_cells,10939
 age_top,timed_endpoints,24832
-age_top,wire_length_um,399587
+age_top,wire_length_um,367973

@@ -1,6 +1,155 @@
 Whole sign-off of both levels
 =============================
 
+Locked outlines, clean checkout of ``f558e0b``
+----------------------------------------------
+
+After the re-floorplan (``runs/floorplan.rst``), ``make signoff
+SIGNOFF_FLAGS=--record`` ran on a clean checkout of ``f558e0b`` with an empty
+build folder. It synthesized and laid out both levels, ECO stage included,
+ran the whole sign-off on the tile and then the top with four jobs, and then
+the project's own checks on sign-off's netlists and extraction. It took
+about 77 minutes. Both levels give SIGNOFF PASS, and ``runs/signoff.csv`` comes
+from this run::
+
+    SIGNOFF PASS age_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 530 s
+    PASS  mutants      2 of 2 items passed, 1233 s
+    PASS  drc          3 of 3 items passed, 1489 s
+            note: the deck ran on 128 of the die's 638 windows; --seed draws others
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup slack at SS, TNS
+     - +36.8 ps, 0
+     - +76.3 ps, 0
+   * - hold slack at SS and FF, TNS
+     - +25.5 ps, +7.0 ps, 0
+     - +23.0 ps, +4.2 ps, 0
+   * - setup slack at FF
+     - +268.4 ps (finish report)
+     - +239.5 ps
+   * - mean clock latency at SS, clock skew, port skew
+     - 192 ps, 14.3 ps, 8.2 ps
+     - 343 ps, 18.7 ps, 7.2 ps
+   * - die and core
+     - 60.048 x 69.120 um (4,150.5 um2), core 59.076 x 68.580 um
+     - 286.848 x 218.160 um (62,578.8 um2), core 284.688 x 213.840 um
+   * - utilization
+     - 57.7 %
+     - 70.4 % with macros
+   * - synthesized and placed cells
+     - 11,899 and 13,919
+     - 10,939 and 26,392
+   * - power (workload, TT)
+     - 8.94 mW
+     - 140.4 mW, the tiles and SRAMs included (estimate)
+   * - static IR drop
+     - 0.24 % (limit 1.0 %)
+     - VDD 1.39 %, VSS 1.45 % (limit 2.0 %, estimate)
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100 %, 100 %
+     - 100 %, 100 %
+   * - DRC violations
+     - 0
+     - 0
+
+The project's own checks all passed on sign-off's files. Flat timing, at SS
+and then FF (slack in ps, endpoints counted once for each tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - starts
+     - endpoints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - stall register to tile enables
+     - 1
+     - 16
+     - +277.1
+     - +226.6
+     - +557.8
+     - +100.5
+   * - first flag
+     - 1
+     - 8
+     - +284.9
+     - +244.6
+     - +565.2
+     - +113.4
+   * - last flag
+     - 1
+     - 8
+     - +280.4
+     - +228.9
+     - +568.7
+     - +104.1
+   * - weight broadcast
+     - 128
+     - 1,024
+     - +120.0
+     - +211.4
+     - +483.3
+     - +106.6
+   * - activation feeders
+     - 128
+     - 128
+     - +188.2
+     - +214.7
+     - +527.3
+     - +101.4
+   * - synchronized reset
+     - 1
+     - 16
+     - +142.2
+     - +288.2
+     - +503.2
+     - +139.0
+   * - drain read enables
+     - 8
+     - 8
+     - +293.3
+     - +256.8
+     - +573.8
+     - +124.8
+   * - drain address
+     - 3
+     - 1,024
+     - +115.6
+     - +216.6
+     - +453.3
+     - +103.8
+   * - drain data to the top's select
+     - 1,024
+     - 1,024
+     - +160.7
+     - +112.0
+     - +524.6
+     - +47.1
+
+Skew within the compute domain, flat over 27,682 registers, is 46.5 ps at SS
+and 30.6 ps at FF (limit 100 ps). The eight SRAM clock pins arrive within
+6.2 ps of each other and inside the range of the top's registers at both
+corners. No cell is SLVT. The scan shift passes through the tile's four
+chains and the top's forty, and the four-state check finds 48 control outputs
+known after reset.
+
+Earlier runs
+------------
+
 The first routed layouts of the tile and the top (see the layout record) were
 taken through the whole sign-off run, the tile first and then the top, one at
 a time with eight cores. The tile's run was repeated with ``--record`` to
@@ -9,8 +158,8 @@ The project's own checks then ran on the netlists and extraction that the
 sign-off runs wrote (``make own-checks`` with the sign-off paths, as
 ``make signoff`` runs it).
 
-Verdicts
---------
+First routed layout: verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile passed every check in 6 minutes::
 
@@ -28,8 +177,8 @@ The top passed 29 checks and failed one, in 16 minutes::
             note: each age_tile counts with the 9.12 mW of its own run
     SIGNOFF FAIL age_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, faults, record
 
-Figures
--------
+First routed layout: figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +260,7 @@ No cell is SLVT. The scan shift passes through the tile's four chains and the
 top's forty, and no control output is unknown after reset.
 
 Static IR drop at the top
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's run loads each tile with the power of the tile's own run, as the
 second review of the plan asked, and each SRAM with 4 mW. The worst VSS
@@ -122,8 +271,8 @@ west edge while the VDD bumps start at 19 um, so the west SRAM pair has no
 VSS bump near it, and VSS has 84 feed points against 108 for VDD. The miss
 stands in ``signoff/pending`` while the grid and the bump plan are reworked.
 
-Rebuild from a clean checkout
------------------------------
+Rebuild from a clean checkout of a653de3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bump plan was then moved to a 25 um checkerboard from (20, 12) um, VDD
 and VSS on alternate squares, so that every region of the die has a pad of
