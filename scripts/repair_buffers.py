@@ -11,7 +11,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "drain_data", "scan_out"}
 ADDED = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|remap|hold|input|output|port_buffer_|clkbuf|clkload|"
-                   r"clknet|delay|gate_clone|bridge)")
+                   r"clknet|delay|gate_clone|bridge|wgt_tree_)")
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # registers that scan insertion rebuilt, and tie cells split by repair, keep
 # their name with a number added
@@ -145,7 +145,7 @@ def main():
         prefix = ADDED.match(name.lstrip("\\")).group(1)
         repair = {"clkbuf": "clock tree", "clkload": "clock tree", "clknet": "clock tree",
                   "hold": "hold", "port_buffer_": "port buffer", "input": "port buffer", "output": "port buffer",
-                  "rebuffer": "rebuffering (placement and setup)", "remap": "sizing and remapping"}.get(
+                  "rebuffer": "rebuffering (placement and setup)", "wgt_tree_": "planned weight tree", "remap": "sizing and remapping"}.get(
                       prefix, "slew, load and wire")
         by_repair[repair] += 1
         ends = sinks(name)

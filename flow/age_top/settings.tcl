@@ -122,6 +122,10 @@ set sync_first_stage {*_sync.stage1_q*}
 set signal_routing_layers M2-M7
 set place_density 0.55
 set ring_region {92.424 208.44 194.424 216.0}
+set broadcast_width 128
+set tree_trunk_buffer BUFx12f_ASAP7_75t_R
+set tree_leaf_buffer BUFx4f_ASAP7_75t_R
+set tree_channel_offset 4.104
 set place_seed 1
 set clock_wire_layer M5
 
