@@ -104,8 +104,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - Tile signal pins are on M4 on the edge that faces the spine, and the
        east columns are mirrored.
      - floorplan check of each tile pin's edge and layer
-     - passed in the first placement: 290 pins on M4 on the east edge,
-       mirrored east of the spine
+     - passed at ``8c19f12``: 290 pins on M4 on the east edge, 0.232 um
+       apart on average, mirrored east of the spine
    * - R9
      - hold was planned at FF only
      - A short spine-to-tile path balanced at FF fails hold at SS, because
@@ -115,8 +115,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        of hold margin.
      - sign-off slack check at SS and FF, flat timing script's hold report
        at both corners
-     - passed at ``f558e0b``: hold +7.0 ps (tile) and +4.2 ps (top) at FF,
-       flat hold at least +47.1 ps at FF and +112.0 ps at SS
+     - passed at ``8c19f12``: hold +7.0 ps (tile) and +4.8 ps (top) at FF,
+       flat hold at least +34.4 ps at FF and +90.0 ps at SS
    * - R10
      - tiles sized from the synthesized area miss 58 % once placed
      - 66 by 80 um is 58 % of the 3,060 um2 that 26,000 cells with scan
@@ -128,7 +128,7 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        follows at 286.848 by 218.16 um.
      - routed floorplan check of the tile's utilization, 58 +- 1 % without
        fill
-     - passed: 54.9 % placed, 57.7 % routed at ``f558e0b``
+     - passed: 54.9 % placed, 57.7 % routed at ``8c19f12``
    * - S1
      - eight identical cores have no distinct address on the register ring
      - A frame addressed by a fixed core number is taken by all eight copies
@@ -155,8 +155,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        to 1,024 registers and the tile's tree measured 190 ps.
      - sign-off timing after the clock tree with port budgets at the mean
        arrival, and the insertion delay against its budget
-     - met at the raised budgets at ``f558e0b``: top's registers 343 ps on
-       average with 7.2 ps of port skew (budget 350 ps), tile tree 192 ps
+     - met at the raised budgets at ``8c19f12``: top's registers 346 ps on
+       average with 17.5 ps of port skew (budget 350 ps), tile tree 192 ps
        (limit 200 ps), sign-off slack check passed
    * - S3
      - a register-ring reset during a start can load a corrupted ring
@@ -183,8 +183,8 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
      - top IR run with the tile power from ``test=workload``
      - passed, after the bump plan and M7 straps were reworked: each tile is
        loaded with its own run's 8.94 mW, and the drop reads 1.45 % on VSS
-       and 1.39 % on VDD against 2.0 % at ``f558e0b`` (was 2.77 % on VSS)
+       and 1.39 % on VDD against 2.0 % at ``8c19f12`` (was 2.77 % on VSS)
 
 The status column gives the state after the whole sign-off runs of a clean
-checkout of ``f558e0b`` (``runs/signoff.rst``). All eleven testbench runs pass,
+checkout of ``8c19f12`` (``runs/signoff.rst``). All eleven testbench runs pass,
 and both levels give SIGNOFF PASS.

@@ -138,15 +138,15 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 343 ps
-     - 203 ps
-     - sign-off clocks check, ``make signoff`` at ``f558e0b``
+     - 346 ps
+     - 206 ps
+     - sign-off clocks check, ``make signoff`` at ``8c19f12``
    * - skew among the core's ``clk`` registers, flat
-     - 44.3 ps
-     - 28.4 ps
+     - 59.0 ps
+     - 34.8 ps
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 7.2 ps
+     - 17.5 ps
      -
      - sign-off clocks check (port skew)
    * - inside a tile, from its ``clk`` pin
@@ -157,7 +157,7 @@ every ring link see their registers clocked together:
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
 cores and the host's register-ring clock must be balanced as one clock. The
-core's own ``cfg_clk`` insertion is 108 ps at SS and 63 ps at FF.
+core's own ``cfg_clk`` insertion is 88 ps at SS and 51 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
 
@@ -231,8 +231,8 @@ to them comes on top of the core's.
      - value
      - run
    * - core power, tiles and SRAMs included
-     - 140.4 mW (estimate)
-     - sign-off power check, ``make signoff`` at ``f558e0b``
+     - 141.1 mW (estimate)
+     - sign-off power check, ``make signoff`` at ``8c19f12``
    * - supply current, each of VDD and VSS
      - 201 mA (estimate)
      - the power above at 0.7 V

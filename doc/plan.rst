@@ -182,9 +182,10 @@ of each reset is given in "Anglesite-AGE interface", section "Clocks and
 resets".
 
 The synchronized ``clk`` reset must reach every flop of both levels in one
-cycle. In the first routed layout ``u_rst_sync`` sits at the foot of the
-feeder spine (x = 142 um, y = 50 um), below the south tile row and close to
-the south-edge outputs that it gates.
+cycle. In the signed-off layout of ``8c19f12`` the third stage of
+``u_rst_sync`` sits at the foot of the feeder spine (x = 140.0 um,
+y = 69.1 um), beside the south tile row and above the south-edge outputs that
+it gates.
 
 Scan and clock gates
 --------------------
@@ -223,7 +224,7 @@ never ends on the first stage of a synchronizer.
      - 70
      - no
 
-The lengths are those stitched in the first placement, and the scan shift
+The lengths are those stitched in the placement, and the scan shift
 simulation of the routed netlists confirms them and the inversion of each
 chain. The top has 5,051 flops, of which the six reset synchronizer flops are
 not scanned.
@@ -375,6 +376,15 @@ level of the tile select (a 4:1 for each row) beside each row, the repeaters,
 and the clock trunk. Signals reach the outer columns on M6 and M7 over the
 inner tiles, which use nothing above M5.
 
+Each of the 128 weight bits reaches the eight tiles through a planned
+repeater tree of nine buffers, built before global placement: a root buffer
+behind the broadcast register, a ``BUFx12f`` for each inner tile, which
+drives that tile's pin and a ``BUFx4f`` for the outer tile of its side. The
+cells start at the spine and in the outer channels, and the placer moves them
+along their paths. Their cells and nets are kept from repair, which would
+otherwise buffer each bit again, about 15 buffers a bit. Every pin of the
+tree slews at most 68 ps at SS.
+
 Register ring
 ~~~~~~~~~~~~~
 
@@ -461,8 +471,8 @@ through a chain of two or three buffers, so that the clock slew limit holds.
 registers.
 
 Inside the tile each clock gate drives up to 1,024 registers from the east
-edge, with four levels of buffers behind it. That tree takes 190 ps at SS in
-the first routed layout, against 120 ps in the first version of this plan. The
+edge, with four levels of buffers behind it. That tree takes 192 ps at SS in
+the signed-off layout, against 120 ps in the first version of this plan. The
 tile's tree is therefore limited to 200 ps at SS, with 30 ps of skew inside
 the tile.
 
@@ -496,19 +506,19 @@ therefore budgeted at 350 ps.
    * - tile tree, ``clk`` pin to the tile's registers
      - 200 ps (120 ps before)
      - 192 ps
-     - the tile's sign-off clocks check, ``f558e0b``
+     - the tile's sign-off clocks check, ``8c19f12``
    * - ``clk`` pin to the top's registers, mean
      -
-     - 343 ps
-     - the top's sign-off clocks check, ``f558e0b``
+     - 346 ps
+     - the top's sign-off clocks check, ``8c19f12``
    * - ``clk`` pin to the ring port registers
      - 350 ps (300 ps before)
-     - 343 ps, port skew 7.2 ps
-     - the top's sign-off clocks check, ``f558e0b``
+     - 346 ps, port skew 17.5 ps
+     - the top's sign-off clocks check, ``8c19f12``
    * - SRAM clock pins against the top's registers (flat)
      - within their range
-     - 344.7 to 350.8 ps against 335.9 to 354.6 ps
-     - own skew check, ``f558e0b``, estimate
+     - 331.9 to 347.0 ps against 334.3 to 365.2 ps
+     - own skew check, ``8c19f12``, estimate
 
 Each SRAM's clock pin is fed from the tap of the register tree that brings it
 nearest the band registers' mean arrival (see `Clock structure`_), so its
@@ -534,22 +544,23 @@ not judged. The limit is the specification's 100 ps.
    * - inside a tile
      - 30 ps
      - 14.3 ps
-     - the tile's sign-off clocks check, ``f558e0b``
+     - the tile's sign-off clocks check, ``8c19f12``
    * - among the top's own registers
      - 30 ps
-     - 18.7 ps
-     - flat, ``f558e0b``
+     - 30.9 ps (15.2 ps at FF)
+     - flat, ``8c19f12``
    * - compute domain, 27,682 registers
      - 100 ps (the specification's)
-     - 46.5 ps (30.6 ps at FF)
-     - flat, ``f558e0b``
+     - 59.0 ps (34.8 ps at FF)
+     - flat, ``8c19f12``
    * - SRAM clock pins, eight
      - not judged
-     - 6.2 ps (4.4 ps at FF)
-     - flat, ``f558e0b``
+     - 15.1 ps (10.6 ps at FF)
+     - flat, ``8c19f12``
 
-The sign-off clocks check measures 8.2 ps of port skew at the tile's ports and
-7.2 ps at the top's.
+The top's own registers spread 0.9 ps more than their share at SS, and the
+whole domain stays well inside its limit. The sign-off clocks check measures
+8.2 ps of port skew at the tile's ports and 17.5 ps at the top's.
 
 Power grid and IR drop
 ----------------------
@@ -594,9 +605,9 @@ total within 2.0 %. Without the tile current the run would see about 40 of
      - 128 mW, 183 mA per rail
      -
 
-The whole sign-off runs of ``f558e0b`` measure 8.94 mW for the routed tile
-under ``test=workload`` and 140.4 mW for the top with its tiles and SRAMs,
-which is 201 mA per rail. The drop run uses those figures.
+The whole sign-off runs of ``8c19f12`` measure 8.94 mW for the routed tile
+under ``test=workload`` and 141.1 mW for the top with its tiles and SRAMs,
+which is 202 mA per rail. The drop run uses those figures.
 
 The bumps are 16 um pads on a 25 um checkerboard that starts at (20, 9) um,
 with VDD and VSS on alternate squares, in eleven columns and nine rows. Each
@@ -635,7 +646,7 @@ The M7 and M6 straps and their vias down to the tile pins come on top.
      - 1.0 % (the specification's)
 
 The measured figures come from the whole sign-off runs of a clean checkout
-of ``f558e0b`` (``runs/signoff.rst``), with each tile loaded by its own run's
+of ``8c19f12`` (``runs/signoff.rst``), with each tile loaded by its own run's
 8.94 mW and each SRAM by its estimated 4 mW, so they are estimates. A first
 bump plan, with each rail's pads 50 um apart in both directions and M7 straps
 at 10.8 um, read 2.77 % on VSS. A tile cell therefore sees at most 1.7 %.
@@ -677,10 +688,10 @@ Tile ports
 The tile's budgets follow from the floorplan. Every tile port connects to a
 top register that was planned at most 250 um away: ``stall_q`` and the
 broadcast registers in the spine, the drain control, ``u_rst_sync`` at the
-spine's foot, and the tile select register. In the first routed layout the
-weight broadcast registers sit in the band east of the spine (mean position
-x = 242 um, y = 51 um), about 300 um from the pins of the west tiles, and the
-flat timing still gives those paths +148.5 ps at SS.
+spine's foot, and the tile select register. In the signed-off layout of
+``8c19f12`` the weight broadcast registers sit at the spine's foot (mean
+position x = 152.2 um, y = 65.2 um) and ``stall_q`` in the spine beside the
+south row (x = 145.0 um, y = 90.5 um).
 
 .. list-table::
    :header-rows: 1
@@ -724,7 +735,7 @@ extraction, and fails when a data port of the tile is in no group. The scan
 ports are left out, because they carry data only in ``shift``, where
 ``scan_en`` is high and the chains are checked by the scan shift simulation.
 The figures below are from ``make signoff`` on a clean checkout of
-``f558e0b``.
+``8c19f12``.
 
 .. list-table::
    :header-rows: 1
@@ -737,46 +748,46 @@ The figures below are from ``make signoff`` on a clean checkout of
      - setup at FF
    * - stall, ``stall_q`` to the tile enables
      - 16
-     - +277.1 ps
-     - +100.5 ps
-     - +226.6 ps
-     - +557.8 ps
+     - +189.9 ps
+     - +105.3 ps
+     - +247.2 ps
+     - +530.0 ps
    * - first and last flags
      - 8 each
-     - +280.4 ps
-     - +104.1 ps
-     - +228.9 ps
-     - +565.2 ps
-   * - weight, broadcast registers to the tiles
+     - +162.7 ps
+     - +98.6 ps
+     - +228.6 ps
+     - +528.9 ps
+   * - weight, broadcast registers through the planned tree
      - 1,024
-     - +120.0 ps
-     - +106.6 ps
-     - +211.4 ps
-     - +483.3 ps
+     - +273.7 ps
+     - +110.9 ps
+     - +224.6 ps
+     - +522.1 ps
    * - activation, broadcast registers to the tiles
      - 128
-     - +188.2 ps
-     - +101.4 ps
-     - +214.7 ps
-     - +527.3 ps
+     - +269.9 ps
+     - +71.6 ps
+     - +164.8 ps
+     - +578.8 ps
    * - synchronized reset into the tiles
      - 16
-     - +142.2 ps
-     - +139.0 ps
-     - +288.2 ps
-     - +503.2 ps
+     - +203.0 ps
+     - +120.5 ps
+     - +254.3 ps
+     - +529.9 ps
    * - drain read enables and address
      - 8 and 1,024
-     - +115.6 ps
-     - +103.8 ps
-     - +216.6 ps
-     - +453.3 ps
+     - +118.3 ps
+     - +100.3 ps
+     - +217.8 ps
+     - +460.6 ps
    * - drain data, tiles to the top's select
      - 1,024
-     - +160.7 ps
-     - +47.1 ps
-     - +112.0 ps
-     - +524.6 ps
+     - +169.4 ps
+     - +34.4 ps
+     - +90.0 ps
+     - +534.0 ps
 
 Placed timing at SS must be within 5 % of the period (45 ps) before the flow
 goes on to the clock tree. Hold is repaired and signed off at SS and FF, and
@@ -847,7 +858,7 @@ The project's own scripts check what sign-off does not measure:
 * A four-state simulation checks that no control output is unknown after
   reset.
 
-On the signed-off layout of ``f558e0b`` the flat timing, skew and Vt checks pass with the
+On the signed-off layout of ``8c19f12`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
 levels, and no control output is unknown after reset.
 

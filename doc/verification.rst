@@ -335,8 +335,8 @@ every run together, including the tile bench for ``age_tile``.
      - 20 of 20
      - 20 of 20 (two redrawn as scan-mode or idle-only changes)
 
-The top's mutant figures are from ``make mutants-top`` on the working tree
-of 22 December 2026, with the SRAM access check in place. Before that check,
+The mutant figures are from the whole sign-off of a clean checkout of
+``8c19f12`` (``runs/signoff.rst``), with the SRAM access check in place. Before that check,
 ``u_cw_buf.u_h0_hi.enable`` stuck at 1 survived, because no word that the
 array reads ever changes under it. The SRAM then writes the current data at
 the write pointer in every cycle, and that address is written again with its

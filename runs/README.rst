@@ -199,6 +199,36 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 3,885 (standard cells)
      - `Whole sign-off of both levels <signoff.rst>`_
+   * - planned weight tree, top, partial sign-off
+     - working build at ``8c19f12``
+     - slack, electrical, clocks, SDC and others passed
+     - +105.6 ps
+     - 0
+     - +4.8 ps at FF
+     - 0
+     -
+     - 15,242 cells added by layout
+     - `Re-floorplan at the locked outlines <floorplan.rst>`_
+   * - whole sign-off and hand-off, tile, release
+     - clean checkout of ``8c19f12``
+     - SIGNOFF PASS (with ``--record``), hand-off built
+     - +36.8 ps
+     - 0
+     - +25.5 ps, +7.0 ps at FF
+     - 0
+     - 0
+     - 2,315
+     - `Whole sign-off of both levels <signoff.rst>`_
+   * - whole sign-off and hand-off, top, release
+     - clean checkout of ``8c19f12``
+     - SIGNOFF PASS (with ``--record``), hand-off built
+     - +105.6 ps
+     - 0
+     - +21.8 ps, +4.8 ps at FF
+     - 0
+     - 0
+     - 3,990 (standard cells)
+     - `Whole sign-off of both levels <signoff.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

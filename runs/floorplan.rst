@@ -72,9 +72,9 @@ whose arrival is nearest the band registers' mean. From the tree stage::
     u_cw_buf.u_h0_lo.u_ram clock from clknet_leaf_12_clk, 98.3 um away through 2 buffers, arrival 386.8 ps, +1.9 ps from the band's mean
 
 In the signed-off top, flat and with sign-off's extraction, the eight SRAM
-clock pins arrive at 344.7 to 350.8 ps at SS and the top's registers at 335.9
-to 354.6 ps; at FF 200.4 to 204.8 ps against 197.7 to 210.2 ps (the skew
-check of ``make signoff`` at ``f558e0b``). At ``a653de3`` the SRAM pins spread
+clock pins arrive at 331.9 to 347.0 ps at SS and the top's registers at 334.3
+to 365.2 ps; at FF 195.3 to 205.8 ps against 198.4 to 213.7 ps (the skew
+check of ``make signoff`` at ``8c19f12``). At ``a653de3`` the SRAM pins spread
 over 110.5 ps.
 
 Repair buffers
@@ -84,7 +84,8 @@ The earlier record counted about 4,800 buffers from repair on the global
 routes alone. Counted over the whole flow (``make repair-buffers``, cells in
 the finished netlist that are not in the synthesized one, grouped by the
 repair that named them and by where their chain of buffers starts and ends),
-layout added about 15,800 cells to the top's 10,955. Most are repeaters on
+layout added 15,834 cells to the top's 10,955 in the first run at the new
+outline and 15,242 in the final one. Most are repeaters on
 long wires between the spine and the tiles and SRAMs. The placer's
 timing-driven repair adds most of them, and repair on the global routes adds
 more for nets that run over the tiles.
@@ -94,60 +95,86 @@ more for nets that run over the tiles.
 
    * - cause
      - new outline, nearest-leaf SRAM clocks, hold margin 2 ps
-     - final
+     - SRAM clocks at the band's mean, no hold padding
+     - planned weight tree (final)
    * - other top logic
      - 3,181
      - 3,343
+     - 3,525
    * - drain data from the tiles
      - 2,700
      - 3,130
+     - 3,157
    * - broadcast and control into the tiles
      - 2,332
      - 3,007
+     - 555
+   * - planned weight tree
+     -
+     -
+     - 1,152
    * - hold, input port to register
      - 1,878
      - 1,554
+     - 1,618
    * - write data, address and enable into the SRAMs
      - 1,651
      - 1,379
+     - 1,455
    * - hold, register paths
      - 1,348
      - 504
+     - 648
    * - port to register wires
      - 1,069
      - 1,221
+     - 1,212
    * - read data from the SRAMs
      - 536
      - 547
+     - 881
    * - port buffers
+     - 521
      - 521
      - 521
    * - clock tree
      - 482
      - 487
+     - 510
    * - hold at SRAM pins
      - 136
      - 5
+     - 8
    * - all
      - 15,834
      - 15,698
+     - 15,242
 
-Two causes were fixed. Hold at the SRAM pins came from the late SRAM clocks,
-and fell from 136 buffers to 5 once the SRAMs were clocked with the band.
-Most hold buffers on register paths were padding: the router's hold repair
-also pads every endpoint that meets a positive margin only narrowly
+Three causes were fixed. Hold at the SRAM pins came from the late SRAM
+clocks, and fell from 136 buffers to 5 once the SRAMs were clocked with the
+band. Most hold buffers on register paths were padding: the router's hold
+repair also pads every endpoint that meets a positive margin only narrowly
 (``RSZ-9495`` in the route log, 1,316 buffers at the 2 ps margin while only
 two endpoints missed). With the top's hold margin just under zero the padding
-stops, hold buffers fall from 3,362 to 2,063 in all, and hold at FF stays at
-+5.0 ps on the finished top, +4.2 ps at sign-off. The ECO stage then mends
-any miss that extraction shows.
+stops, and hold buffers fall from 3,362 to 2,063 with hold at FF still +5.0 ps
+on the finished top. The ECO stage then mends any miss that extraction shows.
 
-The repeaters on the weight broadcast, the drain data and the SRAM write data
-remain. A weight bit reaches its eight tile pins through about 15 buffers,
-where a planned tree would need seven. A planned repeater tree along the
-spine was not built, because repair would still buffer any segment that
-misses the tighter slew it asks of nets over the tiles, and keeping the tree
-untouched would risk the sign-off slew limits. It stays listed as open.
+The weight broadcast was the third. Repair buffered each of the 128 bits on
+its own, about 15 buffers a bit, and the row nets over the tiles reached the
+slew limit. The top's placement stage now builds a planned tree before global
+placement: a root buffer at the spine between the rows, a ``BUFx12f`` at the
+spine beside each inner tile's pins, and a ``BUFx4f`` in each outer channel
+beside the outer tile's pins, nine a bit, with the cells and nets kept from
+repair. A first version with one buffer for each row left one pin at 320.15 ps
+against the 320 ps limit, so each inner tile got a buffer of its own. The
+broadcast now takes 1,707 cells against 3,007, every tree pin slews at most
+68 ps at SS, and setup at SS rose from +76.3 to +105.6 ps. The other counts
+move by up to a few hundred cells from run to run, because placement and
+setup repair change with the netlist.
+
+The repeaters on the drain data and the SRAM write data remain. They are
+point-to-point wires from each tile or stop to its register or SRAM, each
+with one or two repeaters, and no tree can share them.
 
 ECO stage
 ---------
@@ -193,37 +220,37 @@ Before and after
      - 53.8 %, 56.2 %
      - 54.9 %, 57.7 %
      - 70.8 % with macros
-     - 69.9 %, 70.4 % with macros
+     - 69.7 %, 70.6 % with macros
    * - setup WNS and TNS at SS
      - +41.9 ps, 0
      - +36.8 ps, 0
      - +72.3 ps, 0
-     - +76.3 ps, 0
+     - +105.6 ps, 0
    * - hold WNS at SS and FF, TNS
      - +30.2 ps, +6.8 ps, 0
      - +25.5 ps, +7.0 ps, 0
      - +29.6 ps, +8.6 ps, 0
-     - +23.0 ps, +4.2 ps, 0
+     - +21.8 ps, +4.8 ps, 0
    * - setup WNS at FF
      - +271.1 ps
      -
      - +244.6 ps
-     - +239.5 ps
+     - +248.9 ps
    * - cells added by layout
      -
      - 2,214
      - about 4,800 at global route
-     - 15,698 in all
+     - 15,242 in all
    * - clock skew at sign-off
      - 7.6 ps
      - 14.3 ps
      - 30.7 ps
-     - 18.7 ps
+     - 30.9 ps
    * - SRAM clock pins, spread and against the top's registers (SS, flat)
      -
      -
      - 110.5 ps, ``u_cw_buf.u_h0_*`` about 95 ps late
-     - 6.2 ps, within the registers' 335.9 to 354.6 ps
+     - 15.1 ps, within 2.4 ps of the registers' 334.3 to 365.2 ps
    * - static IR drop
      - 0.30 %
      - 0.24 %
@@ -233,7 +260,7 @@ Before and after
      - 9.12 mW
      - 8.94 mW
      - 142.0 mW
-     - 140.4 mW
+     - 141.1 mW
    * - DRC violations
      - 0
      - 0
@@ -241,8 +268,7 @@ Before and after
      - 0
 
 The final columns come from ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of ``f558e0b`` (``runs/signoff.rst``), whose figures equal
-those of the partial sign-off runs on the working build, and the placed
-utilization from the floorplan check of the same layout. The top's IR drop rose from 1.28
+clean checkout of ``8c19f12`` (``runs/signoff.rst``), and the placed and
+routed utilization from the floorplan checks of the same build. The top's IR drop rose from 1.28
 to 1.45 % on the smaller die with its bump rows moved to 9 um inside the
 south and north edges. It stays within the 2.0 % share.

@@ -13,16 +13,16 @@ age_tile,synth_cells,11899
 age_tile,timed_endpoints,11626
 age_tile,wire_length_um,68995.2
 age_top,bench_block_cycles,2048
-age_top,cell_area_um2,3884.94
+age_top,cell_area_um2,3990.37
 age_top,core_area_um2,60877.7
 age_top,die_area_um2,62578.8
 age_top,excepted_endpoints,236
 age_top,exceptions,16
-age_top,hold_slack_ns,0.004188
+age_top,hold_slack_ns,0.00483
 age_top,max_delays_ns,5.893
 age_top,period_ns,0.893
-age_top,power_mw,140.412
-age_top,setup_slack_ns,0.076348
+age_top,power_mw,141.116
+age_top,setup_slack_ns,0.105612
 age_top,synth_cells,10939
 age_top,timed_endpoints,24832
-age_top,wire_length_um,367973
+age_top,wire_length_um,377564

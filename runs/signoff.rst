@@ -1,21 +1,25 @@
 Whole sign-off of both levels
 =============================
 
-Locked outlines, clean checkout of ``f558e0b``
+Locked outlines, clean checkout of ``8c19f12``
 ----------------------------------------------
 
-After the re-floorplan (``runs/floorplan.rst``), ``make signoff
-SIGNOFF_FLAGS=--record`` ran on a clean checkout of ``f558e0b`` with an empty
-build folder. It synthesized and laid out both levels, ECO stage included,
-ran the whole sign-off on the tile and then the top with four jobs, and then
-the project's own checks on sign-off's netlists and extraction. It took
-about 77 minutes. Both levels give SIGNOFF PASS, and ``runs/signoff.csv`` comes
-from this run::
+After the re-floorplan and the planned weight tree (``runs/floorplan.rst``),
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+``8c19f12`` with an empty build folder, followed by ``make handoff`` in the
+same build. It synthesized and laid out both levels, ECO stage included, ran
+the whole sign-off on the tile and then the top with four jobs, and then the
+project's own checks on sign-off's netlists and extraction. The sign-off took
+about 80 minutes. Both levels give SIGNOFF PASS, ``runs/signoff.csv`` comes
+from this run, and every hand-off view was built::
 
     SIGNOFF PASS age_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     PASS  ir           2 of 2 items passed, 530 s
-    PASS  mutants      2 of 2 items passed, 1233 s
-    PASS  drc          3 of 3 items passed, 1489 s
+            1.39 % (at most 2), 9.73 mV at u_tile7 (254.946, 172.8)
+            1.449 % (at most 2), 10.1 mV at u_tile4 (31.71, 172.8)
+    PASS  mutants      2 of 2 items passed, 1345 s
+            100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1373 s
             note: the deck ran on 128 of the die's 638 windows; --seed draws others
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, faults, record
@@ -28,28 +32,28 @@ from this run::
      - top
    * - setup slack at SS, TNS
      - +36.8 ps, 0
-     - +76.3 ps, 0
+     - +105.6 ps, 0
    * - hold slack at SS and FF, TNS
      - +25.5 ps, +7.0 ps, 0
-     - +23.0 ps, +4.2 ps, 0
+     - +21.8 ps, +4.8 ps, 0
    * - setup slack at FF
-     - +268.4 ps (finish report)
-     - +239.5 ps
-   * - mean clock latency at SS, clock skew, port skew
-     - 192 ps, 14.3 ps, 8.2 ps
-     - 343 ps, 18.7 ps, 7.2 ps
+     - +273.1 ps
+     - +248.9 ps
+   * - mean clock latency at SS and FF, clock skew, port skew
+     - 192 and 111 ps, 14.3 ps, 8.2 ps
+     - 346 and 206 ps, 30.9 ps, 17.5 ps
    * - die and core
      - 60.048 x 69.120 um (4,150.5 um2), core 59.076 x 68.580 um
      - 286.848 x 218.160 um (62,578.8 um2), core 284.688 x 213.840 um
    * - utilization
      - 57.7 %
-     - 70.4 % with macros
+     - 70.6 % with macros
    * - synthesized and placed cells
      - 11,899 and 13,919
-     - 10,939 and 26,392
+     - 10,939 and 25,941
    * - power (workload, TT)
      - 8.94 mW
-     - 140.4 mW, the tiles and SRAMs included (estimate)
+     - 141.1 mW, the tiles and SRAMs included (estimate)
    * - static IR drop
      - 0.24 % (limit 1.0 %)
      - VDD 1.39 %, VSS 1.45 % (limit 2.0 %, estimate)
@@ -79,73 +83,79 @@ and then FF (slack in ps, endpoints counted once for each tile):
    * - stall register to tile enables
      - 1
      - 16
-     - +277.1
-     - +226.6
-     - +557.8
-     - +100.5
+     - +189.9
+     - +247.2
+     - +530.0
+     - +105.3
    * - first flag
      - 1
      - 8
-     - +284.9
-     - +244.6
-     - +565.2
-     - +113.4
+     - +162.7
+     - +228.6
+     - +528.9
+     - +98.6
    * - last flag
      - 1
      - 8
-     - +280.4
-     - +228.9
-     - +568.7
-     - +104.1
-   * - weight broadcast
+     - +205.9
+     - +230.5
+     - +539.6
+     - +101.8
+   * - weight broadcast, planned tree
      - 128
      - 1,024
-     - +120.0
-     - +211.4
-     - +483.3
-     - +106.6
+     - +273.7
+     - +224.6
+     - +522.1
+     - +110.9
    * - activation feeders
      - 128
      - 128
-     - +188.2
-     - +214.7
-     - +527.3
-     - +101.4
+     - +269.9
+     - +164.8
+     - +578.8
+     - +71.6
    * - synchronized reset
      - 1
      - 16
-     - +142.2
-     - +288.2
-     - +503.2
-     - +139.0
+     - +203.0
+     - +254.3
+     - +529.9
+     - +120.5
    * - drain read enables
      - 8
      - 8
-     - +293.3
-     - +256.8
-     - +573.8
-     - +124.8
+     - +291.3
+     - +255.4
+     - +574.9
+     - +124.3
    * - drain address
      - 3
      - 1,024
-     - +115.6
-     - +216.6
-     - +453.3
-     - +103.8
+     - +118.3
+     - +217.8
+     - +460.6
+     - +100.3
    * - drain data to the top's select
      - 1,024
      - 1,024
-     - +160.7
-     - +112.0
-     - +524.6
-     - +47.1
+     - +169.4
+     - +90.0
+     - +534.0
+     - +34.4
 
-Skew within the compute domain, flat over 27,682 registers, is 46.5 ps at SS
-and 30.6 ps at FF (limit 100 ps). The eight SRAM clock pins arrive within
-6.2 ps of each other and inside the range of the top's registers at both
-corners. No cell is SLVT. The scan shift passes through the tile's four
-chains and the top's forty, and the four-state check finds 48 control outputs
-known after reset.
+Skew within the compute domain, flat over 27,682 registers, is 59.0 ps at SS
+and 34.8 ps at FF (limit 100 ps). The eight SRAM clock pins arrive at 331.9
+to 347.0 ps at SS, the top's registers at 334.3 to 365.2 ps. No cell is SLVT.
+The scan shift passes through the tile's four chains and the top's forty, and
+the four-state check finds 48 control outputs known after reset. The
+hand-off manifest lists 22 files and marks the tree dirty, because
+``--record`` had rewritten ``runs/signoff.csv`` in the checkout.
+
+The same command on a clean checkout of ``f558e0b``, before the planned
+weight tree, also gave SIGNOFF PASS at both levels, with the same tile and a
+top at +76.3 ps of setup at SS, +4.2 ps of hold at FF, 140.4 mW and 46.5 ps of
+flat skew.
 
 Earlier runs
 ------------
