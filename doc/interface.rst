@@ -89,7 +89,8 @@ Compute reset (``rst_n``)
   taken after release as a normal start.
 
 Register-ring reset (``cfg_rst_n``)
-  Returns ``POSITION``, ``BLOCKS`` and ``ERROR`` to their defaults, withdraws
+  Returns ``POSITION``, ``BLOCKS`` and ``ERROR`` bits 0 to 2 to their
+  defaults, withdraws
   an open start request, and drops any frame in flight through this core. A
   running job finishes on its own copy of the configuration (the holding
   bank, see `Start handshake`_), and the ring is not disturbed.
@@ -241,8 +242,21 @@ A ring link carries one flit in each cycle in which its valid is high. There
 is no ready. A sender holds one credit per free slot of the receiver, spends
 one for each flit and gets one back for each cycle in which the receiver's
 credit output is high. Each in-link has eight slots of 128 bits, and every
-out-link holds eight credits after reset. A receiver that gets a flit with no
-free slot has been sent it against the protocol; this is not detected.
+out-link holds eight credits after reset.
+
+Each direction keeps one protocol-error flag in the compute domain. It is set
+when that direction's in-link writes a flit into its slots in a cycle in which
+all eight slots are held and none is freed (a flit sent with no credit), or
+when that direction's out-link counts a returned credit while it already holds
+eight (a ninth credit). A flit is written into a slot in the cycle after it is
+on the pin, and a credit is counted in the cycle after it is on the pin. The
+flag then stays set until the compute reset, and is read as ``ERROR`` bit 3
+(clockwise) or bit 4 (counterclockwise). The offending flit or credit is
+handled as any other: the flit is written over the slot at the write pointer
+and the credit is added to the count. Slot contents, credit counts and every
+later result are undefined from then until the compute reset. A flit that
+arrives with no credit while a slot is freed in the same cycle leaves the flag
+clear, and so does any fault that never fills the slots or the credit count.
 
 A core's in-link holds three register stages: the pin register, the slot and,
 for a flit that is forwarded, the out register. A flit that is forwarded with
@@ -469,20 +483,29 @@ Registers
      - blocks finished since the compute reset, modulo 256
    * - 5
      - ``ERROR``
-     - read, write 1 to clear
+     - read; bits 2:0 write 1 to clear
      - 0
      - bit 0: start refused; bit 1: write refused; bit 2: start with
-       ``BLOCKS`` 0
+       ``BLOCKS`` 0; bit 3: clockwise protocol error; bit 4: counterclockwise
+       protocol error; bits 7:5 read 0
 
 Reads of addresses 6 and 7 return 0, and writes to them are ignored. A write
 of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
 ``ERROR`` bit 2. The ``ERROR`` bits are set independently of each other. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
-is read as binary. A block counts as finished when its last result beat has
-left the result port. A read of ``BLOCKS_DONE`` in the three ``cfg_clk``
-cycles after a compute reset starts, and a read of ``STATUS`` or
-``BLOCKS_DONE`` in the three ``cfg_clk`` cycles after the register-ring
-domain's release, can return any value, because the status synchronizers are
-refilling. Read responses keep the position of the read in the byte stream.
+is read as binary.
+
+``ERROR`` bits 3 and 4 are the compute domain's protocol-error flags (see
+`Links`_), read through a two-stage synchronizer in ``cfg_clk``. A read shows a
+flag that was set at least three ``cfg_clk`` cycles before the read's data
+byte is on ``cfg_in_data``, and can show either value for a flag set later.
+Writes to bits 3 and 4 are ignored, since the flags live in the compute domain
+and the only recovery from a protocol error is the ring-wide compute reset,
+which clears them. A register-ring reset leaves the flags as they are. A block counts as finished when its last result beat has
+left the result port. A read of ``BLOCKS_DONE`` or of ``ERROR`` bits 3 and
+4 in the three ``cfg_clk`` cycles after a compute reset starts, and a read of
+``STATUS``, ``BLOCKS_DONE`` or ``ERROR`` bits 3 and 4 in the three ``cfg_clk``
+cycles after the register-ring domain's release, can return any value,
+because the status synchronizers are refilling. Read responses keep the position of the read in the byte stream.
 
 Start handshake
 ~~~~~~~~~~~~~~~

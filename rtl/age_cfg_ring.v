@@ -14,7 +14,8 @@ module age_cfg_ring (
   output reg  [7:0] bank_blocks,
   input  wire       start_ack,
   input  wire       busy,
-  input  wire [7:0] blocks_done_gray
+  input  wire [7:0] blocks_done_gray,
+  input  wire [1:0] protocol_error
 );
 
   localparam [1:0] CMD_WRITE = 2'd0;
@@ -32,6 +33,7 @@ module age_cfg_ring (
   wire ack_sync;
   wire busy_sync;
   wire [7:0] done_gray_sync;
+  wire [1:0] protocol_error_sync;
 
   age_sync #(
     .WIDTH(1)
@@ -58,6 +60,15 @@ module age_cfg_ring (
     .rst_n(rst_n),
     .d(blocks_done_gray),
     .q(done_gray_sync)
+  );
+
+  age_sync #(
+    .WIDTH(2)
+  ) u_error_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .d(protocol_error),
+    .q(protocol_error_sync)
   );
 
   reg [7:0] blocks_done;
@@ -169,7 +180,7 @@ module age_cfg_ring (
       ADDR_BLOCKS: read_value = blocks;
       ADDR_STATUS: read_value = {6'd0, start_request, !idle};
       ADDR_BLOCKS_DONE: read_value = blocks_done;
-      ADDR_ERROR: read_value = {5'd0, error};
+      ADDR_ERROR: read_value = {3'd0, protocol_error_sync, error};
       default: read_value = 8'd0;
     endcase
   end

@@ -18,7 +18,8 @@ module age_ring_stop (
   input  wire [127:0] inject_data,
   output wire         pop,
   output wire [127:0] head_data,
-  output wire         has_credit
+  output wire         has_credit,
+  output wire         protocol_error
 );
 
   // pin registers
@@ -100,6 +101,13 @@ module age_ring_stop (
 
   reg in_credit_q;
 
+  // protocol errors
+  // A flit into a full stop, or a credit beyond the slot count, is kept as it
+  // is handled today and only flagged, until the compute reset.
+  wire slot_overrun = in_valid_q & (count == 4'd8) & !pop;
+  wire credit_overrun = out_credit_q & (credits == 4'd8);
+  reg  protocol_error_q;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
@@ -112,6 +120,7 @@ module age_ring_stop (
       credits <= 4'd8;
       credit_ok_q <= 1'b1;
       in_credit_q <= 1'b0;
+      protocol_error_q <= 1'b0;
     end else begin
       in_valid_q <= in_valid;
       out_credit_q <= out_credit;
@@ -125,17 +134,22 @@ module age_ring_stop (
       credits <= credits_next;
       credit_ok_q <= (credits_next != 4'd0);
       in_credit_q <= pop;
+      if (slot_overrun | credit_overrun)
+        protocol_error_q <= 1'b1;
     end
   end
 
   assign out_data = out_data_q;
   assign out_valid = out_valid_q & port_rst_n;
   assign in_credit = in_credit_q & port_rst_n;
+  assign protocol_error = protocol_error_q;
 
   // checks
   credit_follows_free: assert property (@(posedge clk) $past(rst_n) !== 1'b1 || rst_n !== 1'b1 || in_credit_q == $past(pop));
-  slots_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || count <= 4'd8);
-  credits_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || credits <= 4'd8);
+  // the bounds hold while the neighbour keeps to the protocol
+  slots_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || protocol_error_q || count <= 4'd8);
+  credits_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || protocol_error_q || credits <= 4'd8);
+  error_sticky: assert property (@(posedge clk) $past(rst_n) !== 1'b1 || rst_n !== 1'b1 || !$past(protocol_error_q) || protocol_error_q);
   spend_needs_credit: assert property (@(posedge clk) rst_n !== 1'b1 || !out_load || credit_ok_q);
   one_out_source: assert property (@(posedge clk) rst_n !== 1'b1 || !(inject && pop && forward));
   quiet_after_reset: assert property (@(posedge clk) $isunknown(rst_n) || !out_valid || ($past(rst_n) && $past(rst_n, 2) && $past(rst_n, 3)));

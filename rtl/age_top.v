@@ -71,6 +71,8 @@ module age_top (
   wire       start_ack;
   wire       busy;
   wire [7:0] blocks_done_gray;
+  wire       cw_protocol_error;
+  wire       ccw_protocol_error;
 
   age_cfg_ring u_cfg (
     .cfg_clk(cfg_clk),
@@ -86,7 +88,8 @@ module age_top (
     .bank_blocks(bank_blocks),
     .start_ack(start_ack),
     .busy(busy),
-    .blocks_done_gray(blocks_done_gray)
+    .blocks_done_gray(blocks_done_gray),
+    .protocol_error({ccw_protocol_error, cw_protocol_error})
   );
 
   // injection
@@ -136,7 +139,8 @@ module age_top (
     .inject_data(inject_data),
     .pop(cw_pop),
     .head_data(cw_head),
-    .has_credit(cw_has_credit)
+    .has_credit(cw_has_credit),
+    .protocol_error(cw_protocol_error)
   );
 
   age_ring_stop u_ccw_stop (
@@ -156,7 +160,8 @@ module age_top (
     .inject_data(inject_data),
     .pop(ccw_pop),
     .head_data(ccw_head),
-    .has_credit(ccw_has_credit)
+    .has_credit(ccw_has_credit),
+    .protocol_error(ccw_protocol_error)
   );
 
   // shard buffers

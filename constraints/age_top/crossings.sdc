@@ -38,6 +38,12 @@ set_max_delay -ignore_clock_latency 893 -from [get_cells u_seq.blocks_done_gray*
 # the synchronizer resolves each bit, so there is no hold relation to keep
 set_false_path -hold -from [get_cells u_seq.blocks_done_gray*] -to [get_cells u_cfg.u_done_sync.stage1_q*]
 
+# each protocol-error flag only rises until the compute reset and is taken into cfg_clk by
+# u_error_sync; its wire delay is bounded to one clk period
+set_max_delay -ignore_clock_latency 893 -from [get_cells {u_cw_stop.protocol_error_q* u_ccw_stop.protocol_error_q*}] -to [get_cells u_cfg.u_error_sync.stage1_q*]
+# the synchronizer resolves each flag, so there is no hold relation to keep
+set_false_path -hold -from [get_cells {u_cw_stop.protocol_error_q* u_ccw_stop.protocol_error_q*}] -to [get_cells u_cfg.u_error_sync.stage1_q*]
+
 # the holding bank is loaded on the cfg_clk edge that raises start_request and is read in
 # clk only after the request has passed u_start_sync; bounding it to one clk period lets
 # it settle before the second synchronizer stage takes the request
