@@ -59,16 +59,27 @@ signoff:
 	    FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/age_tile/layout/final.v \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
 	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) eco-patch-check || status=1; \
+	$(MAKE) base-compare || status=1; \
 	exit $$status
 
-# the routed top's picture for the README, made small enough to commit
+# the routed top's picture for the README, and the top with the cells of the
+# release 1.1 ECO marked, made small enough to commit
 .PHONY: picture
-picture: runs/age_top_routed.png
+picture: runs/age_top_routed.png runs/age_top_eco.png
 
-runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
-	    > build/age_top/route/picture.log 2>&1 || { tail -n 20 build/age_top/route/picture.log; exit 1; }
-	convert build/age_top/route/age_top_routed.png -resize 640x -colors 64 -strip $@
+runs/age_top_routed.png: build/age_top/eco/final.def flow/age_top/routed_picture.tcl
+	PICTURE_DIR=build/age_top/eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
+	    > build/age_top/eco/picture.log 2>&1 || { tail -n 20 build/age_top/eco/picture.log; exit 1; }
+	convert build/age_top/eco/age_top_routed.png -resize 640x -colors 64 -strip $@
+
+ECO_PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/age_tile/route/age_tile.lef
+
+runs/age_top_eco.png: build/age_top/eco/final.def build/age_top/eco/reports/functional_eco.rpt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def build/age_top/eco/final.def --report build/age_top/eco/reports/functional_eco.rpt \
+	    --lef $(ECO_PICTURE_LEFS) --width 640 --out $@
 
 # cells that layout added to each level, by repair and by where their chains end
 .PHONY: repair-buffers

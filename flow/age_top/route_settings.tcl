@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_root common layout.tcl]
 
-set route_dir build/age_top/route
+set route_dir [input_file ROUTE_DIR build/age_top/route]
 set shift_sdc_file constraints/age_top/shift.sdc
 set port_buffer BUFx4f_ASAP7_75t_R
 
