@@ -9,12 +9,15 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_SRAM_LIB := $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 
+# the routed level that is handed off; the top is release 1.1's, changed by ECO
+handoff_route = $(if $(filter age_top,$(1)),$(TOP_ECO),build/$(1)/route)
+
 # $(call handoff_views,LEVEL,SPEF_DIR), each as VIEW,CORNER,SOURCE,NAME
 # sign-off names its extractions after the corner in capitals (SS.spef)
-handoff_views = gds,-,build/$(1)/route/final.gds,$(1).gds \
-    lef,-,build/$(1)/route/$(1).lef,$(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),liberty,$(corner),build/$(1)/route/$(1)_$(corner).lib,$(1)_$(corner).lib) \
-    netlist,-,build/$(1)/route/final.v,$(1).v \
+handoff_views = gds,-,$(call handoff_route,$(1))/final.gds,$(1).gds \
+    lef,-,$(call handoff_route,$(1))/$(1).lef,$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),liberty,$(corner),$(call handoff_route,$(1))/$(1)_$(corner).lib,$(1)_$(corner).lib) \
+    netlist,-,$(call handoff_route,$(1))/final.v,$(1).v \
     $(foreach corner,$(HANDOFF_CORNERS),spef,$(corner),$(2)/$(shell echo $(corner) | tr a-z A-Z).spef,$(1)_$(corner).spef)
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),sdc,$(mode),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc,$(1)_$(mode).sdc)
 
@@ -28,19 +31,19 @@ define handoff_level
 handoff-$(2):
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1) $(HANDOFF_DIR)/MANIFEST.*
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs/$(1)
-	python3 scripts/handoff.py check --database build/$(1)/route/final.odb $(call handoff_views,$(1),$(3)) \
+	python3 scripts/handoff.py check --database $(call handoff_route,$(1))/final.odb $(call handoff_views,$(1),$(3)) \
 	    || { test -d $(3) || echo "error: no sign-off run of $(1) in $(3): run make signoff, or set HANDOFF_$(shell echo $(2) | tr a-z A-Z)_SPEF to the parasitics folder of one"; exit 1; }
 
 	for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_DIR)/logs/$(1)/sdc_$$$$mode.log; \
-	    HANDOFF_LEVEL=$(1) SDC=constraints/$(1)/$$$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
+	    HANDOFF_LEVEL=$(1) ROUTE_DIR=$(call handoff_route,$(1)) SDC=constraints/$(1)/$$$$mode.sdc HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc \
 	        $(LAYPNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/common/handoff_sdc.tcl > $$$$log 2>&1 \
 	        || { tail -n 20 $$$$log; exit 1; }; \
 	done
 
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    log=$(HANDOFF_DIR)/logs/$(1)/sdc_$$$${mode}_$$$$corner.log; \
-	    CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc CHECK_NETLIST=build/$(1)/route/final.v CHECK_DESIGN=$(1) \
+	    CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc CHECK_NETLIST=$(call handoff_route,$(1))/final.v CHECK_DESIGN=$(1) \
 	        CHECK_CORNER=$$$$corner CHECK_MACRO_LIBERTY="$(subst CORNER,$$$$corner,$(4))" \
 	        CHECK_LOG=$(HANDOFF_DIR)/logs/$(1)/sdc_$$$${mode}_$$$$corner.read.log \
 	        $(HANDOFF_STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
@@ -49,12 +52,12 @@ handoff-$(2):
 	done; done
 	cat $(HANDOFF_DIR)/logs/$(1)/sdc.txt
 
-	$(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds=build/$(1)/route/final.gds -rd top=$(1) \
+	$(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds=$(call handoff_route,$(1))/final.gds -rd top=$(1) \
 	    -rd drawn="$(5)" -rd empty="$(6)" -rd note=$(HANDOFF_DIR)/logs/$(1)/gds.txt \
 	    > $(HANDOFF_DIR)/logs/$(1)/gds.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/logs/$(1)/gds.log; exit 1; }
 	cat $(HANDOFF_DIR)/logs/$(1)/gds.txt
 
-	python3 scripts/handoff.py collect --level $(1) --database build/$(1)/route/final.odb --into $(HANDOFF_DIR)/$(1) \
+	python3 scripts/handoff.py collect --level $(1) --database $(call handoff_route,$(1))/final.odb --into $(HANDOFF_DIR)/$(1) \
 	    --listing $(HANDOFF_DIR)/logs/$(1)/views.tsv $(call handoff_views,$(1),$(3)) $(call handoff_sdc,$(1))
 endef
 

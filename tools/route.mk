@@ -77,8 +77,9 @@ eco-top: $(TOP_ROUTE)/eco.odb
 gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
-# both levels to GDS and timing views, the tile first since the top reads its views and layout
-layout: gds-tile gds-top views-top
+# both levels to GDS and timing views, the tile first since the top reads its views and layout;
+# the top of the release is release 1.0's with the ECO of release 1.1
+layout: gds-tile gds-eco views-eco
 
 # floorplan, scan and utilization checks on the routed design before fill
 define routed_check
@@ -91,7 +92,7 @@ $(eval $(call routed_check,age_tile,tile))
 $(eval $(call routed_check,age_top,top))
 
 .PHONY: check-routed check-routed-tile check-routed-top check-routed-selftest
-check-routed: check-routed-tile check-routed-top
+check-routed: check-routed-tile check-routed-eco
 
 # the same check on the routed tile against a target of 52 %, which must fail
 ROUTED_SELFTEST_DIR ?= build/flow_selftest/utilization_off_target
