@@ -52,7 +52,8 @@
       "+test=extremes",
       "+test=cfg_chain",
       "+test=jobs +pos=5",
-      "+test=positions"
+      "+test=positions",
+      "+test=protocol_errors"
     ]
   },
   "spec": "doc/interface.rst",
