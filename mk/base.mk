@@ -18,7 +18,7 @@ $(BASE_TREE)/ready: $(BASE_TREE)/stamps/tree.stamp
 	rm -rf $(addprefix $(BASE_TREE)/,$(BASE_SOURCES)) $@
 	mkdir -p $(BASE_TREE)/build
 	cp -r $(BASE_SOURCES) $(BASE_TREE)/
-	patch -R -p1 -s --no-backup-if-mismatch -d $(BASE_TREE) < $(ECO_PATCH)
+	patch -R -p1 -s -f --no-backup-if-mismatch -d $(BASE_TREE) -i $(CURDIR)/$(ECO_PATCH)
 	ln -sfn $(CURDIR)/build/age_tile $(BASE_TREE)/build/age_tile
 	touch $@
 

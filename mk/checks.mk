@@ -34,7 +34,7 @@ early-top: synth-top
 # what every landing must pass
 # The equivalence check runs last, on the placed netlist with its scan chains
 # stitched, because that is the last netlist that CI makes.
-ci: test bench mutants place-tile check-floorplan flow-selftest early
+ci: test bench mutants place-tile check-floorplan flow-selftest early base-tree
 	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=build/age_tile/place/placed.v
 
 # every level from the checkout to GDS, the whole sign-off of the tile and then

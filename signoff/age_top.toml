@@ -4,10 +4,46 @@ design = "designs/age_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
+# release 1.1 is release 1.0's routed top with the ECO made on it, and the
+# new netlist is the synthesis of the release 1.1 RTL
 [files]
 synth = "build/age_top/synth/synth.v"
-def = "build/age_top/route/final.def"
-gds = "build/age_top/route/final.gds"
+def = "build/age_top/eco/final.def"
+gds = "build/age_top/eco/final.gds"
+
+[frozen]
+start = "build/base/build/age_top/route/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 adds the ring protocol-error flags to the signed-off release 1.0 layout by a functional ECO"
+except = [
+    # new registers, which join the clock tree as sinks: the flag of each direction
+    "u_cw_stop.protocol_error_q$_DFFE_PP_",
+    "u_ccw_stop.protocol_error_q$_DFFE_PP_",
+    # and the two-flop synchronizer that brings both flags into cfg_clk
+    "u_cfg.u_error_sync.stage1_q[0]$_DFF_P_",
+    "u_cfg.u_error_sync.stage1_q[1]$_DFF_P_",
+    "u_cfg.u_error_sync.stage2_q[0]$_DFF_P_",
+    "u_cfg.u_error_sync.stage2_q[1]$_DFF_P_",
+    # removed gates: release 1.0's data-input cone of u_cfg.out_data_q[3] and [4],
+    # which drove nothing else once the new cone that reads ERROR bits 3 and 4 took its place
+    "_14340_",
+    "_14341_",
+    "_14342_",
+    "_14345_",
+    "_14347_",
+    "_14348_",
+    "_14349_",
+    "_14350_",
+]
+
+# the ECO leaves every placed cell of release 1.0 where it was
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"
@@ -69,6 +105,12 @@ to = ["u_cfg.u_done_sync.stage1_q"]
 reason = "blocks done as a Gray code, one bit changing per finished block"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cw_stop.protocol_error_q", "u_ccw_stop.protocol_error_q"]
+to = ["u_cfg.u_error_sync.stage1_q"]
+reason = "protocol-error flags, each only rising until the compute reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg.bank_position", "u_cfg.bank_blocks"]
 reason = "holding bank, loaded with the start request and read in clk only on the start that u_seq.u_start_sync shows; stable until the acknowledge"
@@ -82,4 +124,33 @@ reason = "scan flops are swapped in and stitched into 40 chains by the layout fl
 # the committed feed points must match the ones the power grid stage writes
 [[rebuilt]]
 committed = "signoff/age_top.power.toml"
-built = "build/age_top/place/power_sources.toml"
+built = "build/base/build/age_top/place/power_sources.toml"
+
+# protocol-error flags
+[[fault]]
+patch = "tests/faults/slot_overrun_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_overrun_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_bits_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_flags_write_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_overrun_ignores_pop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_overrun_at_seven.patch"
+fails = "bench"
