@@ -70,9 +70,9 @@ def main():
         left, top, w, h = box(int(x), int(y), master)
         if name in added:
             found.add(name)
-            color = "#3070ff" if master.startswith("SDFH") else "#ff3030"
-            marks.append(f'<circle cx="{left + w / 2:.1f}" cy="{top + h / 2:.1f}" r="5" fill="none" '
-                         f'stroke="{color}" stroke-width="1.5"/>')
+            color = "#00e0ff" if master.startswith("SDFH") else "#ffe000"
+            marks.append(f'<circle cx="{left + w / 2:.1f}" cy="{top + h / 2:.1f}" r="7" fill="none" '
+                         f'stroke="{color}" stroke-width="2"/>')
             marks.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{max(w, 1.5):.1f}" height="{max(h, 1.5):.1f}" fill="{color}"/>')
         elif master in ("age_tile",) or master.startswith("fakeram"):
             fill = "#f0a0a8" if master == "age_tile" else "#c8f0a0"
@@ -87,13 +87,13 @@ def main():
     svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">',
            f'<rect width="{args.width}" height="{height}" fill="#101010"/>',
            f'<rect x="0" y="0" width="{width_um * scale:.1f}" height="{height_um * scale:.1f}" fill="#202020" stroke="#808080"/>',
-           *macros, '<g fill="#707070">', *cells, '</g>', *marks, '</svg>']
+           *macros, '<g fill="#585858">', *cells, '</g>', *marks, '</svg>']
     with tempfile.NamedTemporaryFile("w", suffix=".svg") as out:
         out.write("\n".join(svg) + "\n")
         out.flush()
         subprocess.run(["convert", out.name, "-colors", "64", "-strip", args.out], check=True)
     flops = sum(1 for master in added.values() if master.startswith("SDFH"))
-    print(f"eco picture: {flops} new scan flops (blue) and {len(added) - flops} gates and buffers (red) marked, "
+    print(f"eco picture: {flops} new scan flops (cyan) and {len(added) - flops} gates and buffers (yellow) marked, "
           f"{len(cells)} other cells, {args.out}")
 
 
