@@ -4,8 +4,8 @@ Design review
 Each row is a fault found in the implementation plan by working a concrete
 case through it, with the case that shows it, the fix that the plan and
 "Anglesite-AGE interface" now carry, and the test or run that covers it.
-Rows R1 to R10 concern the first version of the plan, and rows S1 to S4 a
-later one. The runs named ``test=...`` are runs of the top-level testbench.
+Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
+later one, and row E1 the change of release 1.1. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,27 @@ later one. The runs named ``test=...`` are runs of the top-level testbench.
        loaded with its own run's 8.94 mW, and the drop reads 1.45 % on VSS
        and 1.39 % on VDD against 2.0 % at ``8c19f12`` (was 2.77 % on VSS)
 
+   * - E1
+     - a ring protocol error leaves no trace
+     - In bring-up, position 2 alone is reset (as in R2) while position 3
+       holds four of its flits. After release position 2 holds eight
+       credits, position 3 returns four more, and position 2 sends twelve
+       flits into eight slots. Four flits are overwritten, the results of
+       every later block are wrong, and no register shows why.
+     - serious
+     - Each ring stop flags a flit written into eight held slots with none
+       freed, and a credit counted while eight are held. The flags are
+       sticky until the compute reset and are read over the register ring
+       through a synchronizer as ``ERROR`` bits 3 and 4. The design still
+       handles the flit or credit as before.
+     - ``test=protocol_errors`` (each fault in each direction, the read
+       bound, holding through reads, writes and a register-ring reset,
+       clearing by the compute reset, a flit that meets a freed slot), the
+       ``ERROR`` read at the end of every other run, and the seven fault
+       patches of sign-off's faults check
+     - passed: the run and the end-of-run reads pass in both simulators, the
+       seven faults are caught, and the changed top gives SIGNOFF PASS on a
+       clean checkout of ``44df24c`` (``runs/release_1.1.rst``)
+
 The status column gives the state after the whole sign-off runs of a clean
-checkout of ``8c19f12`` (``runs/signoff.rst``). All eleven testbench runs pass,
-and both levels give SIGNOFF PASS.
+checkout of ``8c19f12`` (``runs/signoff.rst``), and for E1 of release 1.1.

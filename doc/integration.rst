@@ -87,6 +87,19 @@ because rounds are counted across jobs. A start or a write to ``POSITION`` or
 the host waits until ``STATUS`` shows the core idle. Each core delays a
 forwarded byte by two ``cfg_clk`` cycles.
 
+From release 1.1, ``ERROR`` bits 3 and 4 of each core flag a ring protocol
+error on its clockwise and counterclockwise links: a flit that arrived with
+every slot held, or a credit that came back while the out-link already held
+eight. In bring-up the host reads ``ERROR`` of every core once the compute
+reset has been released for at least three ``cfg_clk`` cycles, which must read
+0 in bits 3 and 4, and again after every job and whenever a job does not
+finish. A set bit names the core and the direction whose upstream neighbour
+broke the protocol: for bit 3 the core at ``p-1`` sent the flit or the core at
+``p+1`` returned the credit, and for bit 4 the other way round. The flags
+stay set through register-ring resets and writes, and only the ring-wide
+compute reset clears them, so the host reads all eight cores before it resets
+the ring. Results of any job that ran while a flag was set are void.
+
 Activations, weights and results
 --------------------------------
 
@@ -273,14 +286,17 @@ the layout, so ``scan_out`` reads 0 in the RTL.
    * - 0 to 31, tile ``i`` owning ``4i`` to ``4i+3``
      - 710, 710, 710 and 708 in each tile
      - no
-   * - 32 to 37
+   * - 32, 33, 35 to 37
      - 711 each
+     - yes
+   * - 34
+     - 713, with the two protocol-error flags of release 1.1
      - yes
    * - 38
      - 709
      - yes
    * - 39 (``cfg_clk``)
-     - 70
+     - 74, with the four synchronizer flops of release 1.1
      - no
 
 The scan shift simulation of the routed netlists passes through every chain
@@ -289,18 +305,19 @@ with these lengths and inversions.
 Hand-off views
 --------------
 
-``make layout`` builds both levels to GDS, the tile first, and writes the
-tile's views on the way, since the top reads them. ``make views-top`` adds the
-top's Liberty views. Every view lies in the route folder of its level,
-``build/age_top/route/`` or ``build/age_tile/route/``. The chip needs the
-top's views. The tile's views are needed only for flat timing across the
-hierarchy.
+``make layout`` builds both levels to GDS and timing views, the tile first,
+since the top reads its views. The top of release 1.1 is release 1.0's top
+with the ECO made on it (see "Anglesite-AGE implementation plan", section
+"Release 1.1 ECO"), so its views lie in the ECO's folder,
+``build/age_top/eco/``, and the tile's in ``build/age_tile/route/``. The chip
+needs the top's views. The tile's views are needed only for flat timing
+across the hierarchy.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``build/age_top/route/``
+     - file in ``build/age_top/eco/``
      - contents
    * - layout
      - ``final.gds``
@@ -351,19 +368,19 @@ top are listed below, and the tile's folder holds the same files named after
    * - layout
      - ``age_top.gds``
      - none
-     - ``make gds-top``
+     - ``make gds-eco``
    * - abstract
      - ``age_top.lef``
      - none
-     - ``make views-top``
+     - ``make views-eco``
    * - timing
      - ``age_top_ss.lib``, ``age_top_tt.lib``, ``age_top_ff.lib``
      - SS, TT, FF
-     - ``make views-top``
+     - ``make views-eco``
    * - netlist
      - ``age_top.v``
      - none
-     - ``make views-top``
+     - ``make views-eco``
    * - parasitics
      - ``age_top_ss.spef``, ``age_top_tt.spef``, ``age_top_ff.spef``
      - SS, TT, FF
@@ -407,11 +424,28 @@ The target fails when a view is missing or older than the level's
 content of its inputs changes, so a layout run that rewrites the same
 database leaves the GDS and Liberty views with their earlier dates, and the
 hand-off refuses them. They are made again by removing
-``build/<level>/route/stamps/gds.stamp`` or ``views_*.stamp`` and running the
-target that rebuilds them.
+``stamps/gds.stamp`` or ``stamps/views_*.stamp`` in the level's folder and
+running the target that rebuilds them.
 
 ``make handoff-selftest`` runs each check on a bad input, which must fail.
 The inputs are a written SDC with ``drain_read`` misspelt, the repository's
 own SDC, which sources the sign-off timing script, a top whose tile cell is
 empty and whose SRAM is drawn, a view older than its database and a missing
 sign-off folder.
+
+Release 1.0 views
+~~~~~~~~~~~~~~~~~
+
+The views of release 1.0 are rebuilt from its commit, 8c19f12:
+
+.. code-block:: sh
+
+   git checkout 8c19f12
+   make signoff
+   make handoff
+
+The manifest of that release, with the size and SHA-256 of every file, is
+kept in ``runs/release_1.0/MANIFEST.tsv``. A checkout of release 1.1 rebuilds
+the release 1.0 top in ``build/base/build/age_top/route/`` as the start of its
+ECO, and ``make base-compare`` compares that top's routed netlist and
+extraction with the manifest.

@@ -60,7 +60,7 @@ maps to. No logic is added for size, and the tile's limit of
    * - ``u_cw_stop``, ``u_ccw_stop``
      - ``age_ring_stop``
      - in-link pin register and eight slots, forwarding, out register,
-       out-link credit counter
+       out-link credit counter, protocol-error flag
    * - ``u_cw_buf``, ``u_ccw_buf``
      - ``age_shard_buf``
      - halves A and B of one direction, with write and read ownership
@@ -155,8 +155,8 @@ Clocks, modes and corners
      - register ring
 
 The two clocks are asynchronous. Every crossing goes through ``age_sync``:
-the start request into ``clk``, and the acknowledge, busy and
-``BLOCKS_DONE`` (as a Gray code) into ``cfg_clk``. The configuration itself
+the start request into ``clk``, and the acknowledge, busy, ``BLOCKS_DONE``
+(as a Gray code) and the two protocol-error flags into ``cfg_clk``. The configuration itself
 crosses without a synchronizer, because the holding bank is stable from
 request to acknowledge. Each crossing is bounded by a maximum delay with no
 hold check. In ``shift`` mode ``scan_en`` is high, every clock gate is open,
@@ -860,7 +860,8 @@ The project's own scripts check what sign-off does not measure:
 
 On the signed-off layout of ``8c19f12`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
-levels, and no control output is unknown after reset.
+levels, and no control output is unknown after reset. They pass on the
+release 1.1 layout of ``44df24c`` too, the scan shift with the six new flops.
 
 RTL freeze
 ----------
@@ -870,3 +871,50 @@ passes in both simulators, coverage is 100 % of lines and branches at both
 levels, the mutant bars are met at both levels and the tile's whole sign-off
 run passes. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message.
+
+Release 1.1 is an RTL change after the freeze. A flit sent into a full
+in-link or a credit returned beyond eight went unseen before, and on a ring in
+bring-up it lost flits or added credits without a trace. Each ring stop now
+keeps a protocol-error flag, read over the register ring as ``ERROR`` bits 3
+and 4 ("Anglesite-AGE interface", sections "Links" and "Registers").
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the top alone, and is made on the routed top of release
+1.0 by a functional ECO rather than by a new layout. The tile is unchanged.
+``rtl/`` holds the release 1.1 RTL, and ``eco/protocol_error_flags.patch``
+turns it back into release 1.0's. The flow copies the checkout into
+``build/base``, applies the patch in reverse, rebuilds the release 1.0 top
+there with its own constraints, and compares the routed netlist and sign-off
+extraction with the release 1.0 manifest.
+
+The ECO stage (``flow/age_top/functional_eco.tcl``) then works on that routed
+database:
+
+#. The release 1.1 RTL is synthesized with the release's settings. Its
+   registers keep their names, so the fan-in cones of the new and changed
+   registers (``eco/protocol_error_flags.registers``) are taken from the new
+   netlist back to register outputs, macro outputs and ports.
+#. The cones are built into the database. New registers are scan flops.
+   A changed register keeps its place and its output, and takes the new cone
+   on its data input. Gates of the old cone that drive nothing any more are
+   removed.
+#. A new register is placed among its own module's registers, and a new gate
+   at the mean of what it connects to. Each cone input is joined to the net of
+   its signal nearest the new cell, anywhere on the buffer tree behind the
+   source, and a clock pin to the nearest leaf net of its clock's tree. Every
+   cell of release 1.0 is locked while the new cells are legalized into free
+   sites.
+#. Each new flop enters the scan chain of its own clock domain just ahead of
+   the nearest flop of that domain, within the 1,000-flop limit.
+#. Repair is held to the new cells, the nets that they drive and the data nets
+   that gained a pin. Every other cell and net is marked dont_touch for it.
+#. Filler cells and metal fill are removed, the changed nets are routed
+   incrementally (global, then detailed), and the release's own finish stage
+   fills the layout again, checks it and writes the views.
+
+Sign-off compares the changed layout with the release 1.0 layout under
+``[frozen]``: ports, pin shapes, pin order, outline, the place of every
+release 1.0 cell, and the clock tree stay as they were, save the new flops
+and the removed gates, which the configuration names.

@@ -181,8 +181,19 @@ Runs
 
 Each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``
 and raises ``$error``. Every run also checks results, trains, credits, reset
-outputs and register-ring bytes throughout. The findings are those of the
-design review of the plan.
+outputs and register-ring bytes throughout, and reads ``ERROR`` at its end,
+where bits 3 and 4 must be 0. The findings are those of the design review of
+the plan.
+
+The model cores can send a flit with no credit and return a credit that is
+not owed, one direction at a time, for ``+test=protocol_errors``. The bench
+announces each such fault to the link checker of its direction, which then
+expects exactly that fault: a flit into eight held slots, or a credit beyond
+eight, that was not announced fails the run, and so does an announced fault
+that never happens. From the fault to the next compute reset the interface
+leaves slots, credits and results undefined, so the link and result checkers
+and the model cores stop judging that stretch and start again after the
+reset. A run that ends in it fails.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +268,19 @@ design review of the plan.
        500 cycles after the others, so the first injection at each position
        waits for its train; both blocks checked at every position
      - R1
+   * - ``+test=protocol_errors``
+     - the core at position 2 stalls in round 0 with full in-links and no
+       credit; in each direction a flit is sent with no credit so that it is
+       written in the cycle in which a slot is freed, which must leave the
+       flags clear and the results right; then, each after its own compute
+       reset, a flit into a full in-link and a ninth credit in each direction;
+       after each, ``ERROR`` must show the flag in a read whose data byte is on
+       ``cfg_in_data`` three ``cfg_clk`` cycles after the flag is set, and
+       keep it through three more reads, a write of ``0x18``, a start with
+       ``BLOCKS`` 0 (bit 2), a write of ``0xFF`` (bits 0 to 2 clear) and a
+       register-ring reset; in the compute reset and after it ``ERROR`` reads
+       0; a last one-block job must be right
+     - E1
 
 The counterexamples of the ring protocol models map to these runs.
 
@@ -273,7 +297,8 @@ The counterexamples of the ring protocol models map to these runs.
    * - rule 2 without ownership
      - ``+test=stalls`` (weight port stopped in mid-block)
    * - credits above the slot count
-     - every run (credits out, credits in)
+     - every run (credits out, credits in); in ``+test=protocol_errors``
+       the injected ninth credit is expected and flagged
    * - forward without a credit
      - ``+test=jobs +pos=5`` (credit returns held for 700 cycles)
    * - lost credit
@@ -343,8 +368,65 @@ the write pointer in every cycle, and that address is written again with its
 own flit before the pointer moves on. The SRAM access check now catches it,
 first in ``+test=cfg_chain``.
 
+Faults
+------
+
+Seven faults of the protocol-error logic, one patch each in ``tests/faults/``,
+are planted by the sign-off command's faults check (``[[fault]]`` in
+``signoff/age_top.toml``), and each must make a bench run fail. The draw of
+mutants touches the new logic only twice (``u_ccw_stop.protocol_error_q``
+stuck at 1, and a constant bit of the credit comparison), so the patches
+cover it on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - fault
+     - first caught by
+   * - ``slot_overrun_never``
+     - a flit into a full in-link never sets the flag
+     - the RTL's ``slots_bounded`` assertion
+   * - ``credit_overrun_never``
+     - a ninth credit never sets the flag
+     - the RTL's ``credits_bounded`` assertion
+   * - ``error_not_sticky``
+     - the flag follows its condition instead of holding
+     - the RTL's bound assertions
+   * - ``error_bits_swapped``
+     - bits 3 and 4 swapped in the read
+     - ``+test=protocol_errors``
+   * - ``error_flags_write_clear``
+     - a write of 1 clears bits 3 and 4
+     - ``+test=protocol_errors``
+   * - ``slot_overrun_ignores_pop``
+     - a flit into eight held slots sets the flag even when one is freed
+     - ``+test=protocol_errors`` (the flit that meets a freed slot)
+   * - ``credit_overrun_at_seven``
+     - the eighth credit, which keeps to the protocol, sets the flag
+     - ``+test=workload`` (``ERROR`` read at the end)
+
+With the assertions switched off (``+verilator+noassert``), the bench's
+``ERROR`` reads caught the first three as well, in a run made while the bench
+was written and not repeated by sign-off.
+
 Known weaknesses
 ----------------
+
+* The first three faults above are stopped by the RTL's assertions before the
+  bench's own reads see them, so sign-off's record of them does not show the
+  bench's check.
+* The read at the three-cycle bound shows the flag 3.0 to about 4.2
+  ``cfg_clk`` cycles after it is set, as the interface allows. A
+  synchronizer one or two stages longer would still pass.
+* ``+test=protocol_errors`` injects faults only while the core is idle and at
+  position 2. The timing of the flit that meets a freed slot rests on the
+  delay measured in the run (3 cycles in both directions), which the run
+  checks twice before it relies on it. The stop of the checkers in the
+  undefined stretch is never exercised, because the idle core sends nothing
+  then.
+* The tile's own sign-off lists the top bench's first eleven runs, and not
+  ``+test=protocol_errors``, which touches no tile logic.
 
 * A freed slot is seen at the ports only for a forwarded flit, so the credit
   timing of a flit that ends at this core is checked by the ring stop model
@@ -374,8 +456,8 @@ runs the plusargs of its ``[[extra_bench]]`` entry in
 runs the top's list from the same file with
 ``signoff run signoff/age_top.toml --only design,bench``, and the tile bench
 with the coverage and mutant checks of ``signoff/age_tile.toml``. In
-``make test`` on the working tree of 22 December 2026 the eleven runs of the
-top took about 1 second together in Verilator on the RTL, and the two tile
-runs a few hundredths of a second.
+``make test`` at commit ``37963e6`` the twelve runs of the top took about
+1.2 seconds together in Verilator on the RTL, and the two tile runs a few
+hundredths of a second.
 
 The simulators and their options are described in ``tools/README.rst``.

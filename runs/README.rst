@@ -229,6 +229,37 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 3,990 (standard cells)
      - `Whole sign-off of both levels <signoff.rst>`_
+   * - functional ECO of release 1.1, top
+     - clean checkout of ``44df24c``
+     - incremental route on the rebuilt release 1.0 top, 87 cells added,
+       8 removed, 0 moved
+     - +95.7 ps (extracted before fill)
+     - 0
+     - +23.7 ps, +4.3 ps at FF
+     - 0
+     - 0
+     - 3,998 (standard cells)
+     - `Release 1.1 <release_1.1.rst>`_
+   * - whole sign-off and hand-off, tile, release 1.1
+     - clean checkout of ``44df24c``
+     - SIGNOFF PASS (with ``--record``), hand-off built
+     - +36.8 ps
+     - 0
+     - +25.5 ps, +7.0 ps at FF
+     - 0
+     - 0
+     - 2,315
+     - `Release 1.1 <release_1.1.rst>`_
+   * - whole sign-off and hand-off, top, release 1.1
+     - clean checkout of ``44df24c``
+     - SIGNOFF PASS (with ``--record``, ``[frozen]`` in force), hand-off built
+     - +105.7 ps
+     - 0
+     - +22.7 ps, +3.7 ps at FF
+     - 0
+     - 0
+     - 3,998 (standard cells)
+     - `Release 1.1 <release_1.1.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

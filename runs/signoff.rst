@@ -1,6 +1,9 @@
 Whole sign-off of both levels
 =============================
 
+The sign-off of release 1.1, made after its ECO, is recorded in
+``release_1.1.rst``. This record covers release 1.0 and the runs before it.
+
 Locked outlines, clean checkout of ``8c19f12``
 ----------------------------------------------
 
