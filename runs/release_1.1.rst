@@ -38,6 +38,24 @@ commit was pulled, which changes no built file. The sign-off figures below,
 there. It names commit ``5f80860`` and marks the tree dirty, because
 ``--record`` rewrote ``runs/signoff.csv`` in that checkout.
 
+Repeat on the documented commit
+-------------------------------
+
+``make signoff`` (without ``--record``) ran again on a clean checkout of
+``ac29aa8``, which holds these records, and ``make handoff`` after it. It
+passed as a whole, including the base comparison, and the record check held
+every main figure to ``runs/signoff.csv``::
+
+    SIGNOFF PASS age_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS age_top: 33 passed; not applicable: antenna
+    base comparison: PASS, 8 of 8 views as released
+
+Its 22 hand-off files have the hashes of ``release_1.1/MANIFEST.tsv`` except
+the two GDS files and the six extractions, which carry the time they were
+written; with the GDS record dates zeroed and the ``*DATE`` lines left out,
+those are equal too (one-off comparison, not a project script).
+
 The base
 --------
 
