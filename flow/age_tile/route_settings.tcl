@@ -19,6 +19,9 @@ set clock_cluster_diameter 20
 # inside a block a few ps worse than the block alone.
 set setup_margin 10
 set hold_margin 5
+# Hold is mended with buffers alone. With the delay cells free the tile took
+# 620 cells and 45 um2 more by global routing, and a few ps less setup.
+set hold_cells {}
 
 # routing
 set clock_routing_layers M4-M5

@@ -12,14 +12,26 @@ estimate_parasitics -placement
 # SRAM clock pins
 # The builder would put the SRAMs on one macro tree with the tiles and clock
 # them far from their own registers, so they wait off the tree until it is built.
+# An SRAM behind its own clock gate waits with the gate, which then stands
+# beside the SRAM's clock pin.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        set pin [$inst findITerm $sram_clock_pin]
-        lappend sram_pins $pin
-        $pin disconnect
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    set gate NULL
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match $sram_clock_gate [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
     }
+    if {$gate ne "NULL"} {
+        lassign [$pin getAvgXY] found x y
+        $gate setLocation $x $y
+        set pin [$gate findITerm CLK]
+    }
+    lappend sram_pins $inst $pin
+    $pin disconnect
 }
 
 # clock tree
@@ -127,9 +139,10 @@ proc remove_chain {pin chain} {
 file mkdir [file join $route_dir reports]
 set sram_report [open [file join $route_dir reports sram_clock.rpt] w]
 puts $sram_report [format "band registers %d, mean clock arrival %.1f ps at SS" [llength $band_arrivals] $band_mean]
-foreach pin $sram_pins {
+foreach {sram_inst pin} $sram_pins {
     lassign [$pin getAvgXY] found x y
-    set sram [[$pin getInst] getName]
+    set sram [$sram_inst getName]
+    set gate_delay [expr {[$pin getInst] eq $sram_inst ? 0.0 : $sram_gate_delay}]
 
     set guesses {}
     foreach {tap tap_net} $taps {
@@ -137,7 +150,7 @@ foreach pin $sram_pins {
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
         set count [expr {max(1, int(ceil($distance / $sram_tap_reach)))}]
         if {$count > 3} continue
-        set guess [expr {[clock_arrival [get_pins [$tap getName]/Y]] + 0.6 * $distance + 25.0 * $count}]
+        set guess [expr {[clock_arrival [get_pins [$tap getName]/Y]] + 0.6 * $distance + 25.0 * $count + $gate_delay}]
         lappend guesses [list [expr {abs($guess - $band_mean)}] $tap_net $distance $count]
     }
     if {![llength $guesses]} {

@@ -25,10 +25,16 @@ set clock_cluster_diameter 20
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 set sram_tap_reach 60.0
+set sram_clock_gate ICG*
+set sram_gate_delay 25.0
 
 # repair after the tree
 set setup_margin 10
 set hold_margin -0.01
+# Hold repair may use the delay cells, which the stock list bars from every
+# other repair. One of them takes the place of a chain of two to four buffers
+# on the port inputs, whose registers are clocked late against the mean.
+set hold_cells [lmap size {1 2 3 4} { string cat HB $size xp67_ASAP7_75t_R }]
 
 # routing
 set clock_routing_layers M5-M7

@@ -144,6 +144,6 @@ proc eco_repair {mode channel} {
     set hold [eco_worst min]
     if {$hold < $::hold_margin} {
         puts $channel [format "%s: hold repair from %.1f ps against a margin of %s ps" $mode $hold $::hold_margin]
-        repair_timing -hold -hold_margin $::hold_margin
+        repair_hold
     }
 }

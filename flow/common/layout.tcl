@@ -26,6 +26,7 @@ proc open_layout {file {corners {ss ff}}} {
     read_corners $corners
     read_db $file
     set_dont_use $::dont_use
+    source_tool_hooks
 }
 
 proc save_layout {stage} {
@@ -40,6 +41,7 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     source $::layer_rc_tcl
     set_wire_rc -clock -layer $::clock_wire_layer
+    source_tool_hooks
 }
 
 # Hold is repaired with scan_en free, so that the shift paths into SI and SE
@@ -49,10 +51,22 @@ proc repair_both_modes {} {
     repair_design
     repair_timing -setup -setup_margin $::setup_margin
     unset_case_analysis [get_ports $::scan_enable_port]
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_hold
     read_sdc $::shift_sdc_file
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_hold
     read_constraints
+}
+
+# The delay cells are kept from every repair but hold, where one of them takes
+# the place of a chain of buffers.
+proc repair_hold {} {
+    if {[llength $::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+    if {[llength $::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
 }
 
 # Sign-off wants a buffer between every input port and the logic behind it.

@@ -9,6 +9,14 @@ proc input_file {variable default} {
     return $default
 }
 
+# settings that only the installed layout tool takes come from a file that
+# the make include names
+proc source_tool_hooks {} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+    }
+}
+
 proc read_libraries {corner} {
     set_thread_count $::threads
     foreach file [cell_libraries $corner] {
@@ -23,6 +31,7 @@ proc open_stage {stage {corner ss}} {
     read_libraries $corner
     read_db [file join $::place_dir $stage.odb]
     set_dont_use $::dont_use
+    source_tool_hooks
 }
 
 proc save_stage {stage} {
@@ -35,4 +44,5 @@ proc read_timing_setup {} {
     read_sdc $::sdc_file
     source $::layer_rc_tcl
     set_wire_rc -clock -layer $::clock_wire_layer
+    source_tool_hooks
 }
