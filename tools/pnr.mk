@@ -5,7 +5,10 @@ PNR_LOCK := build/.pnr.lock
 TILE_NETLIST ?= build/age_tile/synth/synth.v
 TOP_NETLIST ?= build/age_top/synth/synth.v
 
-PNR_COMMON := $(addprefix flow/common/,platform.tcl stage.tcl pins.tcl scan.tcl gates.tcl)
+PNR_COMMON := $(addprefix flow/common/,platform.tcl stage.tcl pins.tcl scan.tcl gates.tcl) tools/layout_hooks.tcl
+
+# settings of laypnr's own, sourced by the stage scripts
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 PNR_TOOL_WORDS := $(shell $(LAYPNR) -version 2>/dev/null)
 TILE_SDC := $(wildcard constraints/age_tile/*.sdc) /opt/signoff/sdc.tcl
 TOP_SDC := $(wildcard constraints/age_top/*.sdc) /opt/signoff/sdc.tcl

@@ -1,0 +1,7 @@
+# Sourced by the layout scripts after each database and each set of
+# constraints is read.
+
+# The layout tool's repairs otherwise buffer nets into and over the hardened
+# tiles against noise from switching neighbours. No limit of the design asks
+# for that, and it took about 8,500 buffers at the top.
+set_signoff_parts -noise_cures 0
