@@ -13,6 +13,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "drain_d
 ADDED = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|remap|hold|input|output|port_buffer_|clkbuf|clkload|"
                    r"clknet|delay|gate_clone|bridge|wgt_tree_)")
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 # registers that scan insertion rebuilt, and tie cells split by repair, keep
 # their name with a number added
 RENAMED = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG|TIE)")
@@ -46,6 +47,50 @@ def instances(path):
     return found
 
 
+def read_paths(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"cannot read {path}: {error}")
+    if not lines or lines[0] != "instance\tpin\tnet\tlength_um\tslack_ps":
+        sys.exit(f"{path}:1: unexpected header")
+    paths = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            length = None if fields[3] == "unrouted" else float(fields[3])
+            slack = None if fields[4] == "none" else float(fields[4])
+        except ValueError:
+            sys.exit(f"{path}:{number}: unparsed line {line!r}")
+        paths.setdefault(fields[0], []).append((length, slack))
+    return paths
+
+
+def summary(names, paths):
+    lengths = []
+    slacks = []
+    unrouted = 0
+    unconstrained = 0
+    for name in names:
+        timed = [slack for _, slack in paths.get(name.lstrip("\\"), []) if slack is not None]
+        slacks += timed
+        unconstrained += not timed
+        for length, _ in paths.get(name.lstrip("\\"), []):
+            if length is None:
+                unrouted += 1
+            else:
+                lengths.append(length)
+    slacks.sort()
+    total = sum(lengths)
+    mean = total / len(lengths) if lengths else 0.0
+    longest = max(lengths) if lengths else 0.0
+    worst = f"{slacks[0]:8.1f}" if slacks else f"{'-':>8s}"
+    median = f"{slacks[len(slacks) // 2]:8.1f}" if slacks else f"{'-':>8s}"
+    return f"{total:9.0f} {mean:6.1f} {longest:6.1f} {unrouted:4d}  {worst} {median} {unconstrained:5d}"
+
+
 def is_output(pin):
     return re.sub(r"\[\d+\]$", "", pin) in OUTPUT_PINS
 
@@ -63,12 +108,18 @@ def kind(master, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--synth", required=True)
+    parser.add_argument("--synth", required=True, nargs="+")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--paths", help="table of driven net lengths and setup slacks from repair_paths.tcl")
+    parser.add_argument("--max-added", type=int)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    original = instances(arguments.synth)
+    original = {}
+    for synth in arguments.synth:
+        original.update(instances(synth))
+    # the functional ECO names the cells of its cone after their synthesized twin
+    known = set(original) | {"eco" + name.rstrip("_") for name in original if re.match(r"^_\d+_$", name)}
     cells = instances(arguments.netlist)
     drivers = {}
     loads = collections.defaultdict(list)
@@ -80,7 +131,9 @@ def main():
                 loads[net].append((name, pin))
 
     added = {name for name, (master, _) in cells.items()
-             if name not in original and not SKIPPED.match(master) and not RENAMED.match(master)}
+             if name not in known and not SKIPPED.match(master) and not RENAMED.match(master)}
+    spare = {name for name in added if SPARE.match(name.lstrip("\\"))}
+    added -= spare
     unnamed = sorted(name for name in added if not ADDED.match(name.lstrip("\\")))
     if unnamed:
         sys.exit(f"{len(unnamed)} added cells follow no known naming, {unnamed[:5]}")
@@ -141,7 +194,8 @@ def main():
 
     by_repair = collections.Counter()
     by_path = collections.Counter()
-    for name in added:
+    members = collections.defaultdict(list)
+    for name in sorted(added):
         prefix = ADDED.match(name.lstrip("\\")).group(1)
         repair = {"clkbuf": "clock tree", "clkload": "clock tree", "clknet": "clock tree",
                   "hold": "hold", "port_buffer_": "port buffer", "input": "port buffer", "output": "port buffer",
@@ -153,17 +207,45 @@ def main():
         main_end = re.sub(r"^(register|logic) .*", r"\1", main_end)
         if main_end.startswith("register"):
             main_end = "register"
-        by_path[(repair, source(name).split()[0] + " -> " + main_end)] += 1
+        path = source(name).split()[0] + " -> " + main_end
+        by_path[(repair, path)] += 1
+        members[repair].append(name)
+        members[(repair, path)].append(name)
+
+    paths = read_paths(arguments.paths) if arguments.paths else None
+    if paths is not None:
+        lost = sorted(name for name in added if output_net(name) and name.lstrip("\\") not in paths)
+        if lost:
+            sys.exit(f"{len(lost)} added cells are not in {arguments.paths}, {lost[:5]}")
 
     with open(arguments.report, "w") as report:
-        report.write(f"synthesized cells {len(original)}, cells now {len(cells)}, added {len(added)}\n\n")
+        report.write(f"cells added by layout to {arguments.netlist}, generated by scripts/repair_buffers.py\n")
+        report.write(f"synthesized cells {len(original)}, cells now {len(cells)}, added {len(added)}\n")
+        report.write(f"spare cells {len(spare)}, not counted as added\n\n")
         report.write("by repair\n")
         for repair, count in by_repair.most_common():
             report.write(f"  {count:6d}  {repair}\n")
         report.write("\nby repair, driver and main end\n")
         for (repair, path), count in by_path.most_common():
             report.write(f"  {count:6d}  {repair:34s} {path}\n")
+        if paths is not None:
+            columns = f"{'wire um':>9s} {'mean':>6s} {'max':>6s} {'none':>4s}  {'worst ps':>8s} {'median':>8s} {'unconstrained':>5s}"
+            report.write(f"\nwire length and setup slack, from {arguments.paths}\n")
+            report.write("Wire is the routed length of the nets that the added cells drive, in um, as a total, a mean\n"
+                         "and the longest net. None counts driven nets without a route. Slack is the worst setup slack\n"
+                         "at SS of the paths through a cell's output, in ps, with the group's worst and median, and on\n"
+                         "a clock tree cell it is that of the paths its registers launch. Unconstrained counts cells\n"
+                         "that no timed path passes, such as those held constant in the functional mode.\n\n")
+            report.write(f"by repair\n  {'cells':>6s}  {'':34s} {columns}\n")
+            for repair, count in by_repair.most_common():
+                report.write(f"  {count:6d}  {repair:34s} {summary(members[repair], paths)}\n")
+            report.write(f"\nby repair, driver and main end\n  {'cells':>6s}  {'':34s} {'':24s} {columns}\n")
+            for (repair, path), count in by_path.most_common():
+                report.write(f"  {count:6d}  {repair:34s} {path:24s} {summary(members[(repair, path)], paths)}\n")
     print(open(arguments.report).read())
+
+    if arguments.max_added is not None and len(added) > arguments.max_added:
+        sys.exit(f"repair buffers: FAIL {len(added)} cells added by layout, more than {arguments.max_added}")
 
 
 if __name__ == "__main__":
