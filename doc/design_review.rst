@@ -5,7 +5,8 @@ Each row is a fault found in the implementation plan by working a concrete
 case through it, with the case that shows it, the fix that the plan and
 "Anglesite-AGE interface" now carry, and the test or run that covers it.
 Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
-later one, and row E1 the change of release 1.1. The runs named ``test=...`` are runs of the top-level testbench.
+later one, row E1 the change of release 1.1, and rows P1 and P2 the changes
+of release 1.2. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,40 @@ later one, and row E1 the change of release 1.1. The runs named ``test=...`` are
      - passed: the run and the end-of-run reads pass in both simulators, the
        seven faults are caught, and the changed top gives SIGNOFF PASS on a
        clean checkout of ``44df24c`` (``runs/release_1.1.rst``)
+   * - P1
+     - the shard-buffer SRAMs are clocked in every cycle
+     - In release 1.1, under ``test=workload`` at TT, each of the eight
+       ``fakeram_256x64`` draws 3.01 mW at its clock pin, 24.1 mW together, since its Liberty
+       view charges 1.345 pJ on every clock edge. Its chip enable is high in
+       only 46.6 % of the cycles, so more than half of that power buys
+       nothing.
+     - minor
+     - Each ``age_sram`` clocks its macro through its own clock gate
+       ``u_clock_gate``, enabled by the SRAM's enable, with ``scan_en`` as
+       its test enable. The gate also opens while the compute reset is held,
+       with the enable low. Every access is as before, and the read data
+       holds between accesses.
+     - every run of both benches in both simulators, with the SRAM model's
+       access-order check (``test=reset_compute`` for the reset), coverage
+       and mutants of sign-off, and the release 1.2 power run for the figure
+     - RTL runs passed, layout and power figures to follow
+   * - P2
+     - the drain data crosses the core at full width
+     - The tile select ``u_drain.select_q`` stands in the south band and
+       reads 1,024 wires (``drain_data[127:0]`` of eight tiles) from the
+       tile pins, which face the spine in the middle of the die. The layout
+       puts 3,157 repeaters on them.
+     - minor
+     - Each tile row has its own 128-bit select register
+       ``u_drain.g_row[*].data_q``, loaded through a 4:1 multiplexer on a
+       gated clock and placed in the spine beside the row, and a one-bit
+       ``row_q`` chooses between the two. Every port keeps its cycle behaviour.
+     - equivalence of the new ``age_drain`` with release 1.1's at every port
+       from reset, with ``scan_en`` at 0, every run of both benches in both
+       simulators, coverage and mutants of sign-off, and the release 1.2
+       layout for the repeater count
+     - RTL runs and the equivalence passed, layout figures to follow
 
 The status column gives the state after the whole sign-off runs of a clean
-checkout of ``8c19f12`` (``runs/signoff.rst``), and for E1 of release 1.1.
+checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for
+P1 and P2 of the release 1.2 RTL before its layout.

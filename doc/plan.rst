@@ -67,7 +67,8 @@ maps to. No logic is added for size, and the tile's limit of
    * - ``u_h0_lo``, ``u_h0_hi``, ``u_h1_lo``, ``u_h1_hi`` in each buffer
      - ``age_sram``
      - ``fakeram_256x64`` holding bits 63:0 (``lo``) or 127:64 (``hi``)
-       of half A (``h0``) or half B (``h1``)
+       of half A (``h0``) or half B (``h1``), clocked through its own gate
+       ``u_clock_gate``
    * - ``u_inj_skid``
      - ``age_skid``
      - inject pin register and skid buffer, three entries in all
@@ -77,7 +78,8 @@ maps to. No logic is added for size, and the tile's limit of
        broadcast registers and the stall register ``stall_q``
    * - ``u_drain``
      - ``age_drain``
-     - tile reads, tile select, result queue and result register
+     - tile reads, a select register for each tile row (``g_row``), the
+       row choice, result queue and result register
    * - ``u_seq``
      - ``age_seq``
      - round, train and feature counters, half ownership, block start and
@@ -119,11 +121,57 @@ Its hold stage keeps both across a stall. Its broadcast registers drive
 with only repeaters after them, and ``stall_q`` drives every ``feed_stall``.
 Tile ``i`` takes bits ``[16i+15:16i]`` of the activation word. After the last
 row of a block each tile copies its sums into its shadow bank, and
-``u_drain`` reads them out through the tile select into the result port.
+``u_drain`` reads them out through its row select registers into the result
+port.
 
 ``u_cfg`` is the core's node on the register ring. An accepted start copies
 the configuration into a holding bank and passes it to ``u_seq`` through a
 synchronized request and acknowledge.
+
+Shard buffers
+~~~~~~~~~~~~~
+
+The two SRAMs of a half share their enable, address and write select, and
+the owner bit of the half chooses between the writer's and the array's port.
+Each ``age_sram`` clocks its macro through its own clock gate
+(``u_clock_gate``), whose enable is the SRAM's enable and whose test enable
+is ``scan_en``. The macro therefore sees a clock edge only in a cycle in which
+it is read or written, and its read data holds through the cycles between.
+The gate is also open while the compute reset is held, with the enable low,
+because the testbench's SRAM model restarts its access-order check only on a
+clock edge. Under the sustained workload the gates take the SRAMs' clock-pin
+power from about 24 mW to about 11 mW (estimate).
+
+Drain
+~~~~~
+
+The drain issues at most one tile read per cycle, beat ``b`` to tile
+``b[5:3]``, and takes the tile's ``drain_data`` in the second cycle after the
+issue. The tile select is split by tile row. Tiles 0 to 3 form the south row
+and tiles 4 to 7 the north row, so the row is bit 2 of the tile number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - clock
+     - loaded with
+   * - ``g_row[0].data_q``, ``g_row[1].data_q``
+     - 128 each
+     - ``clk`` through ``g_row[*].u_row_gate``, open when a beat of that row
+       arrives
+     - the 4:1 selection of the row's four ``drain_data`` buses
+   * - ``row_q``
+     - 1
+     - ``clk``, loaded with every arriving beat
+     - the row of that beat
+
+The 2:1 choice by ``row_q`` feeds the four result queue entries and the
+result register. The two levels add no cycle, so a beat reaches the queue or
+``res_data`` in the cycle in which a single 8:1 select register would pass
+it on. Each row register stands in the spine beside its row, and only its
+128 bits run down to the south band.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -372,8 +420,8 @@ rows, inside the specification's 10 um.
 
 The feeder spine runs north between the second and third columns, 24.192 um
 wide with its centre line at x = 143.424 um. It holds ``stall_q``, the first
-level of the tile select (a 4:1 for each row) beside each row, the repeaters,
-and the clock trunk. Signals reach the outer columns on M6 and M7 over the
+level of the tile select (``u_drain.g_row[*]``, a 4:1 register for each row)
+beside each row, the repeaters, and the clock trunk. Signals reach the outer columns on M6 and M7 over the
 inner tiles, which use nothing above M5.
 
 Each of the 128 weight bits reaches the eight tiles through a planned
@@ -461,12 +509,14 @@ the top's registers below them. The floorplan script places no trunk. The
 builder reads each tile's own tree from its timing view and reaches each tile
 clock pin that much before the top's registers.
 
-The SRAM clock pins are taken off the net before the tree is built, so that
-the builder does not put them on one tree with the tiles. Each SRAM then gets
-a buffer of its own beside its clock pin, fed from the tap of the ungated
-register tree whose timed arrival at the pin comes closest to the mean
-arrival of the band's registers. A tap more than 60 um away feeds the pin
-through a chain of two or three buffers, so that the clock slew limit holds.
+Each SRAM is clocked through its own gate, which stands beside the SRAM's
+clock pin. The clock pins of these eight gates are taken off the net before
+the tree is built, so that the builder does not put them on one tree with the
+tiles. Each gate then gets a buffer of its own, fed from the tap of the
+ungated register tree whose timed arrival at the SRAM pin comes closest to
+the mean arrival of the band's registers. A tap more than 60 um away feeds
+the gate through a chain of two or three buffers, so that the clock slew
+limit holds.
 ``cfg_clk`` gets a small tree of its own in the north strip, beside its
 registers.
 
@@ -688,7 +738,7 @@ Tile ports
 The tile's budgets follow from the floorplan. Every tile port connects to a
 top register that was planned at most 250 um away: ``stall_q`` and the
 broadcast registers in the spine, the drain control, ``u_rst_sync`` at the
-spine's foot, and the tile select register. In the signed-off layout of
+spine's foot, and the row select registers. In the signed-off layout of
 ``8c19f12`` the weight broadcast registers sit at the spine's foot (mean
 position x = 152.2 um, y = 65.2 um) and ``stall_q`` in the spine beside the
 south row (x = 145.0 um, y = 90.5 um).
@@ -877,6 +927,12 @@ in-link or a credit returned beyond eight went unseen before, and on a ring in
 bring-up it lost flits or added credits without a trace. Each ring stop now
 keeps a protocol-error flag, read over the register ring as ``ERROR`` bits 3
 and 4 ("Anglesite-AGE interface", sections "Links" and "Registers").
+
+Release 1.2 changes the top's RTL again, for two measurements of release 1.1
+under the sustained workload: the SRAMs' clock-pin power, answered by the
+SRAM clock gates (see `Shard buffers`_), and the repeaters on the drain data,
+answered by the tile select by row (see `Drain`_). "Design review", rows P1
+and P2, gives both cases. Neither change moves a port's behaviour by a cycle.
 
 Release 1.1 ECO
 ---------------

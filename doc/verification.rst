@@ -427,6 +427,11 @@ Known weaknesses
   then.
 * The tile's own sign-off lists the top bench's first eleven runs, and not
   ``+test=protocol_errors``, which touches no tile logic.
+* The clock gates of release 1.2 save power without changing any port, so no
+  run can see them work. Mutants that leave an SRAM's gate open in every
+  cycle, drop the row or the valid term from a drain row gate, or load
+  ``u_drain.row_q`` in every cycle pass every run and are equivalent at the
+  ports. Only the sign-off power figure shows the gates at work.
 
 * A freed slot is seen at the ports only for a forwarded flit, so the credit
   timing of a flit that ends at this core is checked by the ring stop model
@@ -439,8 +444,8 @@ Known weaknesses
 * The flat timing drain data group searches every path through the tiles'
   ``drain_data`` pins without naming its start and end registers, because a
   search between named registers took 13 minutes a corner. Its paths start at
-  the tiles' ``drain_data`` registers and end at ``u_drain.select_q``, but
-  the script does not require that. The asynchronous assertion of ``rst_n``
+  the tiles' ``drain_data`` registers and end at the row select registers
+  ``u_drain.g_row[*].data_q``, but the script does not require that. The asynchronous assertion of ``rst_n``
   through the synchronizer's clear is bounded by its maximum delay at the top
   and is not timed flat.
 

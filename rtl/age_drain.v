@@ -85,20 +85,41 @@ module age_drain (
   assign drain_addr = addr_q;
 
   // tile select
-  reg [127:0] select_q;
-  reg         select_valid_q;
-  wire        select_clk;
+  // Each row's 4:1 register stands in the spine beside its tiles, so only the
+  // chosen row's word travels to the band.
+  wire [127:0] row_data [0:1];
+  reg          row_q;
+  reg          select_valid_q;
 
-  age_clock_gate u_select_gate (
-    .clk(clk),
-    .enable(valid2_q),
-    .test_enable(scan_en),
-    .gated_clk(select_clk)
-  );
+  genvar row;
+  generate
+    for (row = 0; row < 2; row = row + 1) begin : g_row
+      localparam [0:0] ROW = row;
+      wire [511:0] tiles = drain_data[512*row +: 512];
+      wire row_clk;
+      reg [127:0] data_q;
 
-  always @(posedge select_clk) begin
-    select_q <= drain_data[128*tile2_q +: 128];
+      age_clock_gate u_row_gate (
+        .clk(clk),
+        .enable(valid2_q & (tile2_q[2] == ROW)),
+        .test_enable(scan_en),
+        .gated_clk(row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        data_q <= tiles[128*tile2_q[1:0] +: 128];
+      end
+
+      assign row_data[row] = data_q;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (valid2_q)
+      row_q <= tile2_q[2];
   end
+
+  wire [127:0] select = row_q ? row_data[1] : row_data[0];
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -136,7 +157,7 @@ module age_drain (
       );
 
       always @(posedge entry_clk) begin
-        data_q <= select_q;
+        data_q <= select;
       end
 
       assign fifo_out[entry] = data_q;
@@ -156,7 +177,7 @@ module age_drain (
   );
 
   always @(posedge res_clk) begin
-    res_data_q <= fifo_empty ? select_q : fifo_out[fifo_read_ptr];
+    res_data_q <= fifo_empty ? select : fifo_out[fifo_read_ptr];
   end
 
   reg [5:0] out_beat;

@@ -1,6 +1,7 @@
 module age_shard_buf (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         write,
   input  wire [127:0] write_data,
@@ -73,6 +74,8 @@ module age_shard_buf (
 
   age_sram u_h0_lo (
     .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
     .enable(h0_enable),
     .write(!owner[0]),
     .addr(h0_addr),
@@ -82,6 +85,8 @@ module age_shard_buf (
 
   age_sram u_h0_hi (
     .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
     .enable(h0_enable),
     .write(!owner[0]),
     .addr(h0_addr),
@@ -91,6 +96,8 @@ module age_shard_buf (
 
   age_sram u_h1_lo (
     .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
     .enable(h1_enable),
     .write(!owner[1]),
     .addr(h1_addr),
@@ -100,6 +107,8 @@ module age_shard_buf (
 
   age_sram u_h1_hi (
     .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
     .enable(h1_enable),
     .write(!owner[1]),
     .addr(h1_addr),

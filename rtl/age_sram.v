@@ -1,5 +1,7 @@
 module age_sram (
   input  wire        clk,
+  input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        enable,
   input  wire        write,
   input  wire [7:0]  addr,
@@ -7,11 +9,23 @@ module age_sram (
   output wire [63:0] rdata
 );
 
-  // rdata holds the word read at the previous edge for one cycle only. The
-  // macro model returns X after any edge with enable low, so the caller must
-  // capture it in that cycle.
-  fakeram_256x64 u_ram (
+  // The gate is also open during the compute reset, with the enable low,
+  // because the testbench's SRAM model restarts its access-order check only
+  // on a clock edge in reset.
+  wire ram_clk;
+
+  age_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(ram_clk)
+  );
+
+  // rdata is the word read at the last access and holds until the next one,
+  // since a cycle with enable low gives the macro no edge. The macro model
+  // returns X after an edge with enable low, as in reset or scan shift.
+  fakeram_256x64 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(addr),

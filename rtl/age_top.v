@@ -188,6 +188,7 @@ module age_top (
   age_shard_buf u_cw_buf (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .write(cw_pop),
     .write_data(cw_head),
     .write_round(cw_round),
@@ -203,6 +204,7 @@ module age_top (
   age_shard_buf u_ccw_buf (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .write(ccw_write),
     .write_data(ccw_write_data),
     .write_round(ccw_round),
