@@ -473,9 +473,17 @@ report_check scan-chains {
     if {$unscanned} {
         error "$unscanned flops have no scan twin"
     }
+    # Spare flops wait off the chains, with every input tied, until an ECO
+    # wires them in.
     set on_chain {}
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+        } else {
             dict set on_chain [$inst getName] 0
         }
     }
@@ -505,8 +513,8 @@ report_check scan-chains {
     if {$missed} {
         error "$missed scan flops are on no chain"
     }
-    format "%d flops in %d chains (%s), at most %d each" [dict size $on_chain] [llength $lengths] \
-        [join $lengths " "] $scan_chain_limit
+    format "%d flops in %d chains (%s), at most %d each, %d spare flops apart" [dict size $on_chain] [llength $lengths] \
+        [join $lengths " "] $scan_chain_limit $spares
 }
 
 if {$failures} {

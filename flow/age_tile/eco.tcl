@@ -21,6 +21,11 @@ set nets [eco_nets]
 set locations [eco_locations]
 global_route -start_incremental
 
+# spare islands
+# They go in on the routed design, so that they take free sites beside the
+# units and leave every placed cell and wire of the design where it was.
+insert_spares [source [file join [file dirname [info script]] spares.tcl]]
+
 # Each sign-off mode is repaired as it stands, with scan_en held by its own
 # constraints, so that only misses that sign-off would see take new cells.
 eco_repair func $report

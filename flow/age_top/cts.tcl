@@ -6,6 +6,7 @@ set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # port buffers
 buffer_bare_inputs $port_buffer
+buffer_bare_outputs $port_buffer
 detailed_placement
 estimate_parasitics -placement
 
@@ -13,7 +14,8 @@ estimate_parasitics -placement
 # The builder would put the SRAMs on one macro tree with the tiles and clock
 # them far from their own registers, so they wait off the tree until it is built.
 # An SRAM behind its own clock gate waits with the gate, which then stands
-# beside the SRAM's clock pin.
+# beside the SRAM's clock pin with a buffer after it, since the gate alone
+# would drive the 25 fF pin with a 230 ps edge at SS.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -27,6 +29,16 @@ foreach inst [$block getInsts] {
     }
     if {$gate ne "NULL"} {
         lassign [$pin getAvgXY] found x y
+        set gated_net [$pin getNet]
+        $pin disconnect
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_[$inst getName]_gate]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gated_net
+        set net [odb::dbNet_create $block clknet_sram_[$inst getName]_gate]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
         $gate setLocation $x $y
         set pin [$gate findITerm CLK]
     }

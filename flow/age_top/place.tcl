@@ -38,6 +38,31 @@ foreach cell [dict values $ring_cells] {
 }
 puts "register ring: [dict size $ring_cells] cells, [llength $ring_registers] of them registers, held to $ring_region"
 
+# drain rows
+# The select register of each tile row stands in the spine beside that row's
+# drain pins, so that the row's 512 drain wires stay short and only its 128
+# register outputs run down to the drain.
+foreach {row box} $drain_row_regions {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_drain.g_row\\\[$row\\\].data_q*" [string map {\\ {}} [$inst getName]]]} {
+            lappend members $inst
+        }
+    }
+    if {![llength $members]} {
+        error "no select register of drain row $row"
+    }
+    set region [odb::dbRegion_create $block drain_row_$row]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region drain_row_$row]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "drain row $row: [llength $members] select registers, held to $box"
+}
+
 # weight broadcast
 # Each weight bit reaches the eight tiles through a planned tree of nine
 # buffers: one at the spine between the rows, one for each inner tile at the

@@ -26,7 +26,7 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx4f_ASAP7_75t_L
 set sram_tap_reach 60.0
 set sram_clock_gate ICG*
-set sram_gate_delay 25.0
+set sram_gate_delay 45.0
 
 # repair after the tree
 set setup_margin 10

@@ -99,6 +99,36 @@ proc buffer_bare_inputs {buffer} {
     puts "port buffers added: $count"
 }
 
+# The same holds for every output port that logic drives directly.
+proc buffer_bare_outputs {buffer} {
+    set count 0
+    foreach port [all_outputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        set drivers [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        if {![llength $drivers]} {
+            continue
+        }
+        set bare 0
+        foreach cell $drivers {
+            if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            set name [string map {[ _ ] _} [get_full_name $port]]
+            set_dont_touch [insert_buffer -net [get_full_name $net] -buffer_cell $buffer \
+                -buffer_name port_buffer_$name -net_name port_net_$name]
+            incr count
+        } else {
+            set_dont_touch $drivers
+        }
+    }
+    puts "output port buffers added: $count"
+}
+
 proc report_stage {stage} {
     set reports [file join $::route_dir reports]
     file mkdir $reports
