@@ -1,8 +1,12 @@
-# release 1.1 of the top: the functional ECO on the routed release 1.0 top,
-# then fill, GDS and timing views, as the release's own route stages make them
+# A functional ECO of the top: the cones of the new and changed registers of a
+# new netlist built into a routed top, then fill, GDS and timing views, as the
+# release's own route stages make them. Release 1.1 was made this way on the
+# routed release 1.0 top. The start is the routed top of this checkout unless
+# BASE_ROUTE names another, and ECO_REGISTERS lists the change's registers.
 
 TOP_ECO := build/age_top/eco
-ECO_REGISTERS := eco/protocol_error_flags.registers
+BASE_ROUTE ?= build/age_top/route
+ECO_REGISTERS ?= eco/protocol_error_flags.registers
 ECO_ENV := ROUTE_DIR=$(TOP_ECO)
 ECO_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC) flow/common/eco.tcl flow/common/scan.tcl flow/common/functional_eco.tcl
 

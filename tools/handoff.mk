@@ -9,8 +9,8 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_SRAM_LIB := $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 
-# the routed level that is handed off; the top is release 1.1's, changed by ECO
-handoff_route = $(if $(filter age_top,$(1)),$(TOP_ECO),build/$(1)/route)
+# the routed level that is handed off
+handoff_route = build/$(1)/route
 
 # $(call handoff_views,LEVEL,SPEF_DIR), each as VIEW,CORNER,SOURCE,NAME
 # sign-off names its extractions after the corner in capitals (SS.spef)

@@ -41,7 +41,7 @@ ROUTE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_ROUTE := build/age_tile/route
 $(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
-$(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/eco.odb flow/age_tile/fill.json $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,views_ss,views,age_tile_ss.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ss))
 $(eval $(call route_stage,age_tile,views_ff,views,age_tile_ff.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ff))
@@ -62,7 +62,7 @@ TOP_ROUTE := build/age_top/route
 TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
 $(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),))
-$(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),))
 $(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/eco.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
 $(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
 $(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
@@ -77,9 +77,8 @@ eco-top: $(TOP_ROUTE)/eco.odb
 gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
-# both levels to GDS and timing views, the tile first since the top reads its views and layout;
-# the top of the release is release 1.0's with the ECO of release 1.1
-layout: gds-tile gds-eco views-eco
+# both levels to GDS and timing views, the tile first since the top reads its views and layout
+layout: gds-tile views-tile gds-top views-top
 
 # floorplan, scan and utilization checks on the routed design before fill
 define routed_check
@@ -92,7 +91,7 @@ $(eval $(call routed_check,age_tile,tile))
 $(eval $(call routed_check,age_top,top))
 
 .PHONY: check-routed check-routed-tile check-routed-top check-routed-selftest
-check-routed: check-routed-tile check-routed-eco
+check-routed: check-routed-tile check-routed-top
 
 # the same check on the routed tile against a target of 52 %, which must fail
 ROUTED_SELFTEST_DIR ?= build/flow_selftest/utilization_off_target
