@@ -11,13 +11,13 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
 include tools/route.mk
-include mk/base.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk
 include model/model.mk
 include mk/checks.mk
 include mk/own_checks.mk
+include mk/power.mk
 
 clean:
 	rm -rf build/*

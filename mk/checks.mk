@@ -34,7 +34,7 @@ early-top: synth-top
 # what every landing must pass
 # The equivalence check runs last, on the placed netlist with its scan chains
 # stitched, because that is the last netlist that CI makes.
-ci: test bench mutants place-tile check-floorplan flow-selftest early base-tree
+ci: test bench mutants place-tile check-floorplan flow-selftest early
 	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=build/age_tile/place/placed.v
 
 # every level from the checkout to GDS, the whole sign-off of the tile and then
@@ -60,32 +60,58 @@ signoff:
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
 	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
 	$(MAKE) check-routed || status=1; \
-	$(MAKE) eco-patch-check || status=1; \
-	$(MAKE) base-compare || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	$(MAKE) repair-buffers || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
-# the routed top's picture for the README, and the top with the cells of the
-# release 1.1 ECO marked, made small enough to commit
-.PHONY: picture
-picture: runs/age_top_routed.png runs/age_top_eco.png
+# the routed top's picture for the README, made small enough to commit, and
+# the release 1.1 top with the cells of its ECO marked (make eco-top first)
+.PHONY: picture picture-eco
+picture: runs/age_top_routed.png
 
-runs/age_top_routed.png: build/age_top/eco/final.def flow/age_top/routed_picture.tcl
-	PICTURE_DIR=build/age_top/eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
-	    > build/age_top/eco/picture.log 2>&1 || { tail -n 20 build/age_top/eco/picture.log; exit 1; }
-	convert build/age_top/eco/age_top_routed.png -resize 640x -colors 64 -strip $@
+runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_picture.tcl
+	PICTURE_DIR=build/age_top/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
+	    > build/age_top/route/logs/picture.log 2>&1 || { tail -n 20 build/age_top/route/logs/picture.log; exit 1; }
+	convert build/age_top/route/age_top_routed.png -resize 640x -colors 64 -strip $@
 
 ECO_PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/age_tile/route/age_tile.lef
 
-runs/age_top_eco.png: build/age_top/eco/final.def build/age_top/eco/reports/functional_eco.rpt scripts/eco_picture.py
+picture-eco: build/age_top/eco/final.def build/age_top/eco/reports/functional_eco.rpt scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def build/age_top/eco/final.def --report build/age_top/eco/reports/functional_eco.rpt \
-	    --lef $(ECO_PICTURE_LEFS) --width 640 --out $@
+	    --lef $(ECO_PICTURE_LEFS) --width 640 --out build/age_top/eco/age_top_eco.png
 
-# cells that layout added to each level, by repair and by where their chains end
+# each level's abstract keeps the outline and every signal pin shape of
+# release 1.1, whose tables were written from its hand-off abstracts
+.PHONY: pin-compare
+pin-compare: build/age_tile/route/age_tile.lef build/age_top/route/age_top.lef
+	status=0; for level in age_tile age_top; do \
+	    python3 scripts/lef_pins.py --lef build/$$level/route/$$level.lef --against runs/release_1.1/pins_$$level.tsv || status=1; \
+	done; exit $$status
+
+# cells that layout added to each level, by repair and by where their chains
+# end, with the routed length of the nets they drive and the worst setup slack
+# through them at SS in the signed-off layout
+# REPAIR_MAX_ADDED_TILE and REPAIR_MAX_ADDED_TOP, where set, fail a level with
+# more added cells. Spare cells are counted apart.
+REPAIR_THREADS := 4
+# release 1.2 target of the top
+REPAIR_MAX_ADDED_TOP ?= 9000
+
+# $(call repair_buffers,LEVEL,SHORT,SYNTH,MAX_ADDED,MACRO_LIBS)
+define repair_buffers
+	REPAIR_CORNER=ss REPAIR_DB=$(SIGNOFF_OUT)/$(1)/layout/final.odb REPAIR_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef \
+	    REPAIR_SDC=constraints/$(1)/func.sdc REPAIR_MACRO_LIBS="$(5)" REPAIR_TABLE=build/own/repair_paths_$(2).tsv \
+	    openroad -threads $(REPAIR_THREADS) -no_init -no_splash -exit scripts/repair_paths.tcl \
+	    > build/own/repair_paths_$(2).log 2>&1 || { tail -n 5 build/own/repair_paths_$(2).log; exit 1; }
+	tail -n 1 build/own/repair_paths_$(2).log
+	python3 scripts/repair_buffers.py --synth $(3) --netlist $(SIGNOFF_OUT)/$(1)/layout/final.v \
+	    --paths build/own/repair_paths_$(2).tsv $(if $(4),--max-added $(4)) --report build/own/repair_buffers_$(2).rpt
+endef
+
 .PHONY: repair-buffers
-repair-buffers: build/age_tile/route/final.v build/age_top/route/final.v
+repair-buffers:
 	@mkdir -p build/own
-	python3 scripts/repair_buffers.py --synth build/age_tile/synth/synth.v --netlist build/age_tile/route/final.v \
-	    --report build/own/repair_buffers_tile.rpt
-	python3 scripts/repair_buffers.py --synth build/age_top/synth/synth.v --netlist build/age_top/route/final.v \
-	    --report build/own/repair_buffers_top.rpt
+	$(call repair_buffers,age_tile,tile,build/age_tile/synth/synth.v,$(REPAIR_MAX_ADDED_TILE),)
+	$(call repair_buffers,age_top,top,$(POWER_TOP_SYNTH),$(REPAIR_MAX_ADDED_TOP),$(TILE_ROUTE)/age_tile_ss.lib)

@@ -9,6 +9,16 @@ synth = "build/age_tile/synth/synth.v"
 def = "build/age_tile/route/final.def"
 gds = "build/age_tile/route/final.gds"
 
+# release 1.2 targets: power under the workload, and cell area with the spare
+# cells no more than release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 8.50
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2315.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/age_tile/func.sdc"]

@@ -4,46 +4,22 @@ design = "designs/age_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
-# release 1.1 is release 1.0's routed top with the ECO made on it, and the
-# new netlist is the synthesis of the release 1.1 RTL
 [files]
 synth = "build/age_top/synth/synth.v"
-def = "build/age_top/eco/final.def"
-gds = "build/age_top/eco/final.gds"
+def = "build/age_top/route/final.def"
+gds = "build/age_top/route/final.gds"
 
-[frozen]
-start = "build/base/build/age_top/route/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 adds the ring protocol-error flags to the signed-off release 1.0 layout by a functional ECO"
-except = [
-    # new registers, which join the clock tree as sinks: the flag of each direction
-    "u_cw_stop.protocol_error_q$_DFFE_PP_",
-    "u_ccw_stop.protocol_error_q$_DFFE_PP_",
-    # and the two-flop synchronizer that brings both flags into cfg_clk
-    "u_cfg.u_error_sync.stage1_q[0]$_DFF_P_",
-    "u_cfg.u_error_sync.stage1_q[1]$_DFF_P_",
-    "u_cfg.u_error_sync.stage2_q[0]$_DFF_P_",
-    "u_cfg.u_error_sync.stage2_q[1]$_DFF_P_",
-    # removed gates: release 1.0's data-input cone of u_cfg.out_data_q[3] and [4],
-    # which drove nothing else once the new cone that reads ERROR bits 3 and 4 took its place
-    "_14340_",
-    "_14341_",
-    "_14342_",
-    "_14345_",
-    "_14347_",
-    "_14348_",
-    "_14349_",
-    "_14350_",
-]
-
-# the ECO leaves every placed cell of release 1.0 where it was
+# release 1.2 targets: the top's own power under the workload is the total
+# less the tiles and the SRAMs' configured 4 mW each, which is the power of the
+# top's own instances, the SRAMs' Liberty power among them
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "cell_area_um2"
+max = 3500
 
 [[goal]]
-figure = "cells_resized"
-max = 0
+figure = "own_power_mw"
+value = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max = 32.0
 
 [[mode]]
 name = "func"
@@ -124,7 +100,7 @@ reason = "scan flops are swapped in and stitched into 40 chains by the layout fl
 # the committed feed points must match the ones the power grid stage writes
 [[rebuilt]]
 committed = "signoff/age_top.power.toml"
-built = "build/base/build/age_top/place/power_sources.toml"
+built = "build/age_top/place/power_sources.toml"
 
 # protocol-error flags
 [[fault]]
