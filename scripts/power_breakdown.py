@@ -716,8 +716,13 @@ def write_report(arguments, level, power, activity, report_json, tile_json):
     if "clk" not in activity:
         raise InputError(f"{arguments.activity} has no toggle rate for the port clk")
     groups = collections.defaultdict(list)
+    spare_registers = 0
     for cell, (master, _) in level.cells.items():
         if not SEQUENTIAL.match(master):
+            continue
+        # spare flops have their clock tied off and take no part
+        if SPARE.match(cell):
+            spare_registers += 1
             continue
         group = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", cell))
         clock_pin = f"{cell}.CLK"
@@ -728,6 +733,7 @@ def write_report(arguments, level, power, activity, report_json, tile_json):
         groups[group].append((activity[clock_pin] / 2, activity[output], source, power[cell][1]))
     compute_edges = activity["clk"] / 2
     lines.append("clock gating by register group")
+    lines.append(f"  {spare_registers} spare registers with a tied clock are left out.")
     lines.append(f"  The compute clock (port clk) has {compute_edges:.4e} rising edges per second. Edges are")
     lines.append("  rising edges per second at the registers' clock pins (toggle rate / 2), and clocked is their")
     lines.append("  share of the edges of the clock port that drives them. Change is the output toggle rate")

@@ -130,10 +130,10 @@ def main():
             else:
                 loads[net].append((name, pin))
 
+    spare = {name for name, (master, _) in cells.items()
+             if name not in known and not SKIPPED.match(master) and SPARE.match(name.lstrip("\\"))}
     added = {name for name, (master, _) in cells.items()
-             if name not in known and not SKIPPED.match(master) and not RENAMED.match(master)}
-    spare = {name for name in added if SPARE.match(name.lstrip("\\"))}
-    added -= spare
+             if name not in known and not SKIPPED.match(master) and not RENAMED.match(master)} - spare
     unnamed = sorted(name for name in added if not ADDED.match(name.lstrip("\\")))
     if unnamed:
         sys.exit(f"{len(unnamed)} added cells follow no known naming, {unnamed[:5]}")
