@@ -223,7 +223,9 @@ of release 1.2. The runs named ``test=...`` are runs of the top-level testbench.
      - every run of both benches in both simulators, with the SRAM model's
        access-order check (``test=reset_compute`` for the reset), coverage
        and mutants of sign-off, and the release 1.2 power run for the figure
-     - RTL runs passed, layout and power figures to follow
+     - passed: every run in both simulators; the SRAMs' Liberty power fell
+       from 25.34 to 12.63 mW under the workload in the whole sign-off of
+       ``d42c760`` (``runs/release_1.2.rst``)
    * - P2
      - the drain data crosses the core at full width
      - The tile select ``u_drain.select_q`` stands in the south band and
@@ -239,8 +241,12 @@ of release 1.2. The runs named ``test=...`` are runs of the top-level testbench.
        from reset, with ``scan_en`` at 0, every run of both benches in both
        simulators, coverage and mutants of sign-off, and the release 1.2
        layout for the repeater count
-     - RTL runs and the equivalence passed, layout figures to follow
+     - passed: the equivalence and every run; in the sign-off of ``d42c760``
+       313 rebuffering cells remain on nets from the tiles against 2,850, and
+       the flat drain group has +364.1 ps of setup at SS and +13.6 ps of
+       hold at FF
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for
-P1 and P2 of the release 1.2 RTL before its layout.
+P1 and P2 of release 1.2, whose whole sign-off is open on two goals of the
+tile that no RTL change of the release touches.

@@ -151,15 +151,15 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 346 ps
-     - 206 ps
-     - sign-off clocks check, ``make signoff`` at ``8c19f12``
+     - 344 ps
+     - 200 ps
+     - sign-off clocks check, ``make signoff`` at ``d42c760``
    * - skew among the core's ``clk`` registers, flat
-     - 59.0 ps
-     - 34.8 ps
+     - 57.4 ps
+     - 33.1 ps
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 17.5 ps
+     - 20.1 ps
      -
      - sign-off clocks check (port skew)
    * - inside a tile, from its ``clk`` pin
@@ -170,7 +170,7 @@ every ring link see their registers clocked together:
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
 cores and the host's register-ring clock must be balanced as one clock. The
-core's own ``cfg_clk`` insertion is 88 ps at SS and 51 ps at FF.
+core's own ``cfg_clk`` insertion is 109 ps at SS and 63 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
 
@@ -244,17 +244,21 @@ to them comes on top of the core's.
      - value
      - run
    * - core power, tiles and SRAMs included
-     - 141.1 mW (estimate)
-     - sign-off power check, ``make signoff`` at ``8c19f12``
+     - 126.7 mW (estimate)
+     - sign-off power check, ``make signoff`` at ``d42c760``
    * - supply current, each of VDD and VSS
-     - 201 mA (estimate)
+     - 181 mA (estimate)
      - the power above at 0.7 V
    * - one tile
-     - 8.94 mW
+     - 8.92 mW
      - the tile's sign-off power check
+   * - the top's own share (its instances, the SRAMs' Liberty power among them)
+     - 23.4 mW (estimate)
+     - ``make power-breakdown`` on the same run
    * - the eight SRAMs
-     - 8 x 4 mW (estimate)
-     - the specification's figure, as the SRAM view has no power
+     - 8 x 4 mW (estimate), and 12.6 mW that their Liberty view charges, most
+       of it on the gated clock edges
+     - the specification's figure and the sign-off power check
    * - static drop, top level, VDD and VSS (limit 2.0 %)
      - 1.39 %, 1.45 %
      - sign-off IR check
@@ -286,14 +290,11 @@ the layout, so ``scan_out`` reads 0 in the RTL.
    * - 0 to 31, tile ``i`` owning ``4i`` to ``4i+3``
      - 710, 710, 710 and 708 in each tile
      - no
-   * - 32, 33, 35 to 37
-     - 711 each
-     - yes
-   * - 34
-     - 713, with the two protocol-error flags of release 1.1
-     - yes
+   * - 32 to 37
+     - 730 each
+     - no
    * - 38
-     - 709
+     - 727
      - yes
    * - 39 (``cfg_clk``)
      - 74, with the four synchronizer flops of release 1.1
@@ -302,22 +303,86 @@ the layout, so ``scan_out`` reads 0 in the RTL.
 The scan shift simulation of the routed netlists passes through every chain
 with these lengths and inversions.
 
+Spare cells
+-----------
+
+Each level carries islands of spare cells for metal-only changes
+("Anglesite-AGE implementation plan", section "Spare cells"). Their inputs
+are tied to the island's ``spare_<island>_tie_low`` and
+``spare_<island>_tie_high`` cells on the nets ``spare_<island>_low`` and
+``spare_<island>_high``, and their outputs are open. A change takes a spare
+off its tie net and wires it in on the metal layers, and the spare flop
+needs a clock from the nearest leaf of the register tree. The places below
+are the lower-left corners of each island's cells in the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - island
+     - cells with ties
+     - x, um
+     - y, um
+   * - tile
+     - ``sw``, ``s``, ``se``
+     - 16 each
+     - 9.0 to 12.0, 28.9 to 31.5, 48.5 to 51.4
+     - 10.5 to 13.0
+   * - tile
+     - ``w``, ``c``, ``e``
+     - 16 each
+     - 8.4 to 12.0, 28.9 to 31.5, 48.1 to 51.2
+     - 33.8 to 36.2
+   * - tile
+     - ``nw``, ``n``, ``ne``
+     - 16 each
+     - 9.1 to 11.9, 29.2 to 31.5, 48.7 to 51.5
+     - 56.4 to 58.9
+   * - top
+     - ``cw_stop``
+     - 19
+     - 99.8 to 102.7
+     - 21.1 to 22.7
+   * - top
+     - ``ccw_stop``
+     - 19
+     - 142.8 to 146.1
+     - 17.6 to 19.4
+   * - top
+     - ``cw_buf``, ``ccw_buf``
+     - 19 each
+     - 101.0 to 106.2, 177.9 to 183.1
+     - 58.9 to 59.1
+   * - top
+     - ``drain``
+     - 19
+     - 166.8 to 169.3
+     - 57.8 to 59.1
+   * - top
+     - ``seq``
+     - 19
+     - 140.0 to 142.6
+     - 115.6 to 116.9
+   * - top
+     - ``cfg``
+     - 19
+     - 143.3 to 145.9
+     - 210.9 to 212.5
+
 Hand-off views
 --------------
 
 ``make layout`` builds both levels to GDS and timing views, the tile first,
-since the top reads its views. The top of release 1.1 is release 1.0's top
-with the ECO made on it (see "Anglesite-AGE implementation plan", section
-"Release 1.1 ECO"), so its views lie in the ECO's folder,
-``build/age_top/eco/``, and the tile's in ``build/age_tile/route/``. The chip
-needs the top's views. The tile's views are needed only for flat timing
+since the top reads its views. The top's views lie in
+``build/age_top/route/`` and the tile's in ``build/age_tile/route/``. The
+chip needs the top's views. The tile's views are needed only for flat timing
 across the hierarchy.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``build/age_top/eco/``
+     - file in ``build/age_top/route/``
      - contents
    * - layout
      - ``final.gds``
@@ -368,19 +433,19 @@ top are listed below, and the tile's folder holds the same files named after
    * - layout
      - ``age_top.gds``
      - none
-     - ``make gds-eco``
+     - ``make gds-top``
    * - abstract
      - ``age_top.lef``
      - none
-     - ``make views-eco``
+     - ``make views-top``
    * - timing
      - ``age_top_ss.lib``, ``age_top_tt.lib``, ``age_top_ff.lib``
      - SS, TT, FF
-     - ``make views-eco``
+     - ``make views-top``
    * - netlist
      - ``age_top.v``
      - none
-     - ``make views-eco``
+     - ``make views-top``
    * - parasitics
      - ``age_top_ss.spef``, ``age_top_tt.spef``, ``age_top_ff.spef``
      - SS, TT, FF
@@ -433,19 +498,21 @@ own SDC, which sources the sign-off timing script, a top whose tile cell is
 empty and whose SRAM is drawn, a view older than its database and a missing
 sign-off folder.
 
-Release 1.0 views
-~~~~~~~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-The views of release 1.0 are rebuilt from its commit, 8c19f12:
+The views of an earlier release are rebuilt from its commit, ``8c19f12`` for
+release 1.0 and ``44df24c`` for release 1.1:
 
 .. code-block:: sh
 
-   git checkout 8c19f12
+   git checkout 44df24c
    make signoff
    make handoff
 
-The manifest of that release, with the size and SHA-256 of every file, is
-kept in ``runs/release_1.0/MANIFEST.tsv``. A checkout of release 1.1 rebuilds
-the release 1.0 top in ``build/base/build/age_top/route/`` as the start of its
-ECO, and ``make base-compare`` compares that top's routed netlist and
-extraction with the manifest.
+The manifests of those releases, with the size and SHA-256 of every file,
+are kept in ``runs/release_1.0/MANIFEST.tsv`` and
+``runs/release_1.1/MANIFEST.tsv``. Release 1.2 keeps release 1.1's outlines
+and pins: ``make pin-compare`` holds each level's abstract to the outline and
+signal pin shapes of release 1.1, whose tables in ``runs/release_1.1/`` were
+written by ``scripts/lef_pins.py`` from that release's hand-off abstracts.

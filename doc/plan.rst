@@ -140,7 +140,7 @@ it is read or written, and its read data holds through the cycles between.
 The gate is also open while the compute reset is held, with the enable low,
 because the testbench's SRAM model restarts its access-order check only on a
 clock edge. Under the sustained workload the gates take the SRAMs' clock-pin
-power from about 24 mW to about 11 mW (estimate).
+power from 24.1 mW to 11.3 mW in the release 1.2 sign-off (estimate).
 
 Drain
 ~~~~~
@@ -262,20 +262,21 @@ never ends on the first stage of a synchronizer.
    * - 32 to 38
      - top
      - ``clk``
-     - 4,975
-     - 711 (32 to 37), 709 (38)
-     - yes
+     - 5,107
+     - 730 (32 to 37), 727 (38)
+     - 38 only
    * - 39
      - top
      - ``cfg_clk``
-     - 70
-     - 70
+     - 74
+     - 74
      - no
 
-The lengths are those stitched in the placement, and the scan shift
-simulation of the routed netlists confirms them and the inversion of each
-chain. The top has 5,051 flops, of which the six reset synchronizer flops are
-not scanned.
+The lengths are those stitched in the placement of release 1.2, and the scan
+shift simulation of the routed netlists confirms them and the inversion of
+each chain. The top has 5,187 flops, of which the six reset synchronizer
+flops are not scanned, and the spare flops of both levels stay off the
+chains.
 
 Clock gates are ``age_clock_gate`` with their test enable on ``scan_en``, so
 that shift reaches every gated register. ``scan_en`` gets a buffer tree of its
@@ -497,6 +498,60 @@ Routing layers
      - M1 to M7, pins on M5, clock on M5 to M7
      - M1 and M2 rails, M5 straps over the standard cells, M6 straps, M7
        straps, M8 and M9 mesh
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for later metal-only changes, about
+1 % of each level's synthesized cells. They are put into the routed design
+in the ECO stage before fill, on free sites next to each island's centre, so
+that no placed cell or wire of the design moves for them. Every input is tied
+to the island's own tie cell, to the level that does not control the gate
+(high for the NAND2 inputs, the OAI21 ``B`` and the OA22 ``B1`` inputs, low
+otherwise), and every output is open. A spare flop has its clock, data, scan
+input and scan enable tied low and stays off the scan chains. The spares and
+their tie nets are kept from repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - each tile island
+     - each top island
+   * - ``SDFHx1``
+     - 1
+     - 1
+   * - ``INVx1``, ``INVx2``
+     - 1, 2
+     - 2, 2
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - 1, 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 2, 2
+   * - ``AO22x1``, ``OA22x2``
+     - 1, 1
+     - 1, 1
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - 2, 2
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - 1, 1
+   * - spares in all
+     - 9 islands, 126 cells
+     - 7 islands, 119 cells
+
+All are RVT. The tile's nine islands stand on a 3 by 3 grid over the core,
+at x = 10, 30 and 50 um and y = 12, 35 and 57 um, named by compass point
+(``spare_sw_*`` to ``spare_ne_*``, ``spare_c_*`` in the middle). The top's
+islands stand at the mean place of each unit's registers, named after it:
+``spare_cw_stop_*`` and ``spare_ccw_stop_*`` beside the ring stops,
+``spare_cw_buf_*`` and ``spare_ccw_buf_*`` beside the shard-buffer control,
+``spare_drain_*``, ``spare_seq_*`` in the spine, and ``spare_cfg_*`` in the
+register ring's strip. Their places in the signed-off layout are in
+"Anglesite-AGE integration notes", section "Spare cells".
 
 Clock structure
 ---------------
@@ -911,7 +966,8 @@ The project's own scripts check what sign-off does not measure:
 On the signed-off layout of ``8c19f12`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
 levels, and no control output is unknown after reset. They pass on the
-release 1.1 layout of ``44df24c`` too, the scan shift with the six new flops.
+release 1.1 layout of ``44df24c`` too, the scan shift with the six new flops,
+and on the release 1.2 layout of ``d42c760`` (``runs/release_1.2.rst``).
 
 RTL freeze
 ----------
@@ -934,18 +990,66 @@ SRAM clock gates (see `Shard buffers`_), and the repeaters on the drain data,
 answered by the tile select by row (see `Drain`_). "Design review", rows P1
 and P2, gives both cases. Neither change moves a port's behaviour by a cycle.
 
+Release 1.2 figures
+-------------------
+
+Release 1.2 lays both levels out from their RTL on the outlines and pins of
+release 1.1. Its figures come from the whole sign-off of a clean checkout of
+``d42c760`` (``runs/release_1.2.rst``), where the figures above name an
+earlier run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup at SS, hold at SS and FF
+     - +36.8, +26.0, +6.9 ps
+     - +96.7, +26.3, +5.1 ps
+   * - clock latency, own-register skew, port skew
+     - 192, 14.3, 8.2 ps
+     - 344, 32.1, 20.1 ps
+   * - flat skew at SS and FF
+     -
+     - 57.4, 33.1 ps
+   * - power under the workload (TT)
+     - 8.92 mW
+     - 126.7 mW with tiles and SRAMs, own share 23.4 mW (estimate)
+   * - static IR drop, worst rail
+     - 0.24 %
+     - 1.45 % (estimate)
+   * - cell area, routed utilization without fill
+     - 2,329.9 um2, 58.1 %
+     - 3,137.2 um2, 69.2 % with the macros
+   * - synthesized, placed cells
+     - 11,899, 14,063
+     - 11,237, 17,071
+   * - cells added by layout, spare cells with ties
+     - 2,214, 144
+     - 5,764, 133
+
+The layout-side changes of the release are these. The layout tool's cures
+against noise on nets into and over the tiles are off, since no limit asks
+for them and they took about 8,500 cells. Hold repair at the top may use the
+HB delay cells, which the stock list bars from every other repair, and the
+tile keeps buffers. Output ports driven by logic get a kept buffer. Each SRAM
+gate stands beside its SRAM with a ``BUFx4f`` after it, and the drain's row
+registers are held to the spine. The spare islands go in at the ECO stage.
+
 Release 1.1 ECO
 ---------------
 
-Release 1.1 changes the top alone, and is made on the routed top of release
-1.0 by a functional ECO rather than by a new layout. The tile is unchanged.
-``rtl/`` holds the release 1.1 RTL, and ``eco/protocol_error_flags.patch``
-turns it back into release 1.0's. The flow copies the checkout into
-``build/base``, applies the patch in reverse, rebuilds the release 1.0 top
-there with its own constraints, and compares the routed netlist and sign-off
-extraction with the release 1.0 manifest.
+Release 1.1 changed the top alone, and was made on the routed top of release
+1.0 by a functional ECO rather than by a new layout. Its commit rebuilds
+release 1.0's top from a copy of the checkout with the ECO's patch taken out,
+and makes the ECO on it. Release 1.2 is laid out from its RTL again, so the
+release 1.1 top is rebuilt from its own commit. The ECO stage stays in the
+flow for the next change (``make eco-top``): it starts from the routed top of
+the checkout unless ``BASE_ROUTE`` names another, and takes the change's
+registers from ``ECO_REGISTERS``.
 
-The ECO stage (``flow/age_top/functional_eco.tcl``) then works on that routed
+The ECO stage (``flow/age_top/functional_eco.tcl``) works on the routed
 database:
 
 #. The release 1.1 RTL is synthesized with the release's settings. Its
@@ -970,7 +1074,7 @@ database:
    incrementally (global, then detailed), and the release's own finish stage
    fills the layout again, checks it and writes the views.
 
-Sign-off compares the changed layout with the release 1.0 layout under
-``[frozen]``: ports, pin shapes, pin order, outline, the place of every
-release 1.0 cell, and the clock tree stay as they were, save the new flops
+Sign-off of release 1.1 compared the changed layout with the release 1.0
+layout under ``[frozen]``: ports, pin shapes, pin order, outline, the place of every
+release 1.0 cell, and the clock tree stayed as they were, save the new flops
 and the removed gates, which the configuration names.

@@ -260,6 +260,66 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 3,998 (standard cells)
      - `Release 1.1 <release_1.1.rst>`_
+   * - power and layout-added cells of release 1.1, measured
+     - sign-off output of a clean checkout of ``ac29aa8``
+     - breakdown of power by class and unit, clock gating, added cells by cause
+     -
+     -
+     -
+     -
+     -
+     - 3,998 (standard cells)
+     - `Power and layout-added cells of release 1.1 <power_ac29aa8.rst>`_
+   * - release 1.1 netlist, noise cures off, top
+     - working tree at ``d908e99``
+     - repair on global routes
+     - +73.5 ps
+     - 0
+     - +21.1 ps, +4.1 ps at FF
+     - 0
+     -
+     - 16,833 cells (25,959 with the cures)
+     - `Release 1.2 <release_1.2.rst>`_
+   * - release 1.2 RTL, first partial sign-off, top
+     - working tree before ``276ad81``
+     - slack, power, electrical, clocks: port buffer item failed on 9 outputs
+     - +126.3 ps
+     - 0
+     - +5.2 ps at FF
+     -
+     -
+     - own power 23.3 mW
+     - `Release 1.2 <release_1.2.rst>`_
+   * - tile trials: power-priced synthesis, 27-bit accumulators
+     - scratch builds of ``d42c760``
+     - GDS, sign-off power check
+     -
+     -
+     -
+     - 0
+     - 0
+     - 9.14 mW, 2,428 um2; 8.62 mW at 53.7 %
+     - `Release 1.2 <release_1.2.rst>`_
+   * - whole sign-off and hand-off, tile, release 1.2
+     - clean checkout of ``d42c760``
+     - SIGNOFF OPEN on two goals (with ``--record``), hand-off built
+     - +36.8 ps
+     - 0
+     - +26.0 ps, +6.9 ps at FF
+     - 0
+     - 0
+     - 2,330
+     - `Release 1.2 <release_1.2.rst>`_
+   * - whole sign-off and hand-off, top, release 1.2
+     - clean checkout of ``d42c760``
+     - SIGNOFF OPEN on ``levels`` only (with ``--record``), hand-off built
+     - +96.7 ps
+     - 0
+     - +26.3 ps, +5.1 ps at FF
+     - 0
+     - 0
+     - 3,137 (standard cells)
+     - `Release 1.2 <release_1.2.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
