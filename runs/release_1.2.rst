@@ -123,6 +123,10 @@ either more power or an area outside the window:
    * - spare islands inserted at the placement's repair stage
      - 9.22 mW (sign-off)
      - 2,412.5 um2, 60.1 %
+   * - hold buffers taken out where routing left 30 ps or more of hold slack
+     -
+     - 2 of 785 buffers qualify once the shift mode is timed too (139 on func
+       alone, whose removal cost 305 new buffers for shift hold)
 
 The estimates come from the same sign-off activity on the layouts of the same
 netlist, calibrated at 9.05 against the sign-off figure of 8.92 mW. Layouts
