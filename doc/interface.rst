@@ -340,7 +340,9 @@ cycle the enable is low, including the cycles in which the owner of the half
 has nothing to write or read. The access takes place at the rising edge that
 ends the cycle. Between compute resets each SRAM is therefore written at
 addresses 0 to 255 in order and then read at addresses 0 to 255 in order,
-once for every round that uses its half.
+once for every round that uses its half. From release 1.2 each SRAM's clock
+is gated by its enable, so the SRAM sees a clock edge only in these cycles and
+while the compute reset is held. Nothing at the ports changes with it.
 
 Order rules
 ~~~~~~~~~~~
