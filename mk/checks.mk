@@ -115,3 +115,24 @@ repair-buffers:
 	@mkdir -p build/own
 	$(call repair_buffers,age_tile,tile,build/age_tile/synth/synth.v,$(REPAIR_MAX_ADDED_TILE),)
 	$(call repair_buffers,age_top,top,$(POWER_TOP_SYNTH),$(REPAIR_MAX_ADDED_TOP),$(TILE_ROUTE)/age_tile_ss.lib)
+
+# bad inputs of the two checks above: a tile abstract with one drain pin
+# moved by a track, and the tile held to one added cell
+.PHONY: pin-compare-selftest repair-buffers-selftest
+pin-compare-selftest: build/age_tile/route/age_tile.lef
+	@mkdir -p build/own/selftest/pin_moved
+	sed '0,/RECT  59.964 1.008 60.048 1.032/s//RECT  59.964 1.056 60.048 1.080/' build/age_tile/route/age_tile.lef \
+	    > build/own/selftest/pin_moved/age_tile.lef
+	! cmp -s build/age_tile/route/age_tile.lef build/own/selftest/pin_moved/age_tile.lef
+	if python3 scripts/lef_pins.py --lef build/own/selftest/pin_moved/age_tile.lef --against runs/release_1.1/pins_age_tile.tsv \
+	    > build/own/selftest/pin_moved/check.log 2>&1; then echo "pin_moved: the check passed on a bad input"; exit 1; fi
+	grep -q '^FAIL missing or moved: drain_data\[0\]' build/own/selftest/pin_moved/check.log
+	@echo "pin_moved: failed as expected"
+
+repair-buffers-selftest:
+	@mkdir -p build/own/selftest/too_many_added
+	if python3 scripts/repair_buffers.py --synth build/age_tile/synth/synth.v --netlist $(SIGNOFF_OUT)/age_tile/layout/final.v \
+	    --max-added 1 --report build/own/selftest/too_many_added/report.rpt > build/own/selftest/too_many_added/check.log 2>&1; \
+	    then echo "too_many_added: the check passed on a bad input"; exit 1; fi
+	grep -q 'repair buffers: FAIL .* cells added by layout, more than 1' build/own/selftest/too_many_added/check.log
+	@echo "too_many_added: failed as expected"
