@@ -108,7 +108,7 @@ either more power or an area outside the window:
    * - 27-bit accumulators and shadow bank, sign-extended at the drain
      - 8.62 mW (sign-off power check, the bench passes)
      - 53.7 % utilization, outside 58 +- 1 %
-   * - power-priced placement, without a test (``set_power_test -vectorless``)
+   * - power-priced placement, with inputs taken to move at random
      - +1.9 % (estimate at global route)
      - 2,387 um2
    * - clock clusters of 24, 48 and 64 sinks
@@ -117,7 +117,7 @@ either more power or an area outside the window:
    * - placement density 0.70 and 0.80
      - +5 % (estimate)
      - 2,397 to 2,412 um2
-   * - slack spent on area and power (``-spend_slack``)
+   * - setup slack beyond the target spent on area and power
      - +1.9 % (estimate)
      - 2,371 um2
    * - spare islands inserted at the placement's repair stage
