@@ -320,6 +320,17 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 3,137 (standard cells)
      - `Release 1.2 <release_1.2.rst>`_
+   * - repeat whole sign-off, both levels, release 1.2
+     - clean checkout of ``bcf6f98``
+     - tile OPEN on its goals, top OPEN on ``levels``; record check 15 of 15
+       and 17 of 17; every own check passed, power breakdown included
+     - +36.8 ps (tile), +96.7 ps (top)
+     - 0
+     - +6.9 ps (tile), +5.1 ps (top) at FF
+     - 0
+     - 0
+     - 2,330 (tile), 3,137 (top)
+     - `Release 1.2 <release_1.2.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

@@ -32,7 +32,12 @@ equal to release 1.1's in outline and every signal pin shape, and 5,764 cells
 added by layout at the top against the limit of 9,000. The power breakdown
 of that run failed on the spare flops, whose tied clock has no toggle rate;
 ``df1c34f`` leaves them out of the clock-gating table, and the figures below
-come from it on the same sign-off folder.
+come from it on the same sign-off folder. A second ``make signoff``, without
+``--record``, on a clean checkout of ``bcf6f98`` gave the same verdicts with
+the record check passing at both levels (15 and 17 figures within 2 %),
+byte-equal routed DEFs of both levels, and every own check passing, the power
+breakdown among them. Its exit status is 1 only because neither level gives
+SIGNOFF PASS.
 
 Causes and fixes
 ----------------
