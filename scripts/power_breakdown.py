@@ -342,7 +342,7 @@ TOP_PORTS = [
 TILE_UNITS = [
     ("operand registers", r"^input_"),
     ("multipliers", r"^product"),
-    ("accumulator bank", r"^accums\["),
+    ("accumulator bank", r"^(accums|g_token\[\d+\]\.g_out\[\d+\]\.accum_(low|high))\["),
     ("shadow bank", r"^g_shadow\.shadow\["),
     ("drain register", r"^drain_data\["),
     ("clock tree", None),

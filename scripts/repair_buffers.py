@@ -7,6 +7,8 @@ import collections
 import re
 import sys
 
+from power_breakdown import InputError, read_power
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "drain_data", "scan_out"}
@@ -17,6 +19,49 @@ SPARE = re.compile(r"^spare_")
 # registers that scan insertion rebuilt, and tie cells split by repair, keep
 # their name with a number added
 RENAMED = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG|TIE)")
+
+
+REPAIRS = {"clkbuf": "clock tree", "clkload": "clock tree", "clknet": "clock tree",
+           "hold": "hold", "port_buffer_": "port buffer", "input": "port buffer", "output": "port buffer",
+           "rebuffer": "rebuffering (placement and setup)", "wgt_tree_": "planned weight tree",
+           "remap": "sizing and remapping"}
+
+
+def repair_of(name):
+    return REPAIRS.get(ADDED.match(name.lstrip("\\")).group(1), "slew, load and wire")
+
+
+# cells of the netlist that are neither synthesized nor spare, and the spares
+def added_cells(original, cells):
+    # the functional ECO names the cells of its cone after their synthesized twin
+    known = set(original) | {"eco" + name.rstrip("_") for name in original if re.match(r"^_\d+_$", name)}
+    spare = {name for name, (master, _) in cells.items()
+             if name not in known and not SKIPPED.match(master) and SPARE.match(name.lstrip("\\"))}
+    added = {name for name, (master, _) in cells.items()
+             if name not in known and not SKIPPED.match(master) and not RENAMED.match(master)} - spare
+    unnamed = sorted(name for name in added if not ADDED.match(name.lstrip("\\")))
+    if unnamed:
+        raise InputError(f"{len(unnamed)} added cells follow no known naming, {unnamed[:5]}")
+    return added, spare
+
+
+# cell area from the SIZE of each LEF macro
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error.strerror}")
+        macros = re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S)
+        if not macros:
+            raise InputError(f"{path} holds no macro")
+        for name, body in macros:
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if not size:
+                raise InputError(f"{path}: macro {name} has no SIZE")
+            areas[name] = float(size.group(1)) * float(size.group(2))
+    return areas
 
 
 def instances(path):
@@ -106,20 +151,50 @@ def kind(master, pin):
     return "logic"
 
 
+def costs(arguments, cells, added, by_repair, members):
+    power = read_power(arguments.power) if arguments.power else None
+    areas = lef_areas(arguments.lef) if arguments.lef else None
+    if power is not None:
+        missing = sorted(name.lstrip("\\") for name in added if name.lstrip("\\") not in power)
+        if missing:
+            raise InputError(f"{len(missing)} added cells are not in {arguments.power}, {missing[:5]}")
+    if areas is not None:
+        missing = sorted({cells[name][0] for name in added} - set(areas))
+        if missing:
+            raise InputError(f"{len(missing)} masters of added cells are in no LEF, {missing[:5]}")
+    lines = ["", "area and power by repair"]
+    if areas is not None:
+        lines.append(f"Area is the LEF size of each cell, from {' '.join(arguments.lef)}.")
+    if power is not None:
+        lines.append(f"Power is from {arguments.power}, in mW.")
+    lines.append(f"  {'cells':>6s}  {'':34s} {'area um2':>9s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s}")
+    rows = [(repair, count, members[repair]) for repair, count in by_repair.most_common()]
+    rows.append(("all", len(added), sorted(added)))
+    for repair, count, names in rows:
+        area = f"{sum(areas[cells[name][0]] for name in names):9.2f}" if areas is not None else f"{'-':>9s}"
+        if power is not None:
+            parts = [sum(power[name.lstrip("\\")][index] for name in names) * 1e3 for index in (1, 2, 3)]
+            watts = " ".join(f"{part:9.3f}" for part in parts + [sum(parts)])
+        else:
+            watts = " ".join(f"{'-':>9s}" for _ in range(4))
+        lines.append(f"  {count:6d}  {repair:34s} {area} {watts}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, nargs="+")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--paths", help="table of driven net lengths and setup slacks from repair_paths.tcl")
     parser.add_argument("--max-added", type=int)
+    parser.add_argument("--power", help="sign-off's power table, for the power of each repair")
+    parser.add_argument("--lef", nargs="+", help="cell LEF files, for the area of each repair")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     original = {}
     for synth in arguments.synth:
         original.update(instances(synth))
-    # the functional ECO names the cells of its cone after their synthesized twin
-    known = set(original) | {"eco" + name.rstrip("_") for name in original if re.match(r"^_\d+_$", name)}
     cells = instances(arguments.netlist)
     drivers = {}
     loads = collections.defaultdict(list)
@@ -130,13 +205,10 @@ def main():
             else:
                 loads[net].append((name, pin))
 
-    spare = {name for name, (master, _) in cells.items()
-             if name not in known and not SKIPPED.match(master) and SPARE.match(name.lstrip("\\"))}
-    added = {name for name, (master, _) in cells.items()
-             if name not in known and not SKIPPED.match(master) and not RENAMED.match(master)} - spare
-    unnamed = sorted(name for name in added if not ADDED.match(name.lstrip("\\")))
-    if unnamed:
-        sys.exit(f"{len(unnamed)} added cells follow no known naming, {unnamed[:5]}")
+    try:
+        added, spare = added_cells(original, cells)
+    except InputError as error:
+        sys.exit(str(error))
 
     def output_net(name):
         master, pins = cells[name]
@@ -196,11 +268,7 @@ def main():
     by_path = collections.Counter()
     members = collections.defaultdict(list)
     for name in sorted(added):
-        prefix = ADDED.match(name.lstrip("\\")).group(1)
-        repair = {"clkbuf": "clock tree", "clkload": "clock tree", "clknet": "clock tree",
-                  "hold": "hold", "port_buffer_": "port buffer", "input": "port buffer", "output": "port buffer",
-                  "rebuffer": "rebuffering (placement and setup)", "wgt_tree_": "planned weight tree", "remap": "sizing and remapping"}.get(
-                      prefix, "slew, load and wire")
+        repair = repair_of(name)
         by_repair[repair] += 1
         ends = sinks(name)
         main_end = ends.most_common(1)[0][0] if ends else "nothing"
@@ -217,6 +285,13 @@ def main():
         lost = sorted(name for name in added if output_net(name) and name.lstrip("\\") not in paths)
         if lost:
             sys.exit(f"{len(lost)} added cells are not in {arguments.paths}, {lost[:5]}")
+
+    cost_table = ""
+    if arguments.power or arguments.lef:
+        try:
+            cost_table = costs(arguments, cells, added, by_repair, members)
+        except InputError as error:
+            sys.exit(f"repair buffers: FAIL {error}")
 
     with open(arguments.report, "w") as report:
         report.write(f"cells added by layout to {arguments.netlist}, generated by scripts/repair_buffers.py\n")
@@ -242,6 +317,7 @@ def main():
             report.write(f"\nby repair, driver and main end\n  {'cells':>6s}  {'':34s} {'':24s} {columns}\n")
             for (repair, path), count in by_path.most_common():
                 report.write(f"  {count:6d}  {repair:34s} {path:24s} {summary(members[(repair, path)], paths)}\n")
+        report.write(cost_table)
     print(open(arguments.report).read())
 
     if arguments.max_added is not None and len(added) > arguments.max_added:
