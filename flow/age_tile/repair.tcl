@@ -13,7 +13,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 detailed_placement
 

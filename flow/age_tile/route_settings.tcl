@@ -3,7 +3,8 @@ source [file join $flow_root common layout.tcl]
 
 set route_dir build/age_tile/route
 set shift_sdc_file constraints/age_tile/shift.sdc
-set port_buffer BUFx4f_ASAP7_75t_R
+# each input port drives one register, or the root of one buffer tree
+set port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
 # Each of the five clock gates drives up to 1,024 registers from the east edge,
@@ -15,9 +16,11 @@ set clock_cluster_size 32
 set clock_cluster_diameter 20
 
 # repair after the tree
-# Hold keeps 5 ps inside the tile, because flat timing at the top reads hold
-# inside a block a few ps worse than the block alone.
-set setup_margin 10
+# Setup is repaired to the clock alone. The repair adds its own allowance for
+# the wires to come, and routing gained 8 to 10 ps on it. Hold keeps 5 ps
+# inside the tile, because flat timing at the top reads hold inside a block a
+# few ps worse than the block alone.
+set setup_margin 0
 set hold_margin 5
 # Hold is mended with buffers alone. With the delay cells free the tile took
 # 620 cells and 45 um2 more by global routing, and a few ps less setup.

@@ -56,11 +56,16 @@ set scan_out_port scan_out
 set scan_chains {clk {0 1 2 3}}
 set scan_chain_limit 1000
 set scan_strip 2.16
+set scan_by_clock_net 1
 set sync_first_stage {}
 
 # placement
 set signal_routing_layers M2-M5
 set place_density 0.60
+# Setup repair keeps the synthesized logic and pin order. Rebuilt cones made
+# the tile 20 um2 larger and drew 0.09 mW more, for 7 ps of slack it had no
+# use for.
+set setup_repair_options {-skip_pin_swap}
 set place_seed 1
 set clock_wire_layer M5
 

@@ -121,6 +121,7 @@ set sync_first_stage {*_sync.stage1_q*}
 # placement
 set signal_routing_layers M2-M7
 set place_density 0.55
+set setup_repair_options {}
 set ring_region {92.424 208.44 194.424 216.0}
 # The drain pins take the lower 30 um of each tile's spine edge.
 set drain_row_regions {0 {133.0 61.0 154.0 92.0} 1 {133.0 139.0 154.0 170.0}}

@@ -139,7 +139,7 @@ proc eco_repair {mode channel} {
     set setup [eco_worst max]
     if {$setup < $::setup_margin} {
         puts $channel [format "%s: setup repair from %.1f ps against a margin of %s ps" $mode $setup $::setup_margin]
-        repair_timing -setup -setup_margin $::setup_margin
+        repair_timing -setup -setup_margin $::setup_margin {*}$::setup_repair_options
     }
     set hold [eco_worst min]
     if {$hold < $::hold_margin} {

@@ -49,7 +49,7 @@ proc read_constraints {} {
 # have no minimum delay. Setup of the scan paths is judged in shift mode alone.
 proc repair_both_modes {} {
     repair_design
-    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -setup -setup_margin $::setup_margin {*}$::setup_repair_options
     unset_case_analysis [get_ports $::scan_enable_port]
     repair_hold
     read_sdc $::shift_sdc_file

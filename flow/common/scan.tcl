@@ -137,11 +137,30 @@ proc serpentine_order {flops strip} {
     return $ordered
 }
 
+# With by_clock_net set, the flops of one chain are taken one clock net at a
+# time, each net's flops in their own serpentine, so that a hop crosses from
+# one clock gate's branch to another only where a net's run ends. A crossing
+# hop sees the skew between the branches, and hold repair pads it.
+proc group_order {flops strip by_clock_net} {
+    if {!$by_clock_net} {
+        return [serpentine_order $flops $strip]
+    }
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered {}
+    foreach net [lsort [dict keys $groups]] {
+        lappend ordered {*}[serpentine_order [dict get $groups $net] $strip]
+    }
+    return $ordered
+}
+
 # Stitches the scan flops of each clock domain into that domain's chains,
 # cut into bands of equal count from south to north and run as a serpentine
 # over strips in each band. chains maps a clock port to its chain numbers.
 # Returns {chain clock length} for each chain.
-proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage strip} {
+proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage strip {by_clock_net 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set domains {}
@@ -174,7 +193,7 @@ proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage strip} {
         foreach chain $indices {
             set members [lrange $flops 0 [expr {$per_chain - 1}]]
             set flops [lrange $flops $per_chain end]
-            set members [serpentine_order $members [expr {round($strip * $dbu)}]]
+            set members [group_order $members [expr {round($strip * $dbu)}] $by_clock_net]
 
             # A chain must not end on the first stage of a synchronizer, so
             # the last flop that is not one moves to the end.
