@@ -141,6 +141,9 @@ reset pins fall at time 0.
    * - SRAM accesses
      - each shard-buffer SRAM enabled only to write a flit or to read a
        feature for the array (see `SRAM accesses`_)
+   * - clock gates
+     - each gated clock of release 1.2 pulses only in the cycles in which its
+       unit works, checked by assertions in the RTL (see `Clock gates`_)
 
 A forwarded flit is taken as unblocked when it is not the first flit of its
 train, the previous flit of the train left on the out-link no later than two
@@ -175,6 +178,59 @@ the wrong way, and fails the run at the access after it at the latest.
 domain is in reset. Accesses in reset are not checked, and the order starts
 again at a write of address 0 after each compute reset. The other benches that
 use the model leave the check off.
+
+Clock gates
+~~~~~~~~~~~
+
+From release 1.2 each shard-buffer SRAM is clocked through its own gate in
+``age_sram``, which is open in a cycle with the SRAM's enable high and while
+the compute reset is held. The drain keeps one 128-bit register for each row
+of four tiles (``u_drain.g_row[0]`` for tiles 0 to 3, ``g_row[1]`` for tiles 4
+to 7), each on a gated clock and loaded with the word of the tile just read,
+and ``u_drain.row_q`` chooses between them. None of this is seen at the ports,
+so three assertions in the RTL compare each gated clock's rising edges, or
+each change of ``row_q``, with the cycles in which the unit is meant to work. A
+tile shows the word of a drain read in cycle ``d`` on ``drain_data`` from
+cycle ``d+1``, so a row register loads at the edge that ends cycle ``d+1``.
+The scan enable opens every gate, so edges while it is high are allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - rule
+     - mutant caught
+     - first caught by
+   * - ``age_sram`` ``ram_clock_on_access``
+     - the SRAM clock rises only at the end of a cycle in which the SRAM's
+       enable is high, or while the compute reset is held
+     - the gate's enable stuck at 1 (open in every cycle)
+     - ``+test=workload``, in ``u_cw_buf.u_h0_lo`` at the first edge after
+       release
+   * - ``age_drain`` ``g_row[*].loads_after_row_read``
+     - a row register's clock rises only at the end of the cycle after a
+       drain read of one of the row's tiles
+     - the row gate's enable without its row term, or without its valid
+       term
+     - ``+test=workload``, in ``g_row[1]`` at block 0's first drain read
+       (row term), and in ``g_row[0]`` in the first cycle after release
+       (valid term)
+   * - ``age_drain`` ``row_changes_after_read``
+     - ``row_q`` changes only at the end of the cycle after a drain read of a
+       tile in the row that it then selects
+     - ``row_q`` loaded in every cycle
+     - ``+test=workload``, at the end of block 0's drain
+
+Every run of the bench catches each of these mutants on the same assertion,
+and all twelve runs pass on each of them with the assertions turned off
+(``+verilator+noassert``). No other change of these enables that was tried
+survives. An inverted enable, an inverted reset term or a row gate that takes
+the other row's reads fails the same assertions. A gate that stays closed, or a
+``row_q`` that never loads, gives wrong results, and an SRAM gate without its
+reset term fails the SRAM access check in ``+test=reset_compute`` only.
+``make gate-selftest`` builds the bench on a copy of the RTL with each of the
+four mutants of the table in turn, and fails unless the workload run stops on
+the assertion named for it.
 
 Runs
 ----
@@ -427,11 +483,13 @@ Known weaknesses
   then.
 * The tile's own sign-off lists the top bench's first eleven runs, and not
   ``+test=protocol_errors``, which touches no tile logic.
-* The clock gates of release 1.2 save power without changing any port, so no
-  run can see them work. Mutants that leave an SRAM's gate open in every
-  cycle, drop the row or the valid term from a drain row gate, or load
-  ``u_drain.row_q`` in every cycle pass every run and are equivalent at the
-  ports. Only the sign-off power figure shows the gates at work.
+* The clock-gate assertions (see `Clock gates`_) are in the RTL only, so the
+  netlist runs of sign-off do not check the gates. They check that a gate is
+  not open too often and leave a gate that stays closed to the results and the
+  SRAM access check. ``row_q`` is checked by its value, so a load that keeps
+  the value is not seen. The bench holds ``scan_en`` low, so the scan term of
+  the gates is never exercised. Only the sign-off power figure shows what the
+  gates save.
 
 * A freed slot is seen at the ports only for a forwarded flit, so the credit
   timing of a flit that ends at this core is checked by the ring stop model

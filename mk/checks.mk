@@ -136,3 +136,41 @@ repair-buffers-selftest:
 	    then echo "too_many_added: the check passed on a bad input"; exit 1; fi
 	grep -q 'repair buffers: FAIL .* cells added by layout, more than 1' build/own/selftest/too_many_added/check.log
 	@echo "too_many_added: failed as expected"
+
+# mutants of the release 1.2 clock gates that no port shows, each built on a
+# copy of the RTL. The workload run must stop on the assertion named with it.
+GATE_SELFTEST_OUT := $(CHECK_OUT)/gate_selftest
+# the RTL to mutate
+GATE_SELFTEST_RTL ?= rtl
+
+# $(call gate_mutant,NAME,FILE,SED,ASSERTION)
+define gate_mutant
+	rm -rf $(GATE_SELFTEST_OUT)/$(1)
+	mkdir -p $(GATE_SELFTEST_OUT)/$(1)
+	cp -r $(GATE_SELFTEST_RTL) $(GATE_SELFTEST_OUT)/$(1)/rtl
+	sed -i "$(3)" $(GATE_SELFTEST_OUT)/$(1)/rtl/$(2)
+	if cmp -s $(GATE_SELFTEST_RTL)/$(2) $(GATE_SELFTEST_OUT)/$(1)/rtl/$(2); then echo "$(1): $(2) has no text to change"; exit 1; fi
+	sed 's|^rtl/|$(GATE_SELFTEST_OUT)/$(1)/rtl/|; s|^+incdir+rtl$$|+incdir+$(GATE_SELFTEST_OUT)/$(1)/rtl|' $(SIM_OUT)/files.f \
+	    > $(GATE_SELFTEST_OUT)/$(1)/files.f
+	$(call SIM_BUILD,age_tb,$(GATE_SELFTEST_OUT)/$(1))
+	if $(GATE_SELFTEST_OUT)/$(1)/verilator/Vage_tb +test=workload +period_ns=$(SIM_PERIOD_NS) < /dev/null \
+	    > $(GATE_SELFTEST_OUT)/$(1)/run.log 2>&1; then echo "$(1): the bench passed on the mutant"; exit 1; fi
+	grep -m 1 'Assertion failed in .*\.$(4):' $(GATE_SELFTEST_OUT)/$(1)/run.log \
+	    || { echo "$(1): the run failed, but not on $(4)"; tail -n 5 $(GATE_SELFTEST_OUT)/$(1)/run.log; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+.PHONY: gate-selftest gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select
+gate-selftest: gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select
+
+gate-selftest-sram-open: $(SIM_OUT)/files.f
+	$(call gate_mutant,sram_open,age_sram.v,s/\.enable(enable | !rst_n)/.enable(1'b1)/,ram_clock_on_access)
+
+gate-selftest-row-without-row: $(SIM_OUT)/files.f
+	$(call gate_mutant,row_without_row,age_drain.v,s/\.enable(valid2_q & (tile2_q\[2\] == ROW))/.enable(valid2_q)/,loads_after_row_read)
+
+gate-selftest-row-without-valid: $(SIM_OUT)/files.f
+	$(call gate_mutant,row_without_valid,age_drain.v,s/\.enable(valid2_q & (tile2_q\[2\] == ROW))/.enable(tile2_q[2] == ROW)/,loads_after_row_read)
+
+gate-selftest-row-select: $(SIM_OUT)/files.f
+	$(call gate_mutant,row_select_always,age_drain.v,s/if (valid2_q)/if (1'b1)/,row_changes_after_read)

@@ -111,6 +111,13 @@ module age_drain (
       end
 
       assign row_data[row] = data_q;
+
+      // The row clock is sampled at the fall of clk, where it is high only if
+      // it rose at the edge before. Outside scan shift that edge must end the
+      // cycle after a read of one of the row's tiles, when the tile shows the
+      // word.
+      loads_after_row_read: assert property (@(negedge clk) rst_n !== 1'b1 || !row_clk || scan_en
+          || $past(drain_read[4*row +: 4], 2) != 4'd0);
     end
   endgenerate
 
@@ -215,5 +222,10 @@ module age_drain (
   fifo_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || fifo_count <= 3'd4);
   beats_bounded: assert property (@(posedge clk) rst_n !== 1'b1 || outstanding <= BEATS_IN_FLIGHT);
   one_block_at_a_time: assert property (@(posedge clk) rst_n !== 1'b1 || !taken2_q || !active);
+
+  // row_q has no reset and stays unknown until the first word, hence the
+  // 4-state compare.
+  row_changes_after_read: assert property (@(posedge clk) rst_n !== 1'b1 || row_q === $past(row_q)
+      || (row_q ? $past(drain_read[7:4], 2) : $past(drain_read[3:0], 2)) != 4'd0);
 
 endmodule

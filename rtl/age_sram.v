@@ -33,4 +33,7 @@ module age_sram (
     .rd_out(rdata)
   );
 
+  // checks
+  ram_clock_on_access: assert property (@(posedge ram_clk) rst_n !== 1'b1 || enable || test_enable);
+
 endmodule
