@@ -5,8 +5,8 @@ Each row is a fault found in the implementation plan by working a concrete
 case through it, with the case that shows it, the fix that the plan and
 "Anglesite-AGE interface" now carry, and the test or run that covers it.
 Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
-later one, row E1 the change of release 1.1, and rows P1 and P2 the changes
-of release 1.2. The runs named ``test=...`` are runs of the top-level testbench.
+later one, row E1 the change of release 1.1, rows P1 and P2 the changes
+of release 1.2, and row P3 the change of release 1.3. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,28 @@ of release 1.2. The runs named ``test=...`` are runs of the top-level testbench.
        313 rebuffering cells remain on nets from the tiles against 2,850, and
        the flat drain group has +364.1 ps of setup at SS and +13.6 ps of
        hold at FF
+   * - P3
+     - the accumulators' high halves are clocked in every row
+     - In release 1.2, under ``test=workload`` at TT, the 1,024 accumulator
+       flops of a tile are clocked in 93 % of the cycles and their clock
+       pins draw 1.18 mW with the tree behind ``u_accum_gate``. The high 16
+       bits of a running sum change only where the carry out of the low 16
+       bits differs from the product's sign, which the workload gives in
+       5.9 % of the rows.
+     - minor
+     - Each MAC keeps its accumulator as ``accum_low`` on ``u_accum_gate``
+       and ``accum_high`` behind its own gate ``u_high_gate``, enabled in a
+       valid row that is the first of a block or whose carry out of the low
+       half differs from the product's sign. The sum and the shadow bank are
+       as before, and every port keeps its cycle behaviour.
+     - equivalence of the new tile with release 1.2's at every port from
+       reset, with ``scan_en`` at 0 (``make equiv-tile-ports``), every run of
+       both benches in both simulators (``test=extremes`` for the largest
+       sums of both signs), the assertion ``high_clocked_on_change`` with its
+       mutant in ``make gate-selftest``, coverage and mutants of sign-off,
+       and the release 1.3 power run
+     - passed: the equivalence, every run and the mutant; figures in
+       ``runs/release_1.3.rst``
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

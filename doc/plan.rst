@@ -119,7 +119,12 @@ the half at one address) and pairs it with a weight row from ``u_wgt_skid``.
 Its hold stage keeps both across a stall. Its broadcast registers drive
 ``feed_act``, ``feed_wgt``, ``feed_first`` and ``feed_last`` of every tile
 with only repeaters after them, and ``stall_q`` drives every ``feed_stall``.
-Tile ``i`` takes bits ``[16i+15:16i]`` of the activation word. After the last
+Tile ``i`` takes bits ``[16i+15:16i]`` of the activation word. Each MAC keeps
+its accumulator as a low and a high half of 16 bits. The high half changes
+only in a row whose carry out of the low half differs from the product's
+sign, and then by one, so it sits behind a clock gate of its own that opens
+in such a row and in the first row of a block. Under the workload the high
+halves are clocked in about 6 % of the rows. After the last
 row of a block each tile copies its sums into its shadow bank, and
 ``u_drain`` reads them out through its row select registers into the result
 port.
@@ -240,6 +245,11 @@ Scan and clock gates
 
 Scan is muxed-D. After the floorplan every flop is swapped for its ``SDFH``
 twin, and the chains are stitched by location after a first global placement.
+In the tile each chain takes its flops one clock net at a time, each net's
+flops in a serpentine of their own, so that a hop crosses from one clock
+gate's branch to another only where a net's run ends. Such a crossing sees
+the skew between the branches, and in release 1.2 every scan hop with hold
+buffers was one.
 ``SDFHx1`` has only an inverted output, so a chain inverts where it passes
 one. A chain stays within one clock domain, holds at most 1,000 flops, and
 never ends on the first stage of a synchronizer.
@@ -272,14 +282,16 @@ never ends on the first stage of a synchronizer.
      - 74
      - no
 
-The lengths are those stitched in the placement of release 1.2, and the scan
+The lengths are those stitched in the placement of release 1.3, and the scan
 shift simulation of the routed netlists confirms them and the inversion of
 each chain. The top has 5,187 flops, of which the six reset synchronizer
 flops are not scanned, and the spare flops of both levels stay off the
 chains.
 
 Clock gates are ``age_clock_gate`` with their test enable on ``scan_en``, so
-that shift reaches every gated register. ``scan_en`` gets a buffer tree of its
+that shift reaches every gated register. A tile has 37: one for each of the
+input, product, accumulator, shadow and drain registers, and one for the
+accumulator high half of each MAC. ``scan_en`` gets a buffer tree of its
 own.
 
 Floorplan

@@ -142,8 +142,9 @@ reset pins fall at time 0.
      - each shard-buffer SRAM enabled only to write a flit or to read a
        feature for the array (see `SRAM accesses`_)
    * - clock gates
-     - each gated clock of release 1.2 pulses only in the cycles in which its
-       unit works, checked by assertions in the RTL (see `Clock gates`_)
+     - each gated clock added for power in releases 1.2 and 1.3 pulses only in
+       the cycles in which its unit works, checked by assertions in the RTL
+       (see `Clock gates`_)
 
 A forwarded flit is taken as unblocked when it is not the first flit of its
 train, the previous flit of the train left on the out-link no later than two
@@ -187,9 +188,12 @@ From release 1.2 each shard-buffer SRAM is clocked through its own gate in
 the compute reset is held. The drain keeps one 128-bit register for each row
 of four tiles (``u_drain.g_row[0]`` for tiles 0 to 3, ``g_row[1]`` for tiles 4
 to 7), each on a gated clock and loaded with the word of the tile just read,
-and ``u_drain.row_q`` chooses between them. None of this is seen at the ports,
-so three assertions in the RTL compare each gated clock's rising edges, or
-each change of ``row_q``, with the cycles in which the unit is meant to work. A
+and ``u_drain.row_q`` chooses between them. From release 1.3 the high half of
+each tile accumulator (``g_token[*].g_out[*].accum_high``) has its own gate,
+open in a row that changes it or starts a block. None of this is seen at the
+ports, so four assertions in the RTL compare each gated clock's rising edges,
+or each change of ``row_q``, with the cycles in which the unit is meant to
+work. A
 tile shows the word of a drain read in cycle ``d`` on ``drain_data`` from
 cycle ``d+1``, so a row register loads at the edge that ends cycle ``d+1``.
 The scan enable opens every gate, so edges while it is high are allowed.
@@ -220,16 +224,21 @@ The scan enable opens every gate, so edges while it is high are allowed.
        tile in the row that it then selects
      - ``row_q`` loaded in every cycle
      - ``+test=workload``, at the end of block 0's drain
+   * - ``age_tile`` ``g_token[*].g_out[*].high_clocked_on_change``
+     - the clock of an accumulator's high half rises only at the end of a row
+       that changes the high half or is the first of a block
+     - the gate's enable without its change term (open in every row)
+     - ``+test=workload``, in ``u_tile0.g_token[0].g_out[0]`` at 338 ns
 
 Every run of the bench catches each of these mutants on the same assertion,
 and all twelve runs pass on each of them with the assertions turned off
-(``+verilator+noassert``). No other change of these enables that was tried
-survives. An inverted enable, an inverted reset term or a row gate that takes
+(``+verilator+noassert``). No other change of the SRAM and drain enables that
+was tried survives. An inverted enable, an inverted reset term or a row gate that takes
 the other row's reads fails the same assertions. A gate that stays closed, or a
 ``row_q`` that never loads, gives wrong results, and an SRAM gate without its
 reset term fails the SRAM access check in ``+test=reset_compute`` only.
 ``make gate-selftest`` builds the bench on a copy of the RTL with each of the
-four mutants of the table in turn, and fails unless the workload run stops on
+five mutants of the table in turn, and fails unless the workload run stops on
 the assertion named for it.
 
 Runs

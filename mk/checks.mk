@@ -137,7 +137,7 @@ repair-buffers-selftest:
 	grep -q 'repair buffers: FAIL .* cells added by layout, more than 1' build/own/selftest/too_many_added/check.log
 	@echo "too_many_added: failed as expected"
 
-# mutants of the release 1.2 clock gates that no port shows, each built on a
+# mutants of the clock gates that no port shows, each built on a
 # copy of the RTL. The workload run must stop on the assertion named with it.
 GATE_SELFTEST_OUT := $(CHECK_OUT)/gate_selftest
 # the RTL to mutate
@@ -160,8 +160,10 @@ define gate_mutant
 	@echo "$(1): failed as expected"
 endef
 
-.PHONY: gate-selftest gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select
-gate-selftest: gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select
+.PHONY: gate-selftest gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select \
+    gate-selftest-high-open
+gate-selftest: gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select \
+    gate-selftest-high-open
 
 gate-selftest-sram-open: $(SIM_OUT)/files.f
 	$(call gate_mutant,sram_open,age_sram.v,s/\.enable(enable | !rst_n)/.enable(1'b1)/,ram_clock_on_access)
@@ -174,3 +176,6 @@ gate-selftest-row-without-valid: $(SIM_OUT)/files.f
 
 gate-selftest-row-select: $(SIM_OUT)/files.f
 	$(call gate_mutant,row_select_always,age_drain.v,s/if (valid2_q)/if (1'b1)/,row_changes_after_read)
+
+gate-selftest-high-open: $(SIM_OUT)/files.f
+	$(call gate_mutant,high_open,age_tile.v,s/\.enable(product_valid \& high_changes)/.enable(product_valid)/,high_clocked_on_change)

@@ -35,7 +35,7 @@ module age_tile (
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [511:0]  products;
   wire [511:0]  product_next;
-  reg  [1023:0] accums;
+  wire [1023:0] accums;
   wire [1023:0] sums;
 
   // clock gates
@@ -101,11 +101,6 @@ module age_tile (
     products <= product_next;
   end
 
-  // accumulate stage
-  always @(posedge accum_clk) begin
-    accums <= sums;
-  end
-
   // macs, token-major
   genvar token;
   genvar out;
@@ -117,11 +112,43 @@ module age_tile (
         wire signed [7:0] act_value = input_act[8*token +: 8];
         wire signed [7:0] wgt_value = input_wgt[8*out +: 8];
         wire signed [15:0] product = products[16*MAC +: 16];
+        assign product_next[16*MAC +: 16] = act_value * wgt_value;
+
+        // accumulator halves
+        // The high half of a running sum changes only where the carry out of
+        // the low half differs from the product's sign, and then by one, so
+        // its lowest bit flips. It has a clock gate of its own.
+        reg [15:0] accum_low;
+        reg [15:0] accum_high;
         wire signed [31:0] product_wide = {{16{product[15]}}, product};
         wire signed [31:0] running = accums[32*MAC +: 32] + product_wide;
+        wire high_changes = product_first | (running[16] ^ accum_high[0]);
+        wire high_clk;
 
-        assign product_next[16*MAC +: 16] = act_value * wgt_value;
         assign sums[32*MAC +: 32] = product_first ? product_wide : running;
+
+        age_clock_gate u_high_gate (
+          .clk(clk),
+          .enable(product_valid & high_changes),
+          .test_enable(scan_en),
+          .gated_clk(high_clk)
+        );
+
+        always @(posedge accum_clk) begin
+          accum_low <= sums[32*MAC +: 16];
+        end
+
+        always @(posedge high_clk) begin
+          accum_high <= sums[32*MAC+16 +: 16];
+        end
+
+        assign accums[32*MAC +: 32] = {accum_high, accum_low};
+
+        // The high half's clock is sampled at the fall of clk, where it is
+        // high only if it rose at the edge before. Outside scan shift that
+        // edge must end a row that changes the high half or starts a block.
+        high_clocked_on_change: assert property (@(negedge clk) rst_n !== 1'b1 || !high_clk || scan_en
+            || $past(product_valid && (product_first || sums[32*MAC+16 +: 16] != accum_high)));
       end
     end
   endgenerate
