@@ -7,9 +7,10 @@ set shift_sdc_file constraints/age_tile/shift.sdc
 set port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
-# Each of the five clock gates drives up to 1,024 registers from the east edge,
-# so the tree is four levels deep behind the gate. Low-Vt buffers keep its
-# insertion delay near 190 ps at SS.
+# Each of the five stage gates drives up to 1,024 registers from the east
+# edge, so the tree is four levels deep behind the gate, and each accumulator
+# high-half gate drives 16. Low-Vt buffers keep the insertion delay near
+# 190 ps at SS.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 32
@@ -22,9 +23,10 @@ set clock_cluster_diameter 20
 # few ps worse than the block alone.
 set setup_margin 0
 set hold_margin 5
-# Hold is mended with buffers alone. With the delay cells free the tile took
-# 620 cells and 45 um2 more by global routing, and a few ps less setup.
-set hold_cells {}
+# Hold is mended with delay cells as well as buffers. Nearly every hold cell
+# now stands on a port input, where one delay cell takes the place of two or
+# three buffers: 4 um2 and 0.06 mW less than buffers alone.
+set hold_cells [lmap size {1 2 3 4} { string cat HB $size xp67_ASAP7_75t_R }]
 
 # routing
 set clock_routing_layers M4-M5
