@@ -57,3 +57,47 @@ $(EQUIV_TILE_DIR)/passed: $(EQUIV_TILE_DIR)/inputs.stamp
 	touch $@
 
 $(eval $(call content_stamp,$(EQUIV_TILE_DIR)/inputs.stamp,$(EQUIV_TILE_NETLIST) $(TILE_RTL) $(wildcard $(SYNTH_RTL_DIR)/*.vh),$(shell $(EQCHECK) --version 2>/dev/null) $(EQUIV_TILE_STAGES)))
+
+# The tile against an earlier release's tile RTL at its ports from reset, with
+# registers free, for RTL changes that keep every port's cycle behaviour.
+EQUIV_PORTS_BASE ?= d4baf3d
+EQUIV_PORTS_DIR ?= build/age_tile/equiv_ports
+
+.PHONY: equiv-tile-ports
+
+equiv-tile-ports: $(EQUIV_PORTS_DIR)/passed
+
+$(EQUIV_PORTS_DIR)/passed: $(EQUIV_PORTS_DIR)/inputs.stamp
+	rm -rf $(EQUIV_PORTS_DIR)/in $(EQUIV_PORTS_DIR)/base $(EQUIV_PORTS_DIR)/passed
+	mkdir -p $(EQUIV_PORTS_DIR)/in $(EQUIV_PORTS_DIR)/base
+	for file in $(notdir $(TILE_RTL)) $(notdir $(wildcard $(SYNTH_RTL_DIR)/*.vh)); do \
+	    git show $(EQUIV_PORTS_BASE):rtl/$$file > $(EQUIV_PORTS_DIR)/base/$$file || exit 1; done
+	$(GATESYN) ref --top age_tile $(addprefix --lib ,$(EQUIV_LIBS)) -I $(EQUIV_PORTS_DIR)/base \
+	    --ignore-assertions --remove-port scan_out --findings $(EQUIV_PORTS_DIR)/in/ref.found \
+	    -o $(EQUIV_PORTS_DIR)/in/ref.v $(addprefix $(EQUIV_PORTS_DIR)/base/,$(notdir $(TILE_RTL))) \
+	    > $(EQUIV_PORTS_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_PORTS_DIR)/ref.log; exit 1; }
+	perl -0pe 's{(module\s+age_tile\s*\()(.*?)(\)\s*;)}{my ($$h,$$p,$$t)=($$1,$$2,$$3); $$p =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}se; s/^(\s*)output\s+\[3:0\]\s+scan_out\s*;/$$1wire [3:0] scan_out;/m' \
+	    $(EQUIV_TILE_NETLIST) > $(EQUIV_PORTS_DIR)/in/net.v
+	grep -q '^ *wire \[3:0\] scan_out;' $(EQUIV_PORTS_DIR)/in/net.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'age_tile'" \
+	    "verilog_design2_top: 'age_tile'" \
+	    "liberty_files: [$(EQUIV_LIB_LIST)]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0}" \
+	    "threads: 4" \
+	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	    "report_json: 'report.json'" \
+	    > $(EQUIV_PORTS_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PORTS_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; grep 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; \
+	    test $$status -eq 0
+	touch $@
+
+$(eval $(call content_stamp,$(EQUIV_PORTS_DIR)/inputs.stamp,$(EQUIV_TILE_NETLIST),$(shell $(EQCHECK) --version 2>/dev/null) $(EQUIV_PORTS_BASE)))
