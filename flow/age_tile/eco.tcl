@@ -32,6 +32,7 @@ eco_repair func $report
 read_sdc $shift_sdc_file
 eco_repair shift $report
 read_constraints
+eco_repair_scan_enable $report
 
 # Cells that repair left alone are locked while the new and resized ones are
 # legalized, so that no wire of an untouched net has to move.

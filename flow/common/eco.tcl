@@ -147,3 +147,17 @@ proc eco_repair {mode channel} {
         repair_hold
     }
 }
+
+# Each mode holds scan_en constant, which hides the slew and load of its tree
+# from the repairs above, while sign-off judges them at every SE pin. The tree
+# is checked, and repaired where it misses, with scan_en free.
+proc eco_repair_scan_enable {channel} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]}]
+    puts $channel "scan enable free: slew, capacitance and fanout misses $limits"
+    if {$limits} {
+        repair_design
+    }
+    read_constraints
+}
