@@ -161,9 +161,9 @@ define gate_mutant
 endef
 
 .PHONY: gate-selftest gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select \
-    gate-selftest-high-open
+    gate-selftest-high-open gate-selftest-high-first gate-selftest-high-carry
 gate-selftest: gate-selftest-sram-open gate-selftest-row-without-row gate-selftest-row-without-valid gate-selftest-row-select \
-    gate-selftest-high-open
+    gate-selftest-high-open gate-selftest-high-first gate-selftest-high-carry
 
 gate-selftest-sram-open: $(SIM_OUT)/files.f
 	$(call gate_mutant,sram_open,age_sram.v,s/\.enable(enable | !rst_n)/.enable(1'b1)/,ram_clock_on_access)
@@ -179,3 +179,9 @@ gate-selftest-row-select: $(SIM_OUT)/files.f
 
 gate-selftest-high-open: $(SIM_OUT)/files.f
 	$(call gate_mutant,high_open,age_tile.v,s/\.enable(product_valid \& high_changes)/.enable(product_valid)/,high_clocked_on_change)
+
+gate-selftest-high-first: $(SIM_OUT)/files.f
+	$(call gate_mutant,high_first,age_tile.v,s/high_changes = product_first |/high_changes = 1'b1 |/,high_clocked_on_change)
+
+gate-selftest-high-carry: $(SIM_OUT)/files.f
+	$(call gate_mutant,high_carry,age_tile.v,s/(running\[16\] ^ accum_high\[0\])/1'b1/,high_clocked_on_change)
