@@ -24,7 +24,7 @@ OPERANDS = re.compile(r"^input_(act|wgt)\[")
 CONTROL = re.compile(r"^(input_valid|product_valid|product_first|product_last|input_first|input_last)\$")
 ADDERS = re.compile(r"^(FA|HA|MAJ)")
 PARITY = re.compile(r"^(XOR|XNOR)")
-REPEATERS = re.compile(r"^(BUF|INV)")
+REPEATERS = re.compile(r"^(BUF|INV|HB)")
 
 
 # tables
