@@ -151,26 +151,26 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 344 ps
-     - 200 ps
-     - sign-off clocks check, ``make signoff`` at ``d42c760``
+     - 353 ps
+     - 210 ps
+     - sign-off clocks check, ``make signoff`` at ``7c84d34``
    * - skew among the core's ``clk`` registers, flat
-     - 57.4 ps
-     - 33.1 ps
+     - 46.6 ps
+     - 34.5 ps
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 20.1 ps
+     - 20.7 ps
      -
      - sign-off clocks check (port skew)
    * - inside a tile, from its ``clk`` pin
-     - 192 ps
+     - 197 ps
      -
      - the tile's sign-off clocks check
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
 cores and the host's register-ring clock must be balanced as one clock. The
-core's own ``cfg_clk`` insertion is 109 ps at SS and 63 ps at FF.
+core's own ``cfg_clk`` insertion is 125 ps at SS and 73 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
 
@@ -244,26 +244,26 @@ to them comes on top of the core's.
      - value
      - run
    * - core power, tiles and SRAMs included
-     - 126.7 mW (estimate)
-     - sign-off power check, ``make signoff`` at ``d42c760``
+     - 120.4 mW (estimate)
+     - sign-off power check, ``make signoff`` at ``7c84d34``
    * - supply current, each of VDD and VSS
-     - 181 mA (estimate)
+     - 172 mA (estimate)
      - the power above at 0.7 V
    * - one tile
-     - 8.92 mW
+     - 8.16 mW
      - the tile's sign-off power check
    * - the top's own share (its instances, the SRAMs' Liberty power among them)
-     - 23.4 mW (estimate)
+     - 23.1 mW (estimate)
      - ``make power-breakdown`` on the same run
    * - the eight SRAMs
      - 8 x 4 mW (estimate), and 12.6 mW that their Liberty view charges, most
        of it on the gated clock edges
      - the specification's figure and the sign-off power check
    * - static drop, top level, VDD and VSS (limit 2.0 %)
-     - 1.39 %, 1.45 %
+     - 1.27 %, 1.32 %
      - sign-off IR check
    * - static drop inside a tile (limit 1.0 %)
-     - 0.24 %
+     - 0.21 %
      - the tile's sign-off IR check
 
 The 3 % budget of the supply is shared as 2.0 % for the top's grid and 1.0 %
@@ -326,48 +326,48 @@ are the lower-left corners of each island's cells in the signed-off layout.
    * - tile
      - ``sw``, ``s``, ``se``
      - 16 each
-     - 9.0 to 12.0, 28.9 to 31.5, 48.5 to 51.4
+     - 9.1 to 12.2, 28.9 to 31.7, 48.4 to 51.2
      - 10.5 to 13.0
    * - tile
      - ``w``, ``c``, ``e``
      - 16 each
-     - 8.4 to 12.0, 28.9 to 31.5, 48.1 to 51.2
-     - 33.8 to 36.2
+     - 9.0 to 12.0, 28.8 to 31.5, 48.4 to 51.3
+     - 33.5 to 35.6
    * - tile
      - ``nw``, ``n``, ``ne``
      - 16 each
-     - 9.1 to 11.9, 29.2 to 31.5, 48.7 to 51.5
-     - 56.4 to 58.9
+     - 8.5 to 11.8, 28.8 to 31.9, 48.4 to 51.4
+     - 56.2 to 58.3
    * - top
      - ``cw_stop``
      - 19
-     - 99.8 to 102.7
-     - 21.1 to 22.7
+     - 100.7 to 103.5
+     - 20.2 to 22.4
    * - top
      - ``ccw_stop``
      - 19
-     - 142.8 to 146.1
-     - 17.6 to 19.4
+     - 142.2 to 145.7
+     - 17.6 to 19.2
    * - top
      - ``cw_buf``, ``ccw_buf``
      - 19 each
-     - 101.0 to 106.2, 177.9 to 183.1
+     - 98.0 to 104.1, 175.9 to 181.5
      - 58.9 to 59.1
    * - top
      - ``drain``
      - 19
-     - 166.8 to 169.3
-     - 57.8 to 59.1
+     - 165.6 to 168.9
+     - 57.0 to 58.6
    * - top
      - ``seq``
      - 19
-     - 140.0 to 142.6
-     - 115.6 to 116.9
+     - 138.0 to 141.7
+     - 115.8 to 116.9
    * - top
      - ``cfg``
      - 19
-     - 143.3 to 145.9
-     - 210.9 to 212.5
+     - 141.0 to 144.0
+     - 210.9 to 212.2
 
 Hand-off views
 --------------
@@ -502,7 +502,7 @@ Earlier releases
 ~~~~~~~~~~~~~~~~
 
 The views of an earlier release are rebuilt from its commit, ``8c19f12`` for
-release 1.0 and ``44df24c`` for release 1.1:
+release 1.0, ``44df24c`` for release 1.1 and ``d42c760`` for release 1.2:
 
 .. code-block:: sh
 
@@ -511,8 +511,11 @@ release 1.0 and ``44df24c`` for release 1.1:
    make handoff
 
 The manifests of those releases, with the size and SHA-256 of every file,
-are kept in ``runs/release_1.0/MANIFEST.tsv`` and
-``runs/release_1.1/MANIFEST.tsv``. Release 1.2 keeps release 1.1's outlines
-and pins: ``make pin-compare`` holds each level's abstract to the outline and
+are kept in ``runs/release_1.0/MANIFEST.tsv``,
+``runs/release_1.1/MANIFEST.tsv`` and ``runs/release_1.2/MANIFEST.tsv``, and
+those of release 1.3, built at ``7c84d34``, in
+``runs/release_1.3/MANIFEST.tsv``. Releases 1.2 and 1.3 keep release 1.1's
+outlines and pins, and the tile abstract of release 1.3 is byte-equal to
+release 1.2's: ``make pin-compare`` holds each level's abstract to the outline and
 signal pin shapes of release 1.1, whose tables in ``runs/release_1.1/`` were
 written by ``scripts/lef_pins.py`` from that release's hand-off abstracts.

@@ -594,6 +594,9 @@ sum, on ``drain_data`` from cycle ``c+4``. The bank keeps it until the next
 block's last row: a read in cycle ``c'+2`` or earlier, where ``c'`` is the
 cycle in which that row is taken, still returns it. A drain read in cycle
 ``d`` shows its data on ``drain_data`` from cycle ``d+1`` until the next read.
+Each accumulator is held as a low and a high half of 16 bits, and the high
+half is clocked only in a row that changes it or starts a block. No port
+shows the split.
 
 With ``ACC_BANKS = 1`` there is no shadow bank and ``feed_last`` is ignored.
 The drain reads the accumulators, with the same timing, and ``c'`` is then the

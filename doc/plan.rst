@@ -622,20 +622,20 @@ therefore budgeted at 350 ps.
      - run
    * - tile tree, ``clk`` pin to the tile's registers
      - 200 ps (120 ps before)
-     - 192 ps
-     - the tile's sign-off clocks check, ``8c19f12``
+     - 197 ps
+     - the tile's sign-off clocks check, ``7c84d34``
    * - ``clk`` pin to the top's registers, mean
      -
-     - 346 ps
-     - the top's sign-off clocks check, ``8c19f12``
+     - 353 ps
+     - the top's sign-off clocks check, ``7c84d34``
    * - ``clk`` pin to the ring port registers
      - 350 ps (300 ps before)
-     - 346 ps, port skew 17.5 ps
-     - the top's sign-off clocks check, ``8c19f12``
+     - 353 ps, port skew 20.7 ps
+     - the top's sign-off clocks check, ``7c84d34``
    * - SRAM clock pins against the top's registers (flat)
      - within their range
-     - 331.9 to 347.0 ps against 334.3 to 365.2 ps
-     - own skew check, ``8c19f12``, estimate
+     - 326.2 to 364.1 ps against 317.4 to 363.9 ps
+     - own skew check, ``7c84d34``, estimate
 
 Each SRAM's clock pin is fed from the tap of the register tree that brings it
 nearest the band registers' mean arrival (see `Clock structure`_), so its
@@ -1002,6 +1002,13 @@ SRAM clock gates (see `Shard buffers`_), and the repeaters on the drain data,
 answered by the tile select by row (see `Drain`_). "Design review", rows P1
 and P2, gives both cases. Neither change moves a port's behaviour by a cycle.
 
+Release 1.3 changes the tile's RTL, for a measurement of the release 1.2
+tile (``runs/tile_causes_1.2.rst``): its accumulators were clocked in 93 %
+of the cycles while their high halves change in about 6 % of the rows. Each
+high half now has its own clock gate (see `Data flow`_ and "Design review",
+row P3). The synthesized tile is proved equal to release 1.2's tile RTL at
+every port from reset.
+
 Release 1.2 figures
 -------------------
 
@@ -1048,6 +1055,54 @@ HB delay cells, which the stock list bars from every other repair, and the
 tile keeps buffers. Output ports driven by logic get a kept buffer. Each SRAM
 gate stands beside its SRAM with a ``BUFx4f`` after it, and the drain's row
 registers are held to the spine. The spare islands go in at the ECO stage.
+
+Release 1.3 figures
+-------------------
+
+Release 1.3 lays both levels out again on the outlines and pins of release
+1.1. Its figures come from the whole sign-off of a clean checkout of
+``7c84d34`` (``runs/release_1.3.rst``), which gave SIGNOFF PASS at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+   * - setup at SS, hold at SS and FF
+     - +25.6, +42.5, +13.8 ps
+     - +104.3, +22.9, +4.6 ps
+   * - clock latency, own-register skew, port skew
+     - 197, 7.2, 3.4 ps
+     - 353, 31.4, 20.7 ps
+   * - flat skew at SS and FF
+     -
+     - 46.6, 34.5 ps
+   * - power under the workload (TT)
+     - 8.16 mW
+     - 120.4 mW with tiles and SRAMs, own share 23.1 mW (estimate)
+   * - static IR drop, worst rail
+     - 0.21 %
+     - 1.32 % (estimate)
+   * - cell area, routed utilization without fill
+     - 2,294.7 um2, 57.2 %
+     - 3,094.2 um2, 69.1 % with the macros
+   * - synthesized, placed cells
+     - 12,204, 13,987
+     - 11,237, 16,444
+   * - cells added by layout, spare cells with ties
+     - 1,798, 144
+     - 5,147, 133
+
+The layout-side changes of the release are in the tile's settings. Its scan
+chains take their flops one clock net at a time (see `Scan and clock
+gates`_). Setup repair keeps the synthesized logic, with no pin swaps or
+rebuilt cones, and repairs to the clock with no margin of its own. The port
+buffers are ``BUFx2``, and hold repair may use the HB delay cells, which now
+take the place of buffer chains on the port inputs. At both levels the ECO
+stage checks the scan enable tree with ``scan_en`` free, because each mode
+holds it constant and hides its slew from the other repairs.
 
 Release 1.1 ECO
 ---------------

@@ -413,20 +413,29 @@ every run together, including the tile bench for ``age_tile``.
      - ``age_top``
      - ``age_tile``
    * - lines covered
-     - 347 of 347
-     - 24 of 24
+     - 356 of 356
+     - 26 of 26
    * - branches covered
-     - 148 of 148
+     - 154 of 154
      - 6 of 6
    * - mutants caught, all modules
      - 30 of 30 (one more replaced as proved equivalent)
-     - 30 of 30
+     - 27 of 30 (one more set aside)
    * - mutants caught, control logic
      - 20 of 20
-     - 20 of 20 (two redrawn as scan-mode or idle-only changes)
+     - 17 of 20
 
-The mutant figures are from the whole sign-off of a clean checkout of
-``8c19f12`` (``runs/signoff.rst``), with the SRAM access check in place. Before that check,
+The figures are from the whole sign-off of a clean checkout of ``7c84d34``
+(``runs/release_1.3.rst``). The six tile survivors each open an
+accumulator's high-half gate in every valid row: ``high_changes``, its
+first-row term or its carry term stuck at 1 (numbers 15, 18, 26, 94, 99 and
+106 of the draw). The high half then loads the value it already holds, so no
+port changes, and sign-off's proof from a start of zeros did not show them
+equivalent. Sign-off simulates its mutants from the RTL without assertions,
+so ``high_clocked_on_change``, which stops the workload run on each of them
+(``make gate-selftest``), cannot catch them there.
+
+In release 1.0, before the SRAM access check,
 ``u_cw_buf.u_h0_hi.enable`` stuck at 1 survived, because no word that the
 array reads ever changes under it. The SRAM then writes the current data at
 the write pointer in every cycle, and that address is written again with its
@@ -493,7 +502,9 @@ Known weaknesses
 * The tile's own sign-off lists the top bench's first eleven runs, and not
   ``+test=protocol_errors``, which touches no tile logic.
 * The clock-gate assertions (see `Clock gates`_) are in the RTL only, so the
-  netlist runs of sign-off do not check the gates. They check that a gate is
+  netlist runs of sign-off do not check the gates, and sign-off's mutant
+  runs, which read the RTL without assertions, do not either. Six tile
+  mutants of the high-half gates survive there for that reason. They check that a gate is
   not open too often and leave a gate that stays closed to the results and the
   SRAM access check. ``row_q`` is checked by its value, so a load that keeps
   the value is not seen. The bench holds ``scan_en`` low, so the scan term of

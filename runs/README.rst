@@ -331,6 +331,50 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,330 (tile), 3,137 (top)
      - `Release 1.2 <release_1.2.rst>`_
+   * - measurement of the release 1.2 tile by cause (``make tile-causes``)
+     - sign-off of ``d42c760``
+     - timing in both modes at SS and FF, clock-pin power
+     - +36.8 ps
+     - 0
+     - +26.0 ps, +6.9 ps at FF
+     -
+     - 0
+     - 2,330
+     - `Tile causes, release 1.2 <tile_causes_1.2.rst>`_
+   * - tile trials of release 1.3 (chain order, repair settings, port
+       buffers, delay cells, accumulator forms, Booth multipliers, operand
+       copies)
+     - working trees between ``d4baf3d`` and ``01a3e07``
+     - GDS, sign-off power check
+     - +16.5 to +27.3 ps
+     - 0
+     - +32.9 to +42.6 ps
+     - 0
+     - 0
+     - 2,289.5 to 2,570; 8.16 to 9.64 mW
+     - `Release 1.3 <release_1.3.rst>`_
+   * - whole sign-off, both levels, release 1.3 candidate
+     - clean checkout of ``45dffe6``
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on SE-pin slew (139 pins, up to
+       325.1 ps against 320 ps)
+     - +25.6 ps (tile), +104.5 ps (top)
+     - 0
+     - +13.8 ps (tile), +4.6 ps (top) at FF
+     - 0
+     - 0
+     - 2,295 (tile), 3,094 (top)
+     - `Release 1.3 <release_1.3.rst>`_
+   * - whole sign-off and hand-off, both levels, release 1.3
+     - clean checkout of ``7c84d34``
+     - SIGNOFF PASS at both levels (with ``--record``), every own check
+       passed, hand-off built
+     - +25.6 ps (tile), +104.3 ps (top)
+     - 0
+     - +13.8 ps (tile), +4.6 ps (top) at FF
+     - 0
+     - 0
+     - 2,295 (tile), 3,094 (top)
+     - `Release 1.3 <release_1.3.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

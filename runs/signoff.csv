@@ -1,29 +1,29 @@
 name,figure,value
 age_tile,bench_block_cycles,2048
-age_tile,cell_area_um2,2329.85
+age_tile,cell_area_um2,2294.66
 age_tile,core_area_um2,4051.43
 age_tile,die_area_um2,4150.52
 age_tile,excepted_endpoints,0
 age_tile,exceptions,2
-age_tile,hold_slack_ns,0.006946
+age_tile,hold_slack_ns,0.01376
 age_tile,period_ns,0.893
-age_tile,power_mw,8.91858
-age_tile,setup_slack_ns,0.036798
-age_tile,synth_cells,11899
-age_tile,timed_endpoints,11626
-age_tile,wire_length_um,69101.3
+age_tile,power_mw,8.16199
+age_tile,setup_slack_ns,0.025599
+age_tile,synth_cells,12204
+age_tile,timed_endpoints,11690
+age_tile,wire_length_um,72090.8
 age_top,bench_block_cycles,2048
-age_top,cell_area_um2,3137.19
+age_top,cell_area_um2,3094.23
 age_top,core_area_um2,60877.7
 age_top,die_area_um2,62578.8
 age_top,excepted_endpoints,244
 age_top,exceptions,18
-age_top,hold_slack_ns,0.005126
+age_top,hold_slack_ns,0.004565
 age_top,max_delays_ns,5.893
-age_top,own_power_mw,23.3545
+age_top,own_power_mw,23.0704
 age_top,period_ns,0.893
-age_top,power_mw,126.703
-age_top,setup_slack_ns,0.096657
+age_top,power_mw,120.366
+age_top,setup_slack_ns,0.104322
 age_top,synth_cells,11237
 age_top,timed_endpoints,25394
-age_top,wire_length_um,366260
+age_top,wire_length_um,358913
