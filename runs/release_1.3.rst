@@ -72,7 +72,11 @@ gave 9.08 to 9.64 mW and 2,405 to 2,570 um2 with the 1.2 layout settings. The
 best, Booth digits registered in the operand stage with eight-wide activation
 copies, gave 8.92 to 9.01 mW over three seeds against 8.92 to 9.13 mW for
 the plain tile, within the seeds' spread, for 23 to 55 um2 more area, which
-the area goal does not leave.
+the area goal does not leave. Synthesis flattens the tile and already shares
+each activation's recoding among the 16 multipliers of its token (14.1 um2 a
+multiplier against 14.85 um2 for the best hand-written one), and registering
+the digits moved about 0.35 mW from the multipliers into the digit registers
+and their buffers.
 
 *Clock tree and registers (confirmed, fixed).* The accumulators were
 clocked in 93 % of the cycles, and their branch drew 1.76 mW in buffers and
