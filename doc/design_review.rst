@@ -6,7 +6,8 @@ case through it, with the case that shows it, the fix that the plan and
 "Anglesite-AGE interface" now carry, and the test or run that covers it.
 Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
 later one, row E1 the change of release 1.1, rows P1 and P2 the changes
-of release 1.2, and row P3 the change of release 1.3. The runs named ``test=...`` are runs of the top-level testbench.
+of release 1.2, row P3 the change of release 1.3 and row E2 the change of
+release 1.4. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,25 @@ of release 1.2, and row P3 the change of release 1.3. The runs named ``test=...`
      - passed: the run and the end-of-run reads pass in both simulators, the
        seven faults are caught, and the changed top gives SIGNOFF PASS on a
        clean checkout of ``44df24c`` (``runs/release_1.1.rst``)
+   * - E2
+     - software cannot tell a core's release, and a write to a read-only or
+       reserved register leaves no trace
+     - In bring-up a driver writes the block count to address 4
+       (``BLOCKS_DONE``) in place of 1 (``BLOCKS``). The write is dropped,
+       the core runs its last block count, and nothing in ``ERROR`` or
+       ``STATUS`` shows why. Address 6 reads 0 in every release, so the
+       driver cannot tell which register map it is talking to.
+     - minor
+     - Address 6 becomes ``REVISION`` (reads 0x14), and ``ERROR`` bit 5 is
+       set by every write that the core takes to address 3, 4, 6 or 7, is
+       cleared by writing 1 to it and by the register-ring reset. The change
+       is made on the routed release 1.3 top by a metal-only ECO on its
+       spare cells, so that a re-spin needs only metal and via masks.
+     - ``test=cfg_chain`` (``REVISION`` at both nodes), ``test=busy_writes``
+       and the reset runs (setting, clearing and reset of bit 5), mutants
+       of sign-off, and the release 1.4 sign-off with ``[frozen]`` keeping
+       the base layers
+     - open until the release 1.4 sign-off
    * - P1
      - the shard-buffer SRAMs are clocked in every cycle
      - In release 1.1, under ``test=workload`` at TT, each of the eight

@@ -485,15 +485,32 @@ Registers
      - blocks finished since the compute reset, modulo 256
    * - 5
      - ``ERROR``
-     - read; bits 2:0 write 1 to clear
+     - read; bits 2:0 and 5 write 1 to clear
      - 0
-     - bit 0: start refused; bit 1: write refused; bit 2: start with
-       ``BLOCKS`` 0; bit 3: clockwise protocol error; bit 4: counterclockwise
-       protocol error; bits 7:5 read 0
+     - bit 0: start refused; bit 1: configuration write refused while busy;
+       bit 2: start with ``BLOCKS`` 0; bit 3: clockwise protocol error; bit 4:
+       counterclockwise protocol error; bit 5: write to a read-only or
+       reserved address; bits 7:6 read 0
+   * - 6
+     - ``REVISION``
+     - read
+     - 0x14
+     - bits 7:4: major and bits 3:0: minor number of the release (1.4)
+   * - 7
+     -
+     - reserved
+     -
+     - reads 0
 
-Reads of addresses 6 and 7 return 0, and writes to them are ignored. A write
+Reads of address 7 return 0. A write to ``STATUS``, ``BLOCKS_DONE``,
+``REVISION`` or address 7 that the core takes (hops 0) changes no register and
+sets ``ERROR`` bit 5. Writes with other hop counts pass on and set nothing, as
+do frames that arrive while the register-ring domain is in reset. A write
 of 0 to ``BLOCKS`` is taken, and a start with ``BLOCKS`` 0 is refused with
-``ERROR`` bit 2. The ``ERROR`` bits are set independently of each other. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
+``ERROR`` bit 2. The ``ERROR`` bits are set independently of each other, and
+bits 0, 1, 2 and 5 are cleared by writing 1 to them, with no effect on the
+other bits. Bits 0, 1, 2 and 5 return to 0 with the register-ring reset and
+keep their value through a compute reset. ``BLOCKS_DONE`` passes into ``cfg_clk`` as a Gray code and
 is read as binary.
 
 ``ERROR`` bits 3 and 4 are the compute domain's protocol-error flags (see

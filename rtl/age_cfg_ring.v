@@ -28,6 +28,10 @@ module age_cfg_ring (
   localparam [2:0] ADDR_STATUS = 3'd3;
   localparam [2:0] ADDR_BLOCKS_DONE = 3'd4;
   localparam [2:0] ADDR_ERROR = 3'd5;
+  localparam [2:0] ADDR_REVISION = 3'd6;
+
+  // release 1.4
+  localparam [7:0] REVISION = 8'h14;
 
   // status from the compute domain
   wire ack_sync;
@@ -106,6 +110,7 @@ module age_cfg_ring (
   reg [2:0] position;
   reg [7:0] blocks;
   reg [2:0] error;
+  reg       address_refused;
 
   wire idle = !busy_sync & !start_request & !ack_sync;
   wire write_data = data & frame_write;
@@ -113,6 +118,7 @@ module age_cfg_ring (
   wire write_blocks = write_data & (frame_addr == ADDR_BLOCKS);
   wire write_start = write_data & (frame_addr == ADDR_CONTROL) & in_data_q[0];
   wire write_error = write_data & (frame_addr == ADDR_ERROR);
+  wire write_read_only = write_data & (frame_addr == ADDR_STATUS || frame_addr == ADDR_BLOCKS_DONE || frame_addr[2:1] == 2'b11);
   wire start_accept = write_start & idle & (blocks != 8'd0);
 
   always @(posedge cfg_clk) begin
@@ -125,6 +131,7 @@ module age_cfg_ring (
       position <= 3'd0;
       blocks <= 8'd1;
       error <= 3'd0;
+      address_refused <= 1'b0;
       start_request <= 1'b0;
     end else begin
       in_valid_q <= in_valid;
@@ -149,6 +156,10 @@ module age_cfg_ring (
         if (write_start & (blocks == 8'd0))
           error[2] <= 1'b1;
       end
+      if (write_error)
+        address_refused <= address_refused & !in_data_q[5];
+      else if (write_read_only)
+        address_refused <= 1'b1;
       if (start_accept)
         start_request <= 1'b1;
       else if (ack_sync)
@@ -180,7 +191,8 @@ module age_cfg_ring (
       ADDR_BLOCKS: read_value = blocks;
       ADDR_STATUS: read_value = {6'd0, start_request, !idle};
       ADDR_BLOCKS_DONE: read_value = blocks_done;
-      ADDR_ERROR: read_value = {3'd0, protocol_error_sync, error};
+      ADDR_ERROR: read_value = {2'd0, address_refused, protocol_error_sync, error};
+      ADDR_REVISION: read_value = REVISION;
       default: read_value = 8'd0;
     endcase
   end
