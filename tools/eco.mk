@@ -1,14 +1,15 @@
-# A functional ECO of the top: the cones of the new and changed registers of a
-# new netlist built into a routed top, then fill, GDS and timing views, as the
-# release's own route stages make them. Release 1.1 was made this way on the
-# routed release 1.0 top. The start is the routed top of this checkout unless
-# BASE_ROUTE names another, and ECO_REGISTERS lists the change's registers.
+# Release 1.4 of the top: a metal-only ECO on the spare cells of the routed
+# release 1.3 top, which mk/base.mk rebuilds in build/base, then fill on the
+# ECO's layers, GDS and timing views. The tile is release 1.3's, unchanged.
+# The functional ECO of release 1.1 (flow/age_top/functional_eco.tcl) stays
+# in the flow, and its procedures serve this one too.
 
 TOP_ECO := build/age_top/eco
-BASE_ROUTE ?= build/age_top/route
-ECO_REGISTERS ?= eco/protocol_error_flags.registers
+ECO_PATCH_NETLIST := eco/revision_patch.v
+ECO_PATCH_PORTS := eco/revision_patch.nets
 ECO_ENV := ROUTE_DIR=$(TOP_ECO)
-ECO_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC) flow/common/eco.tcl flow/common/scan.tcl flow/common/functional_eco.tcl
+ECO_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC) flow/common/eco.tcl flow/common/scan.tcl flow/common/functional_eco.tcl \
+    flow/common/spare_eco.tcl
 
 # $(call eco_stage,NAME,SCRIPT,OUTPUT,INPUTS,ENVIRONMENT)
 define eco_stage
@@ -20,17 +21,13 @@ $(TOP_ECO)/$(3): $(TOP_ECO)/stamps/$(1).stamp
 $(eval $(call content_stamp,$(TOP_ECO)/stamps/$(1).stamp,$(4) flow/age_top/$(2).tcl flow/age_top/route_settings.tcl flow/age_top/settings.tcl $(ROUTE_COMMON),$(ROUTE_TOOL_WORDS) $(5)))
 endef
 
-# the fan-in cones of the new and changed registers, from the new netlist
-$(TOP_ECO)/cone.txt: $(TOP_ECO)/stamps/cone.stamp
-	python3 scripts/eco_cone.py --netlist $(TOP_NETLIST) --registers $(ECO_REGISTERS) --out $@
-$(eval $(call content_stamp,$(TOP_ECO)/stamps/cone.stamp,$(TOP_NETLIST) $(ECO_REGISTERS) scripts/eco_cone.py,))
-
-$(eval $(call eco_stage,functional_eco,functional_eco,eco.odb,$(TOP_ECO)/cone.txt $(BASE_ROUTE)/final.odb $(BASE_ROUTE)/final.spef $(ECO_INPUTS),ECO_START_DIR=$(BASE_ROUTE)))
-$(eval $(call eco_stage,finish,finish,final.odb,$(TOP_ECO)/eco.odb flow/age_top/fill.json $(ECO_INPUTS),))
+$(eval $(call eco_stage,spare_eco,spare_eco,eco.odb,$(ECO_PATCH_NETLIST) $(ECO_PATCH_PORTS) $(BASE_ROUTE)/final.odb $(BASE_ROUTE)/final.spef $(ECO_INPUTS),ECO_START_DIR=$(BASE_ROUTE)))
+$(eval $(call eco_stage,spare_finish,spare_finish,final.odb,$(TOP_ECO)/eco.odb flow/age_top/spare_fill.json $(ECO_INPUTS),))
 $(eval $(call eco_stage,views_ss,views,age_top_ss.lib,$(TOP_ECO)/final.odb $(ECO_INPUTS),CORNER=ss))
 $(eval $(call eco_stage,views_ff,views,age_top_ff.lib,$(TOP_ECO)/final.odb $(ECO_INPUTS),CORNER=ff))
 $(eval $(call eco_stage,views_tt,views,age_top_tt.lib,$(TOP_ECO)/final.odb $(ECO_INPUTS),CORNER=tt))
 $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(TOP_ECO)/age_top.lef: $(TOP_ECO)/final.odb
+$(TOP_ECO)/reports/spare_eco.rpt: $(TOP_ECO)/eco.odb
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/stamps/gds.stamp
 	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd tech=$(ROUTE_LYT) -rd top=age_top \
@@ -40,8 +37,8 @@ ECO_GDS_LEFS := $(ROUTE_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(TILE_ROUTE)/age_
 ECO_GDS_LAYOUTS := $(ROUTE_GDS) $(TILE_ROUTE)/final.gds
 $(eval $(call content_stamp,$(TOP_ECO)/stamps/gds.stamp,$(TOP_ECO)/final.def flow/common/merge_gds.py $(ECO_GDS_LEFS) $(ECO_GDS_LAYOUTS),$(shell $(KLAYOUT) -v 2>/dev/null)))
 
-.PHONY: eco-top gds-eco views-eco check-routed-eco
-eco-top: $(TOP_ECO)/eco.odb
+.PHONY: metal-eco-top gds-eco views-eco check-routed-eco
+metal-eco-top: $(TOP_ECO)/eco.odb
 gds-eco: $(TOP_ECO)/final.gds
 views-eco: $(TOP_ECO)/age_top.lef $(addprefix $(TOP_ECO)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ECO)/final.v
 
