@@ -6,15 +6,15 @@ OWN_THREADS := 4
 OWN_CORNERS := ss ff
 
 .PHONY: own-checks flat-timing clock-skew vt-mix own-checks-selftest \
-    flat-timing-selftest clock-skew-selftest vt-mix-selftest
+    flat-timing-selftest clock-skew-selftest vt-mix-selftest gds-compare gds-compare-selftest
 
 own-checks: flat-timing clock-skew vt-mix scan-shift x-check
 
 # routed netlists and the router's parasitics, which serve both corners, or an
 # extraction per corner with % standing for the corner's name
-FLAT_TOP_NETLIST ?= build/age_top/route/final.v
+FLAT_TOP_NETLIST ?= build/age_top/eco/final.v
 FLAT_TILE_NETLIST ?= build/age_tile/route/final.v
-FLAT_TOP_SPEF ?= build/age_top/route/final.spef
+FLAT_TOP_SPEF ?= build/age_top/eco/final.spef
 FLAT_TILE_SPEF ?= build/age_tile/route/final.spef
 FLAT_SDC ?= constraints/age_top/func.sdc
 # ideal clocks are only for netlists that have no clock tree yet
@@ -55,6 +55,19 @@ vt-mix:
 	@mkdir -p $(OWN_OUT)
 	python3 scripts/vt_mix.py --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST) \
 	    --limit $(SLVT_LIMIT_PCT) --report $(OWN_OUT)/vt_mix.rpt
+
+# release 1.4 is a metal-only ECO of the routed release 1.3 top, so below M1
+# the two tops must be the same shapes and the same placements
+GDS_BEFORE ?= build/base/build/age_top/route/final.gds
+GDS_AFTER ?= build/age_top/eco/final.gds
+GDS_TOP ?= age_top
+
+gds-compare:
+	@mkdir -p $(OWN_OUT)
+	$(KLAYOUT) -zz -r scripts/gds_layer_compare.py -rd before=$(GDS_BEFORE) -rd after=$(GDS_AFTER) -rd top=$(GDS_TOP) \
+	    -rd threads=$(OWN_THREADS) -rd report=$(OWN_OUT)/gds_compare.rpt > $(OWN_OUT)/gds_compare.log 2>&1 \
+	    || { grep -E '^(FAIL|ERROR)' $(OWN_OUT)/gds_compare.log | head -n 40; grep '^gds-compare' $(OWN_OUT)/gds_compare.log; exit 1; }
+	grep -E '^(changed|gds-compare)' $(OWN_OUT)/gds_compare.log
 
 # cell models for netlist simulation, from the functions in the kit's Liberty
 # files; clock gates have none and come from tb/cells
@@ -105,5 +118,29 @@ vt-mix-selftest:
 	@mkdir -p $(SELFTEST_OUT)/slvt_swap
 	sh tests/cases/slvt_swap.sh $(FLAT_TILE_NETLIST) $(SELFTEST_OUT)/slvt_swap/tile.v
 	$(call expect_failure,slvt_swap,vt-mix FLAT_TILE_NETLIST=$(SELFTEST_OUT)/slvt_swap/tile.v,vt mix: FAIL)
+
+# one flip-flop of the top moved right by a placement site (0.054 um)
+define GDS_MOVE_CELL
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.cell("$(GDS_TOP)")
+instance = next(instance for instance in top.each_inst() if instance.cell.name.startswith("SDFH"))
+source = instance.trans
+target = db.Trans(db.Vector(round(0.054 / layout.dbu), 0)) * source
+instance.trans = target
+layout.write(sys.argv[2])
+print(f"{instance.cell.name} from {source.to_dtype(layout.dbu)} to {target.to_dtype(layout.dbu)}")
+endef
+export GDS_MOVE_CELL
+
+gds-compare-selftest:
+	@mkdir -p $(SELFTEST_OUT)/cell_moved
+	python3 -c "$$GDS_MOVE_CELL" $(GDS_BEFORE) $(SELFTEST_OUT)/cell_moved/moved.gds > $(SELFTEST_OUT)/cell_moved/moved.txt
+	$(call expect_failure,cell_moved,gds-compare GDS_AFTER=$(SELFTEST_OUT)/cell_moved/moved.gds,gds-compare: FAIL [1-9][0-9]* base layers changed)
+	grep -F "instance moved: $$(cat $(SELFTEST_OUT)/cell_moved/moved.txt)" $(SELFTEST_OUT)/cell_moved/gds_compare.rpt \
+	    || { echo "cell_moved: the moved cell $$(cat $(SELFTEST_OUT)/cell_moved/moved.txt) is not named"; exit 1; }
 
 own-checks-selftest: flat-timing-selftest clock-skew-selftest vt-mix-selftest scan-shift-selftest x-check-selftest

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF with the cells that an ECO added marked, as SVG, and
-convert it to PNG with ImageMagick."""
+"""Draw a placed DEF with the cells that an ECO added or took from the spares
+marked, and the nets whose pins it changed drawn, as SVG, and convert it to PNG
+with ImageMagick."""
 
 import argparse
 import re
@@ -28,7 +29,8 @@ def macro_sizes(paths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--report", required=True, help="ECO report with 'added NAME MASTER' lines")
+    parser.add_argument("--report", required=True,
+                        help="ECO report with 'added NAME MASTER' lines, or 'gate' and 'flop' lines naming spares")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
@@ -42,10 +44,20 @@ def main():
     sizes = macro_sizes(args.lef)
 
     added = {}
+    rerouted = set()
     for line in open(args.report):
         match = re.match(r"^added (\S+) (\S+)$", line.strip())
         if match:
             added[match.group(1)] = match.group(2)
+        match = re.match(r"^gate \S+ +(\S+_ASAP7_\S+) +(\S+) ", line.strip())
+        if match:
+            added[match.group(2)] = match.group(1)
+        match = re.match(r"^flop (\S+_ASAP7_\S+) +(\S+) ", line.strip())
+        if match:
+            added[match.group(2)] = match.group(1)
+        match = re.match(r"^nets with changed pins \d+: (.*)$", line.strip())
+        if match:
+            rerouted.update(match.group(1).split())
     if not added:
         sys.exit(f"{args.report} lists no added cell")
 
@@ -83,18 +95,37 @@ def main():
     if missing:
         sys.exit(f"ECO cells not placed in {args.def_file}: {', '.join(missing[:5])}")
 
-    flops = sum(1 for master in added.values() if master.startswith("SDFH"))
+    # wires of the nets whose pins changed, from the routed DEF
+    wires = []
+    nets = text[text.index("\nNETS "):text.index("END NETS")] if "\nNETS " in text else ""
+    drawn = set()
+    for match in re.finditer(r"\n\s*- (\S+) (.*?);", nets, re.S):
+        if match.group(1).replace("\\", "") not in rerouted:
+            continue
+        drawn.add(match.group(1))
+        for segment in re.finditer(r"(?:ROUTED|NEW) \S+ \( (\d+) (\d+) (?:\d+ )?\) \( (\d+|\*) (\d+|\*)", match.group(2)):
+            x1, y1, x2, y2 = segment.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            points = [(int(x1) / units * scale, (height_um - int(y1) / units) * scale),
+                      (int(x2) / units * scale, (height_um - int(y2) / units) * scale)]
+            wires.append(f'<line x1="{points[0][0]:.1f}" y1="{points[0][1]:.1f}" x2="{points[1][0]:.1f}" '
+                         f'y2="{points[1][1]:.1f}"/>')
+    if rerouted and not drawn:
+        sys.exit(f"no net of {args.report} is routed in {args.def_file}")
+
     svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">',
            f'<rect width="{args.width}" height="{height}" fill="#101010"/>',
            f'<rect x="0" y="0" width="{width_um * scale:.1f}" height="{height_um * scale:.1f}" fill="#202020" stroke="#808080"/>',
-           *macros, '<g fill="#585858">', *cells, '</g>', *marks, '</svg>']
+           *macros, '<g fill="#585858">', *cells, '</g>',
+           '<g stroke="#ff4040" stroke-width="1.5">', *wires, '</g>', *marks, '</svg>']
     with tempfile.NamedTemporaryFile("w", suffix=".svg") as out:
         out.write("\n".join(svg) + "\n")
         out.flush()
         subprocess.run(["convert", out.name, "-colors", "64", "-strip", args.out], check=True)
     flops = sum(1 for master in added.values() if master.startswith("SDFH"))
-    print(f"eco picture: {flops} new scan flops (cyan) and {len(added) - flops} gates and buffers (yellow) marked, "
-          f"{len(cells)} other cells, {args.out}")
+    print(f"eco picture: {flops} scan flops (cyan) and {len(added) - flops} gates and buffers (yellow) marked, "
+          f"{len(drawn)} nets drawn (red), {len(cells)} other cells, {args.out}")
 
 
 if __name__ == "__main__":

@@ -4,10 +4,19 @@ design = "designs/age_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
+# release 1.4: the routed release 1.3 top with the metal-only ECO, against
+# the release 1.4 RTL synthesized anew
 [files]
 synth = "build/age_top/synth/synth.v"
-def = "build/age_top/route/final.def"
-gds = "build/age_top/route/final.gds"
+def = "build/age_top/eco/final.def"
+gds = "build/age_top/eco/final.gds"
+
+[frozen]
+start = "build/base/build/age_top/route/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+# the layers that the ECO leaves as they were; it rewires M1 to M6 and V1 to V5
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.4 adds REVISION and ERROR bit 5 to the signed-off release 1.3 top by a metal-only ECO on its spare cells: every cell, filler and port stays as placed, and only wiring, vias and fill below V6 change"
 
 # release 1.2 targets: the top's own power under the workload is the total
 # less the tiles and the SRAMs' configured 4 mW each, which is the power of the
