@@ -139,3 +139,28 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/credit_overrun_at_seven.patch"
 fails = "bench"
+
+# REVISION and ERROR bit 5
+[[fault]]
+patch = "tests/faults/revision_wrong.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_misses_address_7.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_by_control.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_cleared_by_bit_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_kept_in_reset.patch"
+fails = "bench"
