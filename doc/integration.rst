@@ -100,6 +100,15 @@ stay set through register-ring resets and writes, and only the ring-wide
 compute reset clears them, so the host reads all eight cores before it resets
 the ring. Results of any job that ran while a flag was set are void.
 
+From release 1.4, address 6 of each core is ``REVISION``, which reads 0x14
+(release 1.4) and lets the host tell the register map that a core carries.
+Cores of earlier releases read 0 there. ``ERROR`` bit 5 is set when a core
+takes a write to a read-only or reserved address (3, 4, 6 or 7). The write
+itself is dropped as before, so in bring-up the host reads ``ERROR`` after
+each configuration sequence and expects bit 5 at 0. The bit is cleared by
+writing 1 to it and by the register-ring reset, and a compute reset leaves
+it.
+
 Activations, weights and results
 --------------------------------
 
@@ -297,8 +306,9 @@ the layout, so ``scan_out`` reads 0 in the RTL.
      - 727
      - yes
    * - 39 (``cfg_clk``)
-     - 74, with the four synchronizer flops of release 1.1
-     - no
+     - 75, with the four synchronizer flops of release 1.1 and the
+       ``ERROR`` bit 5 flop of release 1.4
+     - yes
 
 The scan shift simulation of the routed netlists passes through every chain
 with these lengths and inversions.
@@ -313,7 +323,8 @@ are tied to the island's ``spare_<island>_tie_low`` and
 ``spare_<island>_high``, and their outputs are open. A change takes a spare
 off its tie net and wires it in on the metal layers, and the spare flop
 needs a clock from the nearest leaf of the register tree. The places below
-are the lower-left corners of each island's cells in the signed-off layout.
+are the lower-left corners of each island's cells in the release 1.3 layout,
+which release 1.4 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +379,22 @@ are the lower-left corners of each island's cells in the signed-off layout.
      - 19
      - 141.0 to 144.0
      - 210.9 to 212.2
+
+Release 1.4 used every logic cell and the flop of the ``cfg`` island, and one
+NOR2 and one OAI21 of the ``seq`` island. The ``cfg`` island keeps its two
+``INVx2``, and every other top island its full mix. The tile's islands are
+untouched.
+
+Metal-only re-spin from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes only wiring, vias and metal fill of the top. A die of
+release 1.3 becomes release 1.4 with new masks for these layers, which
+``make gds-compare`` lists from the two GDS files (``runs/release_1.4.rst``):
+V1, M2, V2, M3, V3, M4, V4, M5 and V5. Every layer below M1, M1 itself, and
+V6 to M9 are unchanged, as are the tile's GDS and the SRAMs. The abstract,
+pins and outline of the top are those of release 1.3, so the chip's own
+layout and wiring need no change.
 
 Hand-off views
 --------------
@@ -502,7 +529,8 @@ Earlier releases
 ~~~~~~~~~~~~~~~~
 
 The views of an earlier release are rebuilt from its commit, ``8c19f12`` for
-release 1.0, ``44df24c`` for release 1.1 and ``d42c760`` for release 1.2:
+release 1.0, ``44df24c`` for release 1.1, ``d42c760`` for release 1.2 and
+``7c84d34`` for release 1.3:
 
 .. code-block:: sh
 
@@ -514,7 +542,10 @@ The manifests of those releases, with the size and SHA-256 of every file,
 are kept in ``runs/release_1.0/MANIFEST.tsv``,
 ``runs/release_1.1/MANIFEST.tsv`` and ``runs/release_1.2/MANIFEST.tsv``, and
 those of release 1.3, built at ``7c84d34``, in
-``runs/release_1.3/MANIFEST.tsv``. Releases 1.2 and 1.3 keep release 1.1's
+``runs/release_1.3/MANIFEST.tsv``, with the hashes of its GDS and SPEF
+files without their dates in ``runs/release_1.3/normalized.sha256``. The
+checkout of release 1.4 also rebuilds the release 1.3 top in ``build/base``,
+as the start of its ECO. Releases 1.2 and 1.3 keep release 1.1's
 outlines and pins, and the tile abstract of release 1.3 is byte-equal to
 release 1.2's: ``make pin-compare`` holds each level's abstract to the outline and
 signal pin shapes of release 1.1, whose tables in ``runs/release_1.1/`` were

@@ -278,13 +278,14 @@ never ends on the first stage of a synchronizer.
    * - 39
      - top
      - ``cfg_clk``
-     - 74
-     - 74
-     - no
+     - 75
+     - 75
+     - yes
 
-The lengths are those stitched in the placement of release 1.3, and the scan
-shift simulation of the routed netlists confirms them and the inversion of
-each chain. The top has 5,187 flops, of which the six reset synchronizer
+The lengths are those stitched in the placement of release 1.3, with the
+flop that the release 1.4 ECO added to chain 39, which turned that chain
+inverting. The scan shift simulation of the routed netlists confirms them and
+the inversion of each chain. The release 1.3 top has 5,187 flops, of which the six reset synchronizer
 flops are not scanned, and the spare flops of both levels stay off the
 chains.
 
@@ -974,6 +975,12 @@ The project's own scripts check what sign-off does not measure:
 * The scan shift simulation flushes every chain.
 * A four-state simulation checks that no control output is unknown after
   reset.
+* For a metal-only ECO, ``make base-compare`` holds the rebuilt start to the
+  released hand-off by SHA-256 (GDS and SPEF also without their dates),
+  ``make eco-patch-check`` holds the reversed copy of the checkout to the
+  release's files, and ``make gds-compare`` compares the two top GDS files
+  layer by layer, failing on any change below M1 or any added, removed or
+  moved instance, and listing each changed layer with its area.
 
 On the signed-off layout of ``8c19f12`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
@@ -1111,10 +1118,9 @@ Release 1.1 changed the top alone, and was made on the routed top of release
 1.0 by a functional ECO rather than by a new layout. Its commit rebuilds
 release 1.0's top from a copy of the checkout with the ECO's patch taken out,
 and makes the ECO on it. Release 1.2 is laid out from its RTL again, so the
-release 1.1 top is rebuilt from its own commit. The ECO stage stays in the
-flow for the next change (``make eco-top``): it starts from the routed top of
-the checkout unless ``BASE_ROUTE`` names another, and takes the change's
-registers from ``ECO_REGISTERS``.
+release 1.1 top is rebuilt from its own commit. The stage script and its
+procedures stay in the flow, and the release 1.4 ECO uses the procedures
+that join a signal's nearest copy, a clock leaf and a scan chain.
 
 The ECO stage (``flow/age_top/functional_eco.tcl``) works on the routed
 database:
@@ -1145,3 +1151,63 @@ Sign-off of release 1.1 compared the changed layout with the release 1.0
 layout under ``[frozen]``: ports, pin shapes, pin order, outline, the place of every
 release 1.0 cell, and the clock tree stayed as they were, save the new flops
 and the removed gates, which the configuration names.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 adds ``REVISION`` and ``ERROR`` bit 5 ("Anglesite-AGE
+interface", section "Registers") to the routed top of release 1.3 by a
+metal-only ECO: the change is built from the spare cells that release 1.2
+placed, and only wiring, vias and fill change. The tile is release 1.3's.
+``rtl/`` holds the release 1.4 RTL, and ``eco/release_1.4.patch`` (written by
+``make eco-patch``) is the difference from release 1.3 in the RTL, the
+testbench and the top's sign-off configuration. ``make base-top`` applies it
+in reverse to a copy of the checkout in ``build/base`` and lays out release
+1.3 there, and ``make base-compare`` holds that layout to the release 1.3
+hand-off.
+
+The change is a small patch netlist, ``eco/revision_patch.v``, mapped by hand
+onto the spare masters. Addresses 5 and 6 read 0 in release 1.3 for the bits
+that change, so each changed read bit (``u_cfg.out_data_q[2]``, ``[4]`` and
+``[5]``) keeps its release 1.3 input and ORs the new term onto it. The new
+flag is a spare ``SDFHx1``. The patch reads nets that the layout already
+has (the frame decode of ``u_cfg``, the register outputs, the reset), which
+``eco/revision_patch.nets`` binds by name with the function that each one
+carries. Ties, and an input taken twice, make the AO22, OA22 and AOI21 spares
+serve as two- and three-input gates. Synthesis of the same function with only
+the spare masters allowed gave 16 gates (four AOI21, three NAND2, three NOR2,
+two OAI21 and four inverters), which no island holds. The mapping takes 14
+gates and two buffers: the register ring's island holds 14 logic cells and
+the flop, and two gates stand in the sequencer's island in the spine, 95 um to
+the south, fed through the two buffers so that no net of the design gains a
+long wire.
+
+The stage (``flow/age_top/spare_eco.tcl``) works on the routed and filled
+release 1.3 database:
+
+#. The flop is the free spare ``SDFHx1`` nearest the changed registers.
+   Each gate goes to a free spare of its master. A first choice by distance is
+   improved by moves and swaps that lower the summed half-perimeter of the
+   patch's nets, where length on a net that the design already has counts ten
+   times.
+#. Spare inputs move off their island's tie nets onto the patch's nets, and
+   constants onto the island's high or low tie. The data pins of the changed
+   registers move onto the patch outputs. A bound net is joined at its copy
+   nearest the gate, anywhere on the buffer tree behind it.
+#. The flop's clock joins the nearest leaf net of the ``cfg_clk`` tree,
+   with no new buffer, and the flop enters chain 39 just ahead of the nearest
+   ``cfg_clk`` flop, its scan enable on the nearest net of the ``scan_en``
+   tree.
+#. The stage fails if any cell was added, removed, resized or moved, fillers
+   included.
+#. New nets are held to M2 and M3. Metal fill on M2 and M3 is removed, the
+   changed nets are routed incrementally, and the wiring is checked for opens
+   by metal. The finish (``spare_finish.tcl``) fills M2 and M3 again and
+   leaves every other layer's fill and every filler as it was.
+
+Nets of the design that gain a pin keep their wires, and the router joins the
+new branch to the nearest point of the old wire, which lies on M4 or M5 for a
+few of them. Nets that lose a pin are trimmed. Sign-off compares the result
+with the release 1.3 layout under ``[frozen]``: ports, pin shapes, pin order,
+outline, placement and every base layer, and the wiring, vias and fill from V6
+up. ``make gds-compare`` compares the two GDS files layer by layer.

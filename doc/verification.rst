@@ -287,24 +287,31 @@ reset. A run that ends in it fails.
        then a second reset in mid-traffic, with the core moved to position 3
        (a flit on ``ccw_in`` in the first cycle) and ``POSITION``, ``BLOCKS``
        and a start written during the reset, which must start a two-block job
-       after release; ``BLOCKS_DONE`` and ``ERROR`` read back
-     - R2, R4
+       after release; ``BLOCKS_DONE`` and ``ERROR`` read back; ``ERROR`` bit
+       5, set by a write to a read-only address before each reset, still reads
+       1 after it
+     - R2, R4, E2
    * - ``+test=reset_cfg``
      - ``cfg_rst_n`` alone in mid-traffic; a read of ``BLOCKS`` must reach
        ``cfg_in`` in the first ``cfg_clk`` cycle after release and read 1,
        then ``POSITION`` 0, ``ERROR`` 0 and ``STATUS`` busy while the job runs
        on right; then four register-ring resets at increasing delays after a
        start, each of which must leave the core started with the written
-       position and block count or not started at all
-     - R2, R4, S3
+       position and block count or not started at all; ``ERROR`` bit 5, set
+       before the reset, reads 0 after it, and the writes to read-only
+       addresses that the host sends while ``cfg_rst_n`` is low leave it 0
+     - R2, R4, S3, E2
    * - ``+test=busy_writes``
      - a start while a start is open sets ``ERROR`` bit 0; in the job, a
        write to ``BLOCKS`` alone and to ``POSITION`` alone each set bit 1, and
        a start sets bit 0, with nothing changed; write-one-to-clear of each
        bit; exactly two blocks come out; a start with ``BLOCKS`` 0 sets bit 2
-       and starts nothing; ``POSITION`` upper bits, ``CONTROL`` and addresses
-       6 and 7 read 0
-     - R5
+       and starts nothing; ``POSITION`` upper bits, ``CONTROL`` and address
+       7 read 0 and ``REVISION`` 0x14; ``ERROR`` bit 5: a write to each of 3,
+       4, 6 and 7 sets it with every register read back unchanged, writes to
+       0, 1, 2 and 5 leave it clear, write-one-to-clear of bit 5 and of bits 0
+       to 2 beside it, bit 5 with bits 0, 1 and 2
+     - R5, E2
    * - ``+test=late_neighbour``
      - three blocks; the model core at position 7 (3 when the core under test
        is at 7) injects 400 cycles late in round 3, and the other round-3
@@ -318,8 +325,10 @@ reset. A run that ends in it fails.
      - the core and one model node after it, both fresh from reset; writes
        and reads addressed by hop count give them different positions; a
        frame for a third node, a read response and a reserved frame pass
-       through with the right headers; then a one-block job
-     - S1
+       through with the right headers; ``REVISION`` read at both nodes; writes
+       to 3, 4, 6 and 7 for the second node set its bit 5 and leave the
+       first node's ``ERROR`` 0; then a one-block job
+     - S1, E2
    * - ``+test=jobs +pos=5``
      - the core at position 5; a two-block job, then a one-block job in which
        the clockwise downstream model core returns no credit for 700 cycles,
@@ -445,12 +454,13 @@ first in ``+test=cfg_chain``.
 Faults
 ------
 
-Seven faults of the protocol-error logic, one patch each in ``tests/faults/``,
-are planted by the sign-off command's faults check (``[[fault]]`` in
-``signoff/age_top.toml``), and each must make a bench run fail. The draw of
-mutants touches the new logic only twice (``u_ccw_stop.protocol_error_q``
-stuck at 1, and a constant bit of the credit comparison), so the patches
-cover it on purpose.
+Seven faults of the protocol-error logic and six of the release 1.4
+logic, one patch each in ``tests/faults/``, are planted by the sign-off
+command's faults check (``[[fault]]`` in ``signoff/age_top.toml``), and each
+must make a bench run fail. The draw of mutants touches the protocol-error
+logic only twice (``u_ccw_stop.protocol_error_q`` stuck at 1, and a constant
+bit of the credit comparison), and the release 1.4 logic not at all in three
+draws, so the patches cover both on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +489,29 @@ cover it on purpose.
    * - ``credit_overrun_at_seven``
      - the eighth credit, which keeps to the protocol, sets the flag
      - ``+test=workload`` (``ERROR`` read at the end)
+   * - ``revision_wrong``
+     - ``REVISION`` reads 0x13
+     - ``+test=busy_writes``
+   * - ``refused_misses_address_7``
+     - a write to address 7 does not set ``ERROR`` bit 5
+     - ``+test=reset_cfg``
+   * - ``refused_by_control``
+     - a write to ``CONTROL`` sets bit 5
+     - ``+test=reset_cfg``
+   * - ``refused_cleared_by_bit_4``
+     - a write of 1 to bit 4 clears bit 5
+     - ``+test=reset_compute``
+   * - ``refused_not_read``
+     - bit 5 reads 0
+     - ``+test=reset_compute``
+   * - ``refused_kept_in_reset``
+     - the register-ring reset leaves bit 5
+     - ``+test=reset_cfg``
+
+The "first caught by" column of the release 1.4 faults comes from a run of
+the bench in the second simulator on 21 such changes of the new logic, every
+one caught, made while the checks were written. Sign-off's faults check
+repeats six of them.
 
 With the assertions switched off (``+verilator+noassert``), the bench's
 ``ERROR`` reads caught the first three as well, in a run made while the bench
@@ -487,6 +520,14 @@ was written and not repeated by sign-off.
 Known weaknesses
 ----------------
 
+* That a compute reset leaves ``ERROR`` bit 5 is seen only in its behaviour:
+  the register ring has no compute reset, so no fault can be planted that
+  clears the bit on it.
+* ``REVISION`` and bit 5 of the second node in ``+test=cfg_chain`` come from
+  the bench's model node, so that run checks how the core forwards those
+  frames, not a second copy of the RTL.
+* Writes to addresses 0, 1, 2 and 5 are checked to leave bit 5 clear by one
+  read after all four.
 * The first three faults above are stopped by the RTL's assertions before the
   bench's own reads see them, so sign-off's record of them does not show the
   bench's check.
