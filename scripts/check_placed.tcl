@@ -473,15 +473,15 @@ report_check scan-chains {
     if {$unscanned} {
         error "$unscanned flops have no scan twin"
     }
-    # Spare flops wait off the chains, with every input tied, until an ECO
-    # wires them in.
+    # Spare flops wait off the chains, with every input tied and their output
+    # open, until an ECO wires them in and stitches them into a chain.
     set on_chain {}
     set spares 0
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[string match spare_* [$inst getName]]} {
+        if {[string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
             incr spares
         } else {
             dict set on_chain [$inst getName] 0
