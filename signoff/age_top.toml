@@ -106,10 +106,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 40 chains by the layout flow"
 
-# the committed feed points must match the ones the power grid stage writes
+# the committed feed points must match the ones the power grid stage writes,
+# here in the rebuilt release 1.3 top that the ECO starts from
 [[rebuilt]]
 committed = "signoff/age_top.power.toml"
-built = "build/age_top/place/power_sources.toml"
+built = "build/base/build/age_top/place/power_sources.toml"
 
 # protocol-error flags
 [[fault]]
