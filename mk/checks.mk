@@ -45,9 +45,10 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 
 # Release 1.4: the tile as release 1.3 made it, the release 1.3 top rebuilt
-# from the patch in build/base, and the metal-only ECO on it.
+# from the patch in build/base, and the metal-only ECO on it, which sign-off
+# compares with the release 1.4 RTL synthesized anew.
 signoff:
-	$(MAKE) gds-tile views-tile
+	$(MAKE) gds-tile views-tile synth-top
 	$(MAKE) gds-eco views-eco
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
