@@ -70,6 +70,7 @@ BASE_REFERENCE := runs/release_1.3
 
 base-compare: base-top
 	@mkdir -p build/own
+	mkdir -p $(BASE_TREE)/build/signoff
 	cd $(BASE_TREE) && $(SIGNOFF) run signoff/age_top.toml -j $(SIGNOFF_JOBS) --only parasitics \
 	    --out build/signoff/age_top_parasitics > build/signoff/age_top_parasitics.log 2>&1; \
 	    grep -q '^PASS  parasitics' build/signoff/age_top_parasitics.log || \
