@@ -18,12 +18,12 @@ age_top,core_area_um2,60877.7
 age_top,die_area_um2,62578.8
 age_top,excepted_endpoints,244
 age_top,exceptions,18
-age_top,hold_slack_ns,0.004565
+age_top,hold_slack_ns,0.00463
 age_top,max_delays_ns,5.893
-age_top,own_power_mw,23.0704
+age_top,own_power_mw,23.0708
 age_top,period_ns,0.893
-age_top,power_mw,120.366
+age_top,power_mw,120.367
 age_top,setup_slack_ns,0.104322
-age_top,synth_cells,11237
-age_top,timed_endpoints,25394
-age_top,wire_length_um,358913
+age_top,synth_cells,11252
+age_top,timed_endpoints,25398
+age_top,wire_length_um,359647

@@ -109,8 +109,10 @@ def main():
             y2 = y1 if y2 == "*" else y2
             points = [(int(x1) / units * scale, (height_um - int(y1) / units) * scale),
                       (int(x2) / units * scale, (height_um - int(y2) / units) * scale)]
-            wires.append(f'<line x1="{points[0][0]:.1f}" y1="{points[0][1]:.1f}" x2="{points[1][0]:.1f}" '
-                         f'y2="{points[1][1]:.1f}"/>')
+            left = min(points[0][0], points[1][0]) - 1
+            top = min(points[0][1], points[1][1]) - 1
+            wires.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{abs(points[1][0] - points[0][0]) + 2:.1f}" '
+                         f'height="{abs(points[1][1] - points[0][1]) + 2:.1f}" fill="#ff4040"/>')
     if rerouted and not drawn:
         sys.exit(f"no net of {args.report} is routed in {args.def_file}")
 
@@ -118,7 +120,7 @@ def main():
            f'<rect width="{args.width}" height="{height}" fill="#101010"/>',
            f'<rect x="0" y="0" width="{width_um * scale:.1f}" height="{height_um * scale:.1f}" fill="#202020" stroke="#808080"/>',
            *macros, '<g fill="#585858">', *cells, '</g>',
-           '<g stroke="#ff4040" stroke-width="1.5">', *wires, '</g>', *marks, '</svg>']
+           *wires, *marks, '</svg>']
     with tempfile.NamedTemporaryFile("w", suffix=".svg") as out:
         out.write("\n".join(svg) + "\n")
         out.flush()
