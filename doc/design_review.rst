@@ -226,7 +226,9 @@ release 1.4. The runs named ``test=...`` are runs of the top-level testbench.
        and the reset runs (setting, clearing and reset of bit 5), mutants
        of sign-off, and the release 1.4 sign-off with ``[frozen]`` keeping
        the base layers
-     - open until the release 1.4 sign-off
+     - passed: every run of the bench in both simulators, the six new faults,
+       and the release 1.4 top gives SIGNOFF PASS on a clean checkout of
+       ``6de4e7e`` with ``[frozen]`` applied (``runs/release_1.4.rst``)
    * - P1
      - the shard-buffer SRAMs are clocked in every cycle
      - In release 1.1, under ``test=workload`` at TT, each of the eight

@@ -375,6 +375,41 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,295 (tile), 3,094 (top)
      - `Release 1.3 <release_1.3.rst>`_
+   * - metal-only ECO trials on the routed release 1.3 top
+     - release 1.3 build, ECO scripts before ``db2811a``
+     - ECO routed: with every changed net held to M2 and M3 they were
+       routed anew (M4 to M6 wiring removed); with none held, new branches
+       on M4 to M7; the kept form holds new nets alone
+     - +97.5 ps (layout tool's estimate)
+     - 0
+     - +5.6 ps at FF
+     - 0
+     - 0
+     - 3,094 (top)
+     - `Release 1.4 <release_1.4.rst>`_
+   * - whole sign-off, release 1.4 candidate
+     - clean checkout of ``76a1685``
+     - tile SIGNOFF PASS; top stopped in gatesim (no synthesized release
+       1.4 netlist), run ended by hand
+     - +25.6 ps (tile)
+     - 0
+     - +13.8 ps (tile) at FF
+     - 0
+     -
+     - 2,295 (tile)
+     - `Release 1.4 <release_1.4.rst>`_
+   * - whole sign-off, both levels, release 1.4
+     - clean checkout of ``6de4e7e``
+     - SIGNOFF PASS at both levels (with ``--record``, ``[frozen]``
+       applied); three own checks failed and passed after ``a8b37b4`` in the
+       same build
+     - +25.6 ps (tile), +104.3 ps (top)
+     - 0
+     - +13.8 ps (tile), +4.6 ps (top) at FF
+     - 0
+     - 0
+     - 2,295 (tile), 3,094 (top)
+     - `Release 1.4 <release_1.4.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
