@@ -538,8 +538,9 @@ release 1.0, ``44df24c`` for release 1.1, ``d42c760`` for release 1.2 and
    make signoff
    make handoff
 
-The manifests of those releases, with the size and SHA-256 of every file,
-are kept in ``runs/release_1.0/MANIFEST.tsv``,
+The manifest of release 1.4, built at ``b99d102``, is
+``runs/release_1.4/MANIFEST.tsv``. The manifests of the earlier releases,
+with the size and SHA-256 of every file, are kept in ``runs/release_1.0/MANIFEST.tsv``,
 ``runs/release_1.1/MANIFEST.tsv`` and ``runs/release_1.2/MANIFEST.tsv``, and
 those of release 1.3, built at ``7c84d34``, in
 ``runs/release_1.3/MANIFEST.tsv``, with the hashes of its GDS and SPEF

@@ -410,6 +410,17 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,295 (tile), 3,094 (top)
      - `Release 1.4 <release_1.4.rst>`_
+   * - whole sign-off and hand-off, both levels, release 1.4 repeated
+     - clean checkout of ``b99d102``
+     - SIGNOFF PASS at both levels (record check 17 of 17), every own check
+       passed, hand-off built from a clean tree
+     - +25.6 ps (tile), +104.3 ps (top)
+     - 0
+     - +13.8 ps (tile), +4.6 ps (top) at FF
+     - 0
+     - 0
+     - 2,295 (tile), 3,094 (top)
+     - `Release 1.4 <release_1.4.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

@@ -290,6 +290,29 @@ flat timing (worst setup and hold in all nine groups), skew 46.6 ps at SS and
 (both outlines, 290 tile and 1,013 top pin shapes equal to release 1.1)
 pass on the release 1.4 run as on release 1.3's.
 
+Repeat and hand-off
+-------------------
+
+``make signoff`` (without ``--record``) ran on a clean checkout of
+``b99d102``, which holds the recorded ``runs/signoff.csv`` and the fixes of
+``a8b37b4``, and ``make handoff`` after it in the same build. It passed as a
+whole, own checks included, and the record check held every main figure to
+``runs/signoff.csv``::
+
+    SIGNOFF PASS age_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS age_top: 33 passed; not applicable: antenna
+    base comparison: PASS, 11 of 11 views as released
+    gds-compare: PASS 43 layers, base layers and 88430 placed instances unchanged, 9 metal or outline layers changed
+
+The ECO's final DEF was byte-equal to the recorded run's, and the GDS
+comparison gave the same lines. ``runs/release_1.4/`` keeps the hand-off
+manifest that ``make handoff`` wrote (22 files, commit ``b99d102``, tree
+clean), the ECO stage's report, and the base and GDS comparisons of this run.
+The top's LEF is byte-equal to release 1.3's, as are the tile's LEF,
+netlist and timing views; the tile's GDS and SPEF differ from release 1.3's
+only in their dates (base comparison above).
+
 Not checked
 -----------
 
