@@ -1,10 +1,13 @@
-# Release 1.4 of the top: a metal-only ECO on the spare cells of the routed
-# release 1.3 top, which mk/base.mk rebuilds in build/base, then fill on the
-# ECO's layers, GDS and timing views. The tile is release 1.3's, unchanged.
-# The functional ECO of release 1.1 (flow/age_top/functional_eco.tcl) stays
-# in the flow, and its procedures serve this one too.
+# A metal-only ECO on the spare cells of a routed top, then fill on the ECO's
+# layers, GDS and timing views. Release 1.4 was made this way on the routed
+# release 1.3 top, with the patch netlist and bindings below, and its commit
+# rebuilds it. The start is the routed top of this checkout unless BASE_ROUTE
+# names another. The functional ECO of release 1.1
+# (flow/age_top/functional_eco.tcl) stays in the flow, and its procedures
+# serve this one too.
 
 TOP_ECO := build/age_top/eco
+BASE_ROUTE ?= build/age_top/route
 ECO_PATCH_NETLIST := eco/revision_patch.v
 ECO_PATCH_PORTS := eco/revision_patch.nets
 ECO_ENV := ROUTE_DIR=$(TOP_ECO)

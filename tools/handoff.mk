@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SRAM_LIB := $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 
 # the routed level that is handed off
-handoff_route = $(if $(filter age_top,$(1)),build/age_top/eco,build/$(1)/route)
+handoff_route = build/$(1)/route
 
 # $(call handoff_views,LEVEL,SPEF_DIR), each as VIEW,CORNER,SOURCE,NAME
 # sign-off names its extractions after the corner in capitals (SS.spef)

@@ -5,7 +5,7 @@ POPPY_OPTIONS := --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
 
 # stitched netlists; the top is simulated with its eight tiles
 SCAN_TILE_NETLIST ?= build/age_tile/route/final.v
-SCAN_TOP_NETLIST ?= build/age_top/eco/final.v
+SCAN_TOP_NETLIST ?= build/age_top/route/final.v
 
 # $(call scan_shift,NAME,TOP,CHAINS,NETLISTS,DEFINES,MODELS)
 # taps, fillers and decaps have no pins and no model, so they are dropped from

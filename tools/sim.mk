@@ -1,6 +1,6 @@
 SIM_DESIGN := designs/age_top.json
 SIM_OUT := build/sim
-SIM_PERIOD_NS := 0.893
+SIM_PERIOD_NS := 0.800
 SIM_JOBS := 4
 
 # the tile's own bench, as sign-off runs it beside the top's
