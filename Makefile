@@ -11,7 +11,6 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
 include tools/route.mk
-include mk/base.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk

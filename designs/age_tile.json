@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.893,
-      "target_ns": 0.893
+      "period_ns": 0.800,
+      "target_ns": 0.800
     }
   ],
   "reset": {

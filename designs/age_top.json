@@ -17,7 +17,7 @@
   ],
   "inc": ["rtl"],
   "clocks": [
-    {"port": "clk", "period_ns": 0.893, "target_ns": 0.893},
+    {"port": "clk", "period_ns": 0.800, "target_ns": 0.800},
     {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -42,18 +42,18 @@
     "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=reset_compute",
-      "+test=reset_cfg",
-      "+test=busy_writes",
-      "+test=late_neighbour",
-      "+test=extremes",
-      "+test=cfg_chain",
-      "+test=jobs +pos=5",
-      "+test=positions",
-      "+test=protocol_errors"
+      "+test=workload +period_ns=0.800",
+      "+test=stalls +seed=1 +period_ns=0.800",
+      "+test=stalls +seed=2 +period_ns=0.800",
+      "+test=reset_compute +period_ns=0.800",
+      "+test=reset_cfg +period_ns=0.800",
+      "+test=busy_writes +period_ns=0.800",
+      "+test=late_neighbour +period_ns=0.800",
+      "+test=extremes +period_ns=0.800",
+      "+test=cfg_chain +period_ns=0.800",
+      "+test=jobs +pos=5 +period_ns=0.800",
+      "+test=positions +period_ns=0.800",
+      "+test=protocol_errors +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,12 +44,8 @@ SIGNOFF_OUT := build/signoff
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-# Release 1.4: the tile as release 1.3 made it, the release 1.3 top rebuilt
-# from the patch in build/base, and the metal-only ECO on it, which sign-off
-# compares with the release 1.4 RTL synthesized anew.
 signoff:
-	$(MAKE) gds-tile views-tile synth-top
-	$(MAKE) gds-eco views-eco
+	$(MAKE) layout
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in age_tile age_top; do \
@@ -63,24 +59,22 @@ signoff:
 	    FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/age_tile/layout/final.v \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
 	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
-	$(MAKE) check-routed-tile check-routed-eco || status=1; \
-	$(MAKE) eco-patch-check || status=1; \
-	$(MAKE) base-compare || status=1; \
-	$(MAKE) gds-compare || status=1; \
+	$(MAKE) check-routed || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	$(MAKE) repair-buffers || status=1; \
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
 # the routed top's picture for the README, made small enough to commit, and
-# the release 1.4 top with the spares that its ECO used and the nets it rewired
+# the release 1.4 top with the spares that its ECO used and the nets it
+# rewired (from the release 1.4 commit)
 .PHONY: picture picture-eco
 picture: runs/age_top_routed.png
 
-runs/age_top_routed.png: build/age_top/eco/final.def flow/age_top/routed_picture.tcl
-	PICTURE_DIR=build/age_top/eco QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
-	    > build/age_top/eco/logs/picture.log 2>&1 || { tail -n 20 build/age_top/eco/logs/picture.log; exit 1; }
-	convert build/age_top/eco/age_top_routed.png -resize 640x -colors 64 -strip $@
+runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_picture.tcl
+	PICTURE_DIR=build/age_top/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \
+	    > build/age_top/route/logs/picture.log 2>&1 || { tail -n 20 build/age_top/route/logs/picture.log; exit 1; }
+	convert build/age_top/route/age_top_routed.png -resize 640x -colors 64 -strip $@
 
 ECO_PICTURE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/age_tile/route/age_tile.lef
@@ -94,11 +88,10 @@ runs/age_top_eco_1.4.png: build/age_top/eco/final.def build/age_top/eco/reports/
 # each level's abstract keeps the outline and every signal pin shape of
 # release 1.1, whose tables were written from its hand-off abstracts
 .PHONY: pin-compare
-pin-compare: build/age_tile/route/age_tile.lef build/age_top/eco/age_top.lef
-	status=0; \
-	python3 scripts/lef_pins.py --lef build/age_tile/route/age_tile.lef --against runs/release_1.1/pins_age_tile.tsv || status=1; \
-	python3 scripts/lef_pins.py --lef build/age_top/eco/age_top.lef --against runs/release_1.1/pins_age_top.tsv || status=1; \
-	exit $$status
+pin-compare: build/age_tile/route/age_tile.lef build/age_top/route/age_top.lef
+	status=0; for level in age_tile age_top; do \
+	    python3 scripts/lef_pins.py --lef build/$$level/route/$$level.lef --against runs/release_1.1/pins_$$level.tsv || status=1; \
+	done; exit $$status
 
 # cells that layout added to each level, by repair and by where their chains
 # end, with the routed length of the nets they drive and the worst setup slack

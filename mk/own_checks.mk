@@ -12,9 +12,9 @@ own-checks: flat-timing clock-skew vt-mix scan-shift x-check
 
 # routed netlists and the router's parasitics, which serve both corners, or an
 # extraction per corner with % standing for the corner's name
-FLAT_TOP_NETLIST ?= build/age_top/eco/final.v
+FLAT_TOP_NETLIST ?= build/age_top/route/final.v
 FLAT_TILE_NETLIST ?= build/age_tile/route/final.v
-FLAT_TOP_SPEF ?= build/age_top/eco/final.spef
+FLAT_TOP_SPEF ?= build/age_top/route/final.spef
 FLAT_TILE_SPEF ?= build/age_tile/route/final.spef
 FLAT_SDC ?= constraints/age_top/func.sdc
 # ideal clocks are only for netlists that have no clock tree yet
@@ -56,9 +56,10 @@ vt-mix:
 	python3 scripts/vt_mix.py --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST) \
 	    --limit $(SLVT_LIMIT_PCT) --report $(OWN_OUT)/vt_mix.rpt
 
-# release 1.4 is a metal-only ECO of the routed release 1.3 top, so below M1
-# the two tops must be the same shapes and the same placements
-GDS_BEFORE ?= build/base/build/age_top/route/final.gds
+# a metal-only ECO must leave every layer below M1 and every placement as the
+# top that it starts from (release 1.4 against release 1.3, from the release
+# 1.4 commit); the default compares the routed top with its ECO
+GDS_BEFORE ?= build/age_top/route/final.gds
 GDS_AFTER ?= build/age_top/eco/final.gds
 GDS_TOP ?= age_top
 

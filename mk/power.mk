@@ -4,10 +4,9 @@
 SIGNOFF_OUT ?= build/signoff
 OWN_OUT ?= build/own
 POWER_TILE_SYNTH ?= build/age_tile/synth/synth.v
-# The release 1.4 top is the release 1.3 layout with a metal-only ECO, so its
-# cells are named after the release 1.3 netlist, which the base build
-# synthesized, and the spares that the ECO wired in keep their spare names.
-POWER_TOP_SYNTH ?= build/base/build/age_top/synth/synth.v
+# a top made by an ECO carries the names of the netlist that its start was
+# laid out from, and its spares keep their spare names
+POWER_TOP_SYNTH ?= build/age_top/synth/synth.v
 POWER_LIMITS := signoff/age_top.limits.toml
 
 .PHONY: power-breakdown power-breakdown-tile power-breakdown-top power-breakdown-selftest

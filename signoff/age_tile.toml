@@ -9,11 +9,11 @@ synth = "build/age_tile/synth/synth.v"
 def = "build/age_tile/route/final.def"
 gds = "build/age_tile/route/final.gds"
 
-# release 1.2 targets: power under the workload, and cell area with the spare
-# cells no more than release 1.1's
+# release 1.5 target: power under the workload at 800 ps, release 1.4's
+# energy per block (8.162 mW at 893 ps) scaled to 800 ps, plus 3 %
 [[goal]]
 figure = "power_mw"
-max = 8.50
+max = 9.40
 
 [[goal]]
 figure = "cell_area_um2"

@@ -4,23 +4,15 @@ design = "designs/age_top.json"
 [[macro]]
 name = "fakeram_256x64"
 
-# release 1.4: the routed release 1.3 top with the metal-only ECO, against
-# the release 1.4 RTL synthesized anew
 [files]
 synth = "build/age_top/synth/synth.v"
-def = "build/age_top/eco/final.def"
-gds = "build/age_top/eco/final.gds"
+def = "build/age_top/route/final.def"
+gds = "build/age_top/route/final.gds"
 
-[frozen]
-start = "build/base/build/age_top/route/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-# the layers that the ECO leaves as they were; it rewires M1 to M6 and V1 to V5
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.4 adds REVISION and ERROR bit 5 to the signed-off release 1.3 top by a metal-only ECO on its spare cells: every cell, filler and port stays as placed, and only wiring, vias and fill below V6 change"
-
-# release 1.2 targets: the top's own power under the workload is the total
-# less the tiles and the SRAMs' configured 4 mW each, which is the power of the
-# top's own instances, the SRAMs' Liberty power among them
+# release 1.5 targets at 800 ps: the top's own power under the workload is
+# the total less the tiles and the SRAMs' configured 4 mW each, and its goal
+# is release 1.4's energy per block (23.07 mW at 893 ps) scaled to 800 ps,
+# plus 3 %
 [[goal]]
 figure = "cell_area_um2"
 max = 3500
@@ -28,7 +20,7 @@ max = 3500
 [[goal]]
 figure = "own_power_mw"
 value = "internal_power_mw + switching_power_mw + leakage_power_mw"
-max = 32.0
+max = 26.5
 
 [[mode]]
 name = "func"
@@ -106,11 +98,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 40 chains by the layout flow"
 
-# the committed feed points must match the ones the power grid stage writes,
-# here in the rebuilt release 1.3 top that the ECO starts from
+# the committed feed points must match the ones the power grid stage writes
 [[rebuilt]]
 committed = "signoff/age_top.power.toml"
-built = "build/base/build/age_top/place/power_sources.toml"
+built = "build/age_top/place/power_sources.toml"
 
 # protocol-error flags
 [[fault]]

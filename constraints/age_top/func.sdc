@@ -1,4 +1,4 @@
-create_clock -name clk -period 893 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

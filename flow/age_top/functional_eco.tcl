@@ -4,7 +4,7 @@ source [file join $flow_root common scan.tcl]
 source [file join $flow_root common functional_eco.tcl]
 
 # the routed release to change, and where the changed one goes
-set start_dir [input_file ECO_START_DIR build/base/build/age_top/route]
+set start_dir [input_file ECO_START_DIR build/age_top/route]
 set cone_file [input_file ECO_CONE [file join $route_dir cone.txt]]
 set eco_prefix eco_
 

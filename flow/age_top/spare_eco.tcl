@@ -5,7 +5,7 @@ source [file join $flow_root common functional_eco.tcl]
 source [file join $flow_root common spare_eco.tcl]
 
 # the routed release to change, the patch and its ports
-set start_dir [input_file ECO_START_DIR build/base/build/age_top/route]
+set start_dir [input_file ECO_START_DIR build/age_top/route]
 set patch_file [input_file ECO_PATCH eco/revision_patch.v]
 set ports_file [input_file ECO_PORTS eco/revision_patch.nets]
 set flop_master SDFHx1_ASAP7_75t_R

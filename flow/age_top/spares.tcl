@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] .. common spares.tcl]
 
 # mix of each island
-# Seven islands of 17 cells are 119, about 1 % of the 11,253 synthesized
-# cells. The spare flop has its clock tied low and stays off the scan chains.
+# Six islands of 17 cells and the register ring's of 33 are 135, about 1 % of
+# the 11,274 synthesized cells. The spare flop has its clock tied low and
+# stays off the scan chains.
 set spare_mix {
     SDFHx1_ASAP7_75t_R 1
     INVx1_ASAP7_75t_R 2
@@ -15,6 +16,14 @@ set spare_mix {
     OA22x2_ASAP7_75t_R 1
     AOI21x1_ASAP7_75t_R 2
     OAI21x1_ASAP7_75t_R 2
+}
+
+# The register ring's island has twice the logic of the others, because the
+# release 1.4 ECO used all of its logic but two inverters for one register and
+# one status bit.
+set register_ring_mix {}
+foreach {master count} $spare_mix {
+    lappend register_ring_mix $master [expr {[string match SDFH* $master] ? $count : 2 * $count}]
 }
 
 # one island at each unit
@@ -31,6 +40,7 @@ foreach {name unit} {
     seq u_seq
     cfg u_cfg
 } {
-    lappend spare_islands [list $name {*}[unit_centroid $unit] $spare_mix]
+    set mix [expr {$name eq "cfg" ? $register_ring_mix : $spare_mix}]
+    lappend spare_islands [list $name {*}[unit_centroid $unit] $mix]
 }
 return $spare_islands
