@@ -145,3 +145,35 @@ gds-compare-selftest:
 	    || { echo "cell_moved: the moved cell $$(cat $(SELFTEST_OUT)/cell_moved/moved.txt) is not named"; exit 1; }
 
 own-checks-selftest: flat-timing-selftest clock-skew-selftest vt-mix-selftest scan-shift-selftest x-check-selftest
+
+# paths by class at the tile, at the top and across the hierarchy, each with
+# its worst path stage by stage; a report for the path table, not a check
+CLASS_OUT ?= $(OWN_OUT)/classes
+CLASS_NETLISTS ?= $(SIGNOFF_OUT)
+CLASS_TILE_LIBERTY ?= build/age_tile/route/age_tile_%.lib
+CLASS_NEAR_PS ?= 30
+
+# $(call class_session,NAME,SCOPE,CORNER,SDC)
+define class_session
+.PHONY: path-classes-$(1)-$(3)
+path-classes-$(1)-$(3):
+	@mkdir -p $(CLASS_OUT)
+	env CLASS_SCOPE=$(2) CLASS_CORNER=$(3) CLASS_SDC=$(4) CLASS_NEAR_PS=$(CLASS_NEAR_PS) \
+	    CLASS_REPORT=$(CLASS_OUT)/$(1)_$(3).rpt \
+	    CLASS_TOP_NETLIST=$(CLASS_NETLISTS)/age_top/layout/final.v \
+	    CLASS_TILE_NETLIST=$(CLASS_NETLISTS)/age_tile/layout/final.v \
+	    CLASS_TOP_SPEF=$(CLASS_NETLISTS)/age_top/parasitics/$(call corner_name,$(3)).spef \
+	    CLASS_TILE_SPEF=$(CLASS_NETLISTS)/age_tile/parasitics/$(call corner_name,$(3)).spef \
+	    CLASS_TILE_LIBERTY=$(subst %,$(3),$(CLASS_TILE_LIBERTY)) \
+	    $(OWN_STA) -threads 2 -no_init -no_splash -exit scripts/path_classes.tcl > $(CLASS_OUT)/$(1)_$(3).log 2>&1 \
+	    || { tail -n 5 $(CLASS_OUT)/$(1)_$(3).log; exit 1; }
+	tail -n 1 $(CLASS_OUT)/$(1)_$(3).log
+endef
+
+$(foreach corner,$(OWN_CORNERS),$(eval $(call class_session,tile,tile,$(corner),constraints/age_tile/func.sdc)))
+$(foreach corner,$(OWN_CORNERS),$(eval $(call class_session,top,top,$(corner),constraints/age_top/func.sdc)))
+$(foreach corner,$(OWN_CORNERS),$(eval $(call class_session,flat,flat,$(corner),constraints/age_top/func.sdc)))
+$(eval $(call class_session,top_shift,top,ss,constraints/age_top/shift.sdc))
+
+.PHONY: path-classes
+path-classes: $(foreach scope,tile top flat,$(addprefix path-classes-$(scope)-,$(OWN_CORNERS))) path-classes-top_shift-ss
