@@ -15,3 +15,14 @@ proc limit_net_layers {nets layers} {
 proc count_wiring_faults {} {
     return [check_wiring -verbose]
 }
+
+# Placement and repairs in the tile price the power of random activity at its
+# ports, so that setup repair at 800 ps buffers and sizes where that costs the
+# least energy (9.40 to 9.34 mW in the release 1.5 trials). Under that price a
+# repair took the buffer of scan_out[1] away, so port buffers are kept. It
+# needs the clocks, so it starts once the constraints are read, and no
+# session keeps it from the last.
+if {[info exists ::design] && $::design eq "age_tile" && [llength [all_clocks]]} {
+    set_power_test -vectorless
+    set_opt_config -keep_port_buffers 1
+}

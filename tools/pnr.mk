@@ -5,7 +5,7 @@ PNR_LOCK := build/.pnr.lock
 TILE_NETLIST ?= build/age_tile/synth/synth.v
 TOP_NETLIST ?= build/age_top/synth/synth.v
 
-PNR_COMMON := $(addprefix flow/common/,platform.tcl stage.tcl pins.tcl scan.tcl gates.tcl) tools/layout_hooks.tcl
+PNR_COMMON := $(addprefix flow/common/,platform.tcl stage.tcl pins.tcl scan.tcl gates.tcl vt.tcl) tools/layout_hooks.tcl
 
 # settings of laypnr's own, sourced by the stage scripts
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl

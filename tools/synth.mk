@@ -11,11 +11,18 @@ TILE_RTL := $(SYNTH_RTL_DIR)/age_tile.v $(SYNTH_RTL_DIR)/age_clock_gate.v
 TOP_RTL = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v))
 SYNTH_TOOL_WORDS := $(shell $(GATESYN) --version 2>/dev/null) vt=$(SYNTH_VT)
 
+# The tile is built for the 893 ps of the 1.12 GHz grade. Built for 800 ps
+# its netlist was 3.5 % larger and drew 5 % more energy per block, and the
+# layout closes its multiplier cones at 800 ps with SLVT
+# (flow/age_tile/settings.tcl). The top is built for its own clock.
+SYNTH_SDC_age_tile := constraints/age_tile/func_893.sdc
+SYNTH_SDC_age_top := constraints/age_top/func.sdc
+
 # one run of the synthesis script; the mode constraints go along with the netlist
 define synth_level
 $(SYNTH_BUILD)/$(1)/synth/synth.v: $(SYNTH_BUILD)/$(1)/synth/inputs.stamp
 	rm -rf $(SYNTH_BUILD)/$(1)/synth/stages
-	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/synth $(SYNTH_RTL_DIR) $(SYNTH_VT) $(2) \
+	SYNTH_SDC=$(SYNTH_SDC_$(1)) $(GATESYN) tools/synth.tcl $(1) $(SYNTH_BUILD)/$(1)/synth $(SYNTH_RTL_DIR) $(SYNTH_VT) $(2) \
 	    > $(SYNTH_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -n 20 $(SYNTH_BUILD)/$(1)/synth/synth.log; exit 1; }
 	cp constraints/$(1)/*.sdc $(SYNTH_BUILD)/$(1)/synth/
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_BUILD)/$(1)/synth/synth.log

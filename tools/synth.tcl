@@ -35,7 +35,11 @@ if {$level eq "age_top"} {
 } else {
     read_rtl -top $level -include $include_dir -ignore_assertions {*}$sources
 }
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+} else {
+    read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+}
 
 # port budgets count from the mean clock arrival at the registers, as sign-off times them,
 # so the clock tree is given no latency here; otherwise every output would lose its depth
