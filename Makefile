@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/pnr.mk
 include tools/route.mk
+include tools/crosstalk.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk

@@ -60,16 +60,39 @@ signoff:
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
 	    FLAT_TILE_SPEF=$(SIGNOFF_OUT)/age_tile/parasitics/%.spef || status=1; \
 	$(MAKE) check-routed || status=1; \
+	$(MAKE) timing-893 || status=1; \
+	$(MAKE) path-classes || status=1; \
+	$(MAKE) crosstalk || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	$(MAKE) repair-buffers || status=1; \
 	$(MAKE) power-breakdown || status=1; \
 	exit $$status
 
+# the 1.12 GHz grade: the same routed levels timed with the compute clock at
+# 893 ps, each level in a run of its own with its own folder
+TIMING_893_OUT := build/timing_893
+
+.PHONY: timing-893
+timing-893:
+	mkdir -p $(TIMING_893_OUT)
+	status=0; \
+	for level in age_tile age_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml --only slack -j $(SIGNOFF_JOBS) -D func_sdc=constraints/$$level/func_893.sdc \
+	        --out $(TIMING_893_OUT)/$$level > $(TIMING_893_OUT)/$$level.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) |^figures' $(TIMING_893_OUT)/$$level.log; \
+	    grep -q '^PASS  slack' $(TIMING_893_OUT)/$$level.log || status=1; \
+	done; exit $$status
+
 # the routed top's picture for the README, made small enough to commit, and
 # the release 1.4 top with the spares that its ECO used and the nets it
 # rewired (from the release 1.4 commit)
 .PHONY: picture picture-eco
-picture: runs/age_top_routed.png
+picture: runs/age_top_routed.png runs/age_tile_routed.png
+
+runs/age_tile_routed.png: build/age_tile/route/final.def flow/age_tile/routed_picture.tcl
+	PICTURE_DIR=build/age_tile/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_tile/routed_picture.tcl \
+	    > build/age_tile/route/logs/picture.log 2>&1 || { tail -n 20 build/age_tile/route/logs/picture.log; exit 1; }
+	convert build/age_tile/route/age_tile_routed.png -resize 320x -colors 64 -strip $@
 
 runs/age_top_routed.png: build/age_top/route/final.def flow/age_top/routed_picture.tcl
 	PICTURE_DIR=build/age_top/route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/age_top/routed_picture.tcl \

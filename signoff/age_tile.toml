@@ -1,6 +1,11 @@
 include = "signoff/age_tile.limits.toml"
 design = "designs/age_tile.json"
 
+# the functional mode's constraints; the timing run of the 1.12 GHz grade
+# (make timing-893) gives -D func_sdc=constraints/age_tile/func_893.sdc
+[vars]
+func_sdc = "constraints/age_tile/func.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -21,7 +26,7 @@ max = 2315.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/age_tile/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

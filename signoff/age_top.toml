@@ -1,6 +1,11 @@
 include = ["signoff/age_top.limits.toml", "signoff/age_top.power.toml"]
 design = "designs/age_top.json"
 
+# the functional mode's constraints; the timing run of the 1.12 GHz grade
+# (make timing-893) gives -D func_sdc=constraints/age_top/func_893.sdc
+[vars]
+func_sdc = "constraints/age_top/func.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -24,7 +29,7 @@ max = 26.5
 
 [[mode]]
 name = "func"
-sdc = ["constraints/age_top/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join $flow_root common vt.tcl]
 
 open_layout [file join $place_dir placed.odb]
 read_constraints
@@ -19,6 +20,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_stage cts_tree
+
+# SLVT on the named cones ahead of the repair
+slvt_stage cts $route_dir
 
 # repair
 repair_both_modes

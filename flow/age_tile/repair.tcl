@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_root common gates.tcl]
+source [file join $flow_root common vt.tcl]
 
 open_stage scan_stitch
 read_timing_setup_checked
@@ -13,6 +14,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+# SLVT on the cones that the path table names, ahead of setup repair
+file mkdir [file join $place_dir reports]
+set vt_report [open [file join $place_dir reports slvt.rpt] w]
+slvt_on_cones $slvt_cones $slvt_margin $slvt_limit_pct $slvt_rounds $vt_report
+close $vt_report
+
 repair_timing -setup {*}$setup_repair_options
 
 detailed_placement

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
+source [file join $flow_root common vt.tcl]
 
 open_layout [file join $route_dir cts.odb]
 set ::clock_tree_built 1
@@ -10,6 +11,9 @@ set_global_routing_layer_adjustment $signal_routing_layers $routing_adjustment
 global_route -congestion_report_file [file join $route_dir reports congestion.rpt] {*}[tool_options GRT_OPTIONS]
 estimate_parasitics -global_routing
 report_stage global_route
+
+# SLVT on the named cones ahead of the repair
+slvt_stage global_route $route_dir
 
 # repair on routed wires
 global_route -start_incremental

@@ -36,6 +36,6 @@ set router_seed 1
 # finish
 # Each gap takes fillers of its neighbours' threshold voltage, so every flavour
 # in use needs its own set.
-set fill_cells [concat {*}[lmap vt {L R} {
+set fill_cells [concat {*}[lmap vt {L R SL} {
     lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt }
 }]]

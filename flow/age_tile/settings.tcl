@@ -67,6 +67,23 @@ set place_density 0.60
 # use for.
 set setup_repair_options {-skip_pin_swap}
 set place_seed 1
+
+# SLVT cones
+# Synthesis builds the tile for 893 ps. At 800 ps its multiply-accumulate
+# paths then miss or come within 30 ps of the clock (runs/release_1.5.rst,
+# path table): operands to products, products to both accumulator halves and
+# to the shadow bank, and the accumulators' own loop. Their gates on paths
+# under the margin take SLVT at placement, after the tree and on the global
+# routes, each time ahead of the repair, which otherwise turns some back.
+set slvt_cones {
+    operand_to_product {input_act* input_wgt*} products*
+    product_to_accum {products* product_first*} *accum_*
+    accum_to_accum *accum_* *accum_*
+    shadow {} g_shadow.shadow*
+}
+set slvt_margin 30.0
+set slvt_limit_pct 24.0
+set slvt_rounds 5
 set clock_wire_layer M5
 
 # picture

@@ -42,6 +42,6 @@ set routing_adjustment 0.25
 set router_seed 1
 
 # finish
-set fill_cells [concat {*}[lmap vt {L R} {
+set fill_cells [concat {*}[lmap vt {L R SL} {
     lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt }
 }]]
