@@ -187,8 +187,11 @@ proc path_points {path} {
     set points {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+        # a port of the top has no cell of its own
+        set master ""
+        if {![get_property $pin is_port]} {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+        }
         lappend points [list [get_full_name $pin] [get_property $pin direction] $master [get_property $point arrival]]
     }
     return $points
