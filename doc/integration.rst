@@ -101,8 +101,11 @@ compute reset clears them, so the host reads all eight cores before it resets
 the ring. Results of any job that ran while a flag was set are void.
 
 From release 1.4, address 6 of each core is ``REVISION``, which reads 0x14
-(release 1.4) and lets the host tell the register map that a core carries.
-Cores of earlier releases read 0 there. ``ERROR`` bit 5 is set when a core
+and lets the host tell the register map that a core carries. Cores of
+earlier releases read 0 there. ``REVISION`` names the register function, not
+the speed grade: the 1.25 GHz part of release 1.5 has release 1.4's function
+and reads 0x14 too, and the grade is the part's, told by its marking and its
+timing views. ``ERROR`` bit 5 is set when a core
 takes a write to a read-only or reserved address (3, 4, 6 or 7). The write
 itself is dropped as before, so in bring-up the host reads ``ERROR`` after
 each configuration sequence and expects bit 5 at 0. The bit is cleared by
@@ -135,7 +138,9 @@ stops the array. No beat is lost.
 Clocks
 ------
 
-``clk`` runs at 1.12 GHz (893 ps). Port budgets count from the mean clock
+Release 1.5 is the 1.25 GHz grade: ``clk`` runs at up to 1.25 GHz (800 ps).
+Release 1.4 is the 1.12 GHz part (893 ps), and the release 1.5 layout meets
+that period as well (see `Speed grades`_). Port budgets count from the mean clock
 arrival at the core's port registers, so the core's own insertion delay does
 not reduce them, but it adds to the chip's clock latency. The chip's tree
 must deliver ``clk`` to the eight cores' ``clk`` pins so that the two ends of
@@ -143,7 +148,7 @@ every ring link see their registers clocked together:
 
 * For setup, the launching core's clock may arrive before the receiving
   core's, and the difference plus the link's wire delay must stay within
-  114 ps at SS (see `Port budgets`_).
+  207 ps at SS at 800 ps (114 ps in release 1.4, see `Port budgets`_).
 * For hold, the inputs and outputs have minimum budgets of 0, so the
   receiving core's clock must not arrive later than the launching core's by
   more than the link's minimum wire delay at FF.
@@ -160,28 +165,56 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 353 ps
-     - 210 ps
-     - sign-off clocks check, ``make signoff`` at ``7c84d34``
+     - 337 ps
+     - 199 ps
+     - sign-off clocks check, ``make signoff`` at ``62c3121``
    * - skew among the core's ``clk`` registers, flat
-     - 46.6 ps
-     - 34.5 ps
+     - 46.3 ps
+     - 35.2 ps
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 20.7 ps
+     - 11.8 ps
      -
      - sign-off clocks check (port skew)
    * - inside a tile, from its ``clk`` pin
-     - 197 ps
-     -
+     - 192 ps
+     - 112 ps
      - the tile's sign-off clocks check
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
 cores and the host's register-ring clock must be balanced as one clock. The
-core's own ``cfg_clk`` insertion is 125 ps at SS and 73 ps at FF.
+core's own ``cfg_clk`` insertion is 112 ps at SS and 65 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
+
+Speed grades
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - grade
+     - ``clk``
+     - layout
+   * - 1.4 (``6de4e7e``, repeated at ``b99d102``)
+     - 1.12 GHz
+     - 893 ps
+     - release 1.3's, with a metal-only ECO of the top
+   * - 1.5
+     - 1.25 GHz
+     - 800 ps
+     - both levels laid out anew from the release 1.4 RTL
+
+The two grades have the same function, ports, pins, pin order and outlines,
+so the same LEF abstracts serve both and ``REVISION`` reads 0x14 in both. The
+Liberty views of release 1.5 are the new grade's, timed at 800 ps, and the
+release 1.5 GDS is a new layout at every level: every mask is new, and no
+mask of release 1.4 can be reused. The release 1.5 layout also meets
+893 ps (``make timing-893``: tile setup +109.4 ps and hold +14.0 ps at FF,
+top setup +132.8 ps in ``clk`` and hold +6.1 ps at FF, ``runs/release_1.5.rst``),
+so it can stand as a 1.12 GHz part too.
 
 Port budgets
 ------------
@@ -199,10 +232,10 @@ Liberty, whose arcs include no input driver.
      - left inside the core at SS
    * - ``cw_*``, ``ccw_*``
      - 490 ps
-     - 376 ps
+     - 283 ps (376 ps at 893 ps)
    * - ``inj_*``, ``wgt_*``, ``res_*``
      - 357 ps
-     - 509 ps
+     - 416 ps (509 ps at 893 ps)
    * - ``cfg_in_*``, ``cfg_out_*``
      - 2.5 ns
      - 2,473 ps
@@ -211,10 +244,12 @@ Liberty, whose arcs include no input driver.
      - 7,473 ps
 
 For the inject, weight and result ports the chip's partner has the whole
-budget for its own register and the wire. On a ring link both ends are held
-to 376 ps, which leaves 893 - 27 - 2 x 376 = 114 ps for the wire across the
-spine and the clock skew between the two cores. Every functional port is
-registered at the pin, except ``res_ready``, so the times in the hand-off
+budget for its own register and the wire. The budgets keep their values at
+the faster grade, and the time inside the core is what shrinks. On a ring
+link both ends are held to 283 ps at 800 ps, which leaves
+800 - 27 - 2 x 283 = 207 ps for the wire across the spine and the clock skew
+between the two cores (893 - 27 - 2 x 376 = 114 ps for release 1.4). Every
+functional port is registered at the pin, except ``res_ready``, so the times in the hand-off
 Liberty are expected to be well inside the budgets. The Liberty views of the
 signed-off top hold those times, and the chip times its links with them.
 
@@ -303,8 +338,8 @@ the layout, so ``scan_out`` reads 0 in the RTL.
      - 730 each
      - no
    * - 38
-     - 727
-     - yes
+     - 726
+     - no
    * - 39 (``cfg_clk``)
      - 75, with the four synchronizer flops of release 1.1 and the
        ``ERROR`` bit 5 flop of release 1.4
@@ -323,8 +358,12 @@ are tied to the island's ``spare_<island>_tie_low`` and
 ``spare_<island>_high``, and their outputs are open. A change takes a spare
 off its tie net and wires it in on the metal layers, and the spare flop
 needs a clock from the nearest leaf of the register tree. The places below
-are the lower-left corners of each island's cells in the release 1.3 layout,
-which release 1.4 keeps.
+are the lower-left corners of each island's cells in the release 1.5 layout.
+Each island stands at its unit's register centroid, as in release 1.3, so
+the places follow the new placement. The tile's nine islands each hold an
+``SDFHx1`` and 13 gates. The top's islands hold an ``SDFHx1`` and 16 gates,
+and the register ring's island 32 gates, twice the others' logic, because
+the release 1.4 change used all of that island's logic but two inverters.
 
 .. list-table::
    :header-rows: 1
@@ -337,58 +376,56 @@ which release 1.4 keeps.
    * - tile
      - ``sw``, ``s``, ``se``
      - 16 each
-     - 9.1 to 12.2, 28.9 to 31.7, 48.4 to 51.2
+     - 8.9 to 12.2, 28.7 to 32.0, 48.7 to 51.2
      - 10.5 to 13.0
    * - tile
      - ``w``, ``c``, ``e``
      - 16 each
-     - 9.0 to 12.0, 28.8 to 31.5, 48.4 to 51.3
-     - 33.5 to 35.6
+     - 9.2 to 11.8, 29.1 to 31.5, 48.5 to 51.2
+     - 33.8 to 35.9
    * - tile
      - ``nw``, ``n``, ``ne``
      - 16 each
-     - 8.5 to 11.8, 28.8 to 31.9, 48.4 to 51.4
-     - 56.2 to 58.3
+     - 9.3 to 11.8, 28.8 to 31.8, 47.5 to 51.1
+     - 56.2 to 58.6
    * - top
      - ``cw_stop``
      - 19
-     - 100.7 to 103.5
-     - 20.2 to 22.4
+     - 99.6 to 102.3
+     - 21.6 to 23.2
    * - top
      - ``ccw_stop``
      - 19
-     - 142.2 to 145.7
-     - 17.6 to 19.2
+     - 145.0 to 148.5
+     - 19.2 to 20.5
    * - top
      - ``cw_buf``, ``ccw_buf``
      - 19 each
-     - 98.0 to 104.1, 175.9 to 181.5
-     - 58.9 to 59.1
+     - 106.3 to 108.6, 168.3 to 170.6
+     - 45.1 to 46.7
    * - top
      - ``drain``
      - 19
-     - 165.6 to 168.9
-     - 57.0 to 58.6
+     - 169.9 to 172.3
+     - 55.6 to 56.7
    * - top
      - ``seq``
      - 19
-     - 138.0 to 141.7
-     - 115.8 to 116.9
+     - 136.9 to 139.9
+     - 98.3 to 100.2
    * - top
      - ``cfg``
-     - 19
-     - 141.0 to 144.0
-     - 210.9 to 212.2
+     - 35
+     - 135.6 to 138.9
+     - 210.6 to 213.0
 
-Release 1.4 used every logic cell and the flop of the ``cfg`` island, and one
-NOR2 and one OAI21 of the ``seq`` island. The ``cfg`` island keeps its two
-``INVx2``, and every other top island its full mix. The tile's islands are
-untouched.
+Every island of release 1.5 is unused.
 
-Metal-only re-spin from release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Masks
+~~~~~
 
-Release 1.4 changes only wiring, vias and metal fill of the top. A die of
+Release 1.5 is a new layout at both levels, so every mask of the core is
+new. Release 1.4 changed only wiring, vias and metal fill of the top. A die of
 release 1.3 becomes release 1.4 with new masks for these layers, which
 ``make gds-compare`` lists from the two GDS files (``runs/release_1.4.rst``):
 V1, M2, V2, M3, V3, M4, V4, M5 and V5. Every layer below M1, M1 itself, and
@@ -529,24 +566,25 @@ Earlier releases
 ~~~~~~~~~~~~~~~~
 
 The views of an earlier release are rebuilt from its commit, ``8c19f12`` for
-release 1.0, ``44df24c`` for release 1.1, ``d42c760`` for release 1.2 and
-``7c84d34`` for release 1.3:
+release 1.0, ``44df24c`` for release 1.1, ``d42c760`` for release 1.2,
+``7c84d34`` for release 1.3 and ``b99d102`` for release 1.4, the 1.12 GHz
+part:
 
 .. code-block:: sh
 
-   git checkout 44df24c
+   git checkout b99d102
    make signoff
    make handoff
 
-The manifest of release 1.4, built at ``b99d102``, is
-``runs/release_1.4/MANIFEST.tsv``. The manifests of the earlier releases,
-with the size and SHA-256 of every file, are kept in ``runs/release_1.0/MANIFEST.tsv``,
-``runs/release_1.1/MANIFEST.tsv`` and ``runs/release_1.2/MANIFEST.tsv``, and
-those of release 1.3, built at ``7c84d34``, in
-``runs/release_1.3/MANIFEST.tsv``, with the hashes of its GDS and SPEF
-files without their dates in ``runs/release_1.3/normalized.sha256``. The
+The manifest of release 1.5 is ``runs/release_1.5/MANIFEST.tsv``, and that
+of release 1.4, built at ``b99d102``, is ``runs/release_1.4/MANIFEST.tsv``.
+The manifests of the earlier releases, with the size and SHA-256 of every
+file, are kept in ``runs/release_1.0/MANIFEST.tsv``,
+``runs/release_1.1/MANIFEST.tsv``, ``runs/release_1.2/MANIFEST.tsv`` and
+``runs/release_1.3/MANIFEST.tsv``, with the hashes of the release 1.3 GDS and
+SPEF files without their dates in ``runs/release_1.3/normalized.sha256``. The
 checkout of release 1.4 also rebuilds the release 1.3 top in ``build/base``,
-as the start of its ECO. Releases 1.2 and 1.3 keep release 1.1's
+as the start of its ECO. Releases 1.2 to 1.5 keep release 1.1's
 outlines and pins, and the tile abstract of release 1.3 is byte-equal to
 release 1.2's: ``make pin-compare`` holds each level's abstract to the outline and
 signal pin shapes of release 1.1, whose tables in ``runs/release_1.1/`` were

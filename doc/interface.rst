@@ -51,7 +51,7 @@ Clocks and resets
      - kind
      - function
    * - ``clk``
-     - clock, 1.12 GHz (893 ps)
+     - clock, up to 1.25 GHz (800 ps); 1.12 GHz (893 ps) for release 1.4
      - compute, ring, shard buffers, feeders, drain, tiles
    * - ``cfg_clk``
      - clock, 200 MHz
@@ -495,7 +495,8 @@ Registers
      - ``REVISION``
      - read
      - 0x14
-     - bits 7:4: major and bits 3:0: minor number of the release (1.4)
+     - bits 7:4: major and bits 3:0: minor number of the register
+       function (1.4), which the 1.25 GHz grade of release 1.5 keeps
    * - 7
      -
      - reserved

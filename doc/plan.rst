@@ -2,7 +2,9 @@ Anglesite-AGE implementation plan
 =================================
 
 Anglesite-AGE is the ring all-gather and INT8 matrix engine of one NPU core,
-built on ASAP7 for 1.12 GHz (893 ps). Eight copies of the core sit on a
+built on ASAP7 for 1.25 GHz (800 ps). Release 1.4 is the same block as a
+1.12 GHz (893 ps) part, and release 1.5 is its faster grade, with the same
+function, ports, outlines and pins. Eight copies of the core sit on a
 bidirectional ring. Each core injects its own 256-feature activation shard,
 receives the seven others, forwards each one on, and multiplies all eight by
 its weight slice into a 16 by 16 block of INT32 sums. What is seen at the
@@ -199,7 +201,7 @@ Clocks, modes and corners
      - ``shift`` period
      - registers
    * - ``clk``
-     - 893 ps
+     - 800 ps (893 ps in the 1.12 GHz grade)
      - 10 ns
      - tiles, ring stops, shard buffers, feeder, drain, sequencer
    * - ``cfg_clk``
@@ -554,9 +556,13 @@ their tie nets are kept from repair.
      - 1, 1
    * - spares in all
      - 9 islands, 126 cells
-     - 7 islands, 119 cells
+     - 7 islands, 135 cells
 
-All are RVT. The tile's nine islands stand on a 3 by 3 grid over the core,
+The register ring's island has twice the logic of the other top islands (four
+each of the inverters, two each of the buffers, AO22 and OA22, four each of
+the other gates) and one flop, 33 cells, because the release 1.4 change used
+all of that island's logic but two inverters for one register and one status
+bit. All are RVT. The tile's nine islands stand on a 3 by 3 grid over the core,
 at x = 10, 30 and 50 um and y = 12, 35 and 57 um, named by compass point
 (``spare_sw_*`` to ``spare_ne_*``, ``spare_c_*`` in the middle). The top's
 islands stand at the mean place of each unit's registers, named after it:
@@ -597,8 +603,11 @@ the tile.
 Clock latency
 ~~~~~~~~~~~~~
 
-At SS a ring output has 893 - 490 - 27 = 376 ps from the clock at its port
-register. Port budgets are counted from the mean clock arrival at the port
+At SS a ring output has 800 - 490 - 27 = 283 ps from the clock at its port
+register (376 ps at 893 ps). The port budgets are times outside the core,
+set by the neighbour core across the spine and by the core's own units, so
+they keep their values at the faster grade and the time inside shrinks by
+the whole 93 ps. Port budgets are counted from the mean clock arrival at the port
 registers, so the core's insertion delay does not reduce that time at
 sign-off. The chip must still balance the clock pins of the eight cores, and
 the core's own latency adds to the chip's.
@@ -783,10 +792,10 @@ Top ports
      - left inside at SS
    * - ``cw_*``, ``ccw_*``
      - 490 ps
-     - 376 ps
+     - 283 ps
    * - ``inj_*``, ``wgt_*``, ``res_*``
      - 357 ps
-     - 509 ps
+     - 416 ps
    * - ``cfg_in_*``, ``cfg_out_*``
      - 2.5 ns
      - 2,473 ps
@@ -820,17 +829,17 @@ south row (x = 145.0 um, y = 90.5 um).
      - derivation
    * - ``feed_*``, ``drain_read``, ``drain_addr``, ``rst_n``
      - 370 ps (minimum 20 ps)
-     - 496 ps
+     - 403 ps
      - ``SDFHx1`` clock to output at SS (70 ps) and 250 um of repeated
        wire (300 ps), with that register alone at FF as the minimum
    * - ``drain_data``
      - 390 ps (minimum 0)
-     - 476 ps
+     - 383 ps
      - 250 um of wire (300 ps), the select (60 ps) and setup (30 ps)
    * - ``scan_in``, ``scan_out`` in ``func``
      - 223 ps
      -
-     - a quarter of the period
+     - a quarter of the 893 ps period, kept at 800 ps
    * - every port in ``shift``
      - 2.5 ns on each side
      -
@@ -841,8 +850,8 @@ Paths inside the core
 
 The stall goes from ``stall_q`` to every tile enable in one cycle, with no
 register between. Its 300 ps of wire, 70 ps of clock to output, the clock
-gate's setup, 27 ps of uncertainty and the derate leave about 450 ps of the
-period. The credit path from a freed slot to the ``*_in_credit`` register
+gate's setup, 27 ps of uncertainty and the derate leave about 360 ps of the
+800 ps period. The credit path from a freed slot to the ``*_in_credit`` register
 stays inside its stop column, beside the SRAMs whose writes free the slot.
 The SRAM read to the feeder's read stage crosses at most 160 um of the band
 and rests on the typical SRAM view, so its slack is an estimate.
@@ -916,11 +925,20 @@ are given in "Anglesite-AGE interface", section "Links".
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-SLVT cells stay at or below 25 % of the cells at each level, and LVT is not
-limited. The share counts logic cells only, so taps, fillers and decaps are
-left out. In the whole-design figure each tile is counted eight times. The
-flow does not offer SLVT cells to repair or the tree builder, and the first
-routed layout holds none.
+SLVT cells stay at or below 25 % of the cells at each level and over all
+levels, and LVT is not limited. The share counts logic cells only, so taps,
+fillers and decaps are left out, and in the whole-design figure each tile is
+counted eight times.
+
+Synthesis maps the logic to LVT and RVT. SLVT goes only on the tile's
+multiply-accumulate paths, which the release 1.5 path table names: the
+gates on paths from the operand registers to the products, from the products
+to both accumulator halves and the shadow bank, and around the accumulators,
+where the setup slack is under 30 ps, take their SLVT twin at placement,
+after the tree and on the global routes, each time ahead of the repair.
+Registers and clock gates keep their threshold. Repair and the tree builder
+are not offered SLVT cells at either level, and the top holds none. The
+figures are from ``make signoff`` on a clean checkout of ``62c3121``.
 
 .. list-table::
    :header-rows: 1
@@ -931,20 +949,23 @@ routed layout holds none.
      - RVT
      - SLVT
    * - ``age_tile``
-     - 14,261
-     - 4,087
-     - 10,174
-     - 0
+     - 14,146
+     - 4,974
+     - 7,870
+     - 1,302 (9.2 %)
    * - ``age_top``, own logic
-     - 29,062
-     - 4,947
-     - 24,115
+     - 16,760
+     - 1,270
+     - 15,490
      - 0
    * - whole design, eight tiles
-     - 143,150
-     - 37,643
-     - 105,507
-     - 0
+     - 129,928
+     - 41,062
+     - 78,450
+     - 10,416 (8.0 %)
+
+The tile's leakage under the workload at TT is 0.014 mW with these cells,
+against 0.006 mW in release 1.4.
 
 Protocol models
 ---------------
@@ -975,12 +996,17 @@ The project's own scripts check what sign-off does not measure:
 * The scan shift simulation flushes every chain.
 * A four-state simulation checks that no control output is unknown after
   reset.
-* For a metal-only ECO, ``make base-compare`` holds the rebuilt start to the
-  released hand-off by SHA-256 (GDS and SPEF also without their dates),
-  ``make eco-patch-check`` holds the reversed copy of the checkout to the
-  release's files, and ``make gds-compare`` compares the two top GDS files
+* For a metal-only ECO, ``make gds-compare`` compares the two top GDS files
   layer by layer, failing on any change below M1 or any added, removed or
-  moved instance, and listing each changed layer with its area.
+  moved instance, and listing each changed layer with its area. In the
+  release 1.4 commit ``make base-compare`` also holds the rebuilt start to the
+  released hand-off by SHA-256 (GDS and SPEF also without their dates), and
+  ``make eco-patch-check`` holds the reversed copy of the checkout to the
+  release's files.
+* The path classes report (``make path-classes``, not a check) times each
+  class of path at the tile, at the top and across the hierarchy, with the
+  worst path of each class stage by stage, and ``make crosstalk`` estimates
+  the coupling delta delays on both routed levels.
 
 On the signed-off layout of ``8c19f12`` the flat timing, skew and Vt checks pass with the
 figures given above, the scan shift passes through every chain of both
@@ -1111,6 +1137,63 @@ take the place of buffer chains on the port inputs. At both levels the ECO
 stage checks the scan enable tree with ``scan_en`` free, because each mode
 holds it constant and hides its slew from the other repairs.
 
+Release 1.5 grade
+-----------------
+
+Release 1.5 is the 1.25 GHz grade: ``clk`` at 800 ps, with the release 1.4
+RTL, outlines, pins and testbench. Both levels are laid out anew. Only the
+period of ``clk`` in ``func`` changes; the port budgets, uncertainty,
+derates and the other clocks keep their values (see `Timing budgets`_), and
+the crossings' bounds of one ``clk`` period follow it to 800 ps.
+``func_893.sdc`` of each level holds the same constraints with ``clk`` at
+893 ps, for timing the layout as a 1.12 GHz part.
+
+The tile is synthesized from its 893 ps constraints. Built for 800 ps it took
+3.5 % more area and its layout drew 9.59 mW under the workload, over the
+9.40 mW goal; built for 893 ps, its multiply-accumulate paths miss 800 ps by
+up to 69 ps without help, and SLVT on those paths closes them (see
+`Threshold voltages`_). The tile's placement and repairs price the power of
+random activity at the tile's ports, so that the setup repair at 800 ps puts
+its buffers and sizes where they cost the least energy, and port buffers are
+kept. The top is synthesized and laid out as in release 1.4. The register
+ring's spare island has twice the logic of the other islands (see `Spare
+cells`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make signoff`` at ``62c3121``)
+     - tile
+     - top
+   * - setup at SS, hold at SS and FF, at 800 ps
+     - +16.4, +42.8, +14.0 ps
+     - +39.8, +26.7, +6.1 ps
+   * - setup at SS at 893 ps (``make timing-893``)
+     - +109.4 ps
+     - +132.8 ps in ``clk``, +67.8 ps on a crossing bounded at 800 ps
+   * - clock latency, own-register skew, port skew
+     - 192, 9.7, 5.5 ps
+     - 337, 29.9, 11.8 ps
+   * - flat skew at SS and FF
+     -
+     - 46.3, 35.2 ps
+   * - power under the workload (TT), energy per block
+     - 9.34 mW, 15.30 nJ
+     - 132.7 mW with tiles and SRAMs, own share 26.0 mW and 42.54 nJ
+       (estimate)
+   * - static IR drop, worst rail
+     - 0.27 %
+     - 1.51 % (estimate)
+   * - cell area, routed utilization without fill
+     - 2,305.8 um2, 57.5 %
+     - 3,132.5 um2, 69.2 % with the macros
+   * - synthesized, placed cells
+     - 12,204, 14,146
+     - 11,258, 16,760
+   * - cells added by layout, of them for hold; spare cells with ties
+     - 1,936, 377; 144
+     - 5,484, 1,232; 149
+
 Release 1.1 ECO
 ---------------
 
@@ -1159,12 +1242,14 @@ Release 1.4 adds ``REVISION`` and ``ERROR`` bit 5 ("Anglesite-AGE
 interface", section "Registers") to the routed top of release 1.3 by a
 metal-only ECO: the change is built from the spare cells that release 1.2
 placed, and only wiring, vias and fill change. The tile is release 1.3's.
-``rtl/`` holds the release 1.4 RTL, and ``eco/release_1.4.patch`` (written by
-``make eco-patch``) is the difference from release 1.3 in the RTL, the
-testbench and the top's sign-off configuration. ``make base-top`` applies it
+The release 1.4 commit rebuilds it: there ``eco/release_1.4.patch`` (written
+by ``make eco-patch``) is the difference from release 1.3 in the RTL, the
+testbench and the top's sign-off configuration, ``make base-top`` applies it
 in reverse to a copy of the checkout in ``build/base`` and lays out release
 1.3 there, and ``make base-compare`` holds that layout to the release 1.3
-hand-off.
+hand-off. Release 1.5 lays both levels out anew, so those targets and the
+``[frozen]`` table are not part of its build; the patch and the ECO stages
+stay in the repository for the next metal-only change.
 
 The change is a small patch netlist, ``eco/revision_patch.v``, mapped by hand
 onto the spare masters. Addresses 5 and 6 read 0 in release 1.3 for the bits

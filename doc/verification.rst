@@ -49,9 +49,11 @@ Bench structure
        listed with the bench's files, so the sign-off command's runs use it
        in place of the kit's model
 
-The clock ``clk`` takes its period from ``+period_ns`` (0.893 ns by default)
-and ``cfg_clk`` runs at 5 ns with a phase that drifts against ``clk``. The core
-under test sits at the position given by ``+pos`` (0 by default). Random
+The clock ``clk`` takes its period from ``+period_ns`` (0.893 ns by default).
+Every run of ``make test`` and of the sign-off bench gives it 0.800 ns, the
+period of the 1.25 GHz grade, so the workload's activity for power is taken
+at that period. ``cfg_clk`` runs at 5 ns with a phase that drifts against
+``clk``. The core under test sits at the position given by ``+pos`` (0 by default). Random
 choices come from a generator seeded by ``+seed``, so a run repeats exactly in
 every simulator. A watchdog ends a run after 60,000 ``clk`` cycles.
 

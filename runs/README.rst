@@ -422,6 +422,49 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 2,295 (tile), 3,094 (top)
      - `Release 1.4 <release_1.4.rst>`_
 
+   * - release 1.4 flow at 800 ps, both levels
+     - ``e4930d5``
+     - routed; sign-off slack, electrical, power, IR and goals
+     - +22.0 ps (tile), +27.9 ps (top)
+     - 0
+     - +13.8 ps (tile), +2.4 ps (top) at FF
+     - 0
+     -
+     - 2,385 (tile), 3,191 (top)
+     - `Release 1.5 <release_1.5.rst>`_
+   * - tile trials for the 800 ps goals, 17 routed tiles
+     - settings and synthesis targets in ``runs/release_1.5.rst``
+     - routed; sign-off power, slack on five
+     - -69.3 to +24.9 ps
+     -
+     - +12.1 to +14.1 ps at FF
+     - 0
+     -
+     - 2,288 to 2,385 (tile)
+     - `Release 1.5 <release_1.5.rst>`_
+   * - whole sign-off, both levels, release 1.5
+     - clean checkout of ``62c3121``
+     - SIGNOFF PASS at both levels (with ``--record``); every own check
+       passed; path classes after ``93c19b7`` in the same build
+     - +16.4 ps (tile), +39.8 ps (top)
+     - 0
+     - +14.0 ps (tile), +6.1 ps (top) at FF
+     - 0
+     - 0
+     - 2,306 (tile), 3,133 (top)
+     - `Release 1.5 <release_1.5.rst>`_
+   * - whole sign-off and hand-off, both levels, release 1.5 repeated
+     - clean checkout of ``93c19b7``
+     - SIGNOFF PASS at both levels (record check 17 of 17), every own check
+       passed, hand-off built from a clean tree
+     - +16.4 ps (tile), +39.8 ps (top)
+     - 0
+     - +14.0 ps (tile), +6.1 ps (top) at FF
+     - 0
+     - 0
+     - 2,306 (tile), 3,133 (top)
+     - `Release 1.5 <release_1.5.rst>`_
+
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
 give the result of the sign-off DRC deck. The area of a sign-off row is its
