@@ -94,10 +94,18 @@ foreach factor {1 2} {
     set ends(max,$factor) [end_slacks max]
     set ends(min,$factor) [end_slacks min]
 }
+set clocks [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }]
+
+# shift mode, timed the same way; the report below is of func mode
+read_sdc $shift_sdc_file
+foreach factor {1 2} {
+    set_signoff_aim -coupling $factor {*}$aim
+    set shift_setup($factor) [worst_slack max]
+    set shift_hold($factor) [worst_slack min]
+}
 set_signoff_aim -off
 
 set lines {}
-set clocks [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }]
 lappend lines "crosstalk estimate of $level at [string toupper $corner], func mode ([join $clocks {, }])"
 lappend lines "database $db_file, constraints $sdc_file"
 lappend lines "extraction: $rcx_rules, couplings by net pairs"
@@ -109,6 +117,10 @@ lappend lines ""
 lappend lines [format "%-12s %10s %10s %10s" "worst slack" without with delta]
 lappend lines [format "%-12s %10.1f %10.1f %10.1f" setup $setup(1) $setup(2) [expr {$setup(2) - $setup(1)}]]
 lappend lines [format "%-12s %10.1f %10.1f %10.1f" hold $hold(1) $hold(2) [expr {$hold(2) - $hold(1)}]]
+lappend lines [format "%-12s %10.1f %10.1f %10.1f" "shift setup" $shift_setup(1) $shift_setup(2) \
+    [expr {$shift_setup(2) - $shift_setup(1)}]]
+lappend lines [format "%-12s %10.1f %10.1f %10.1f" "shift hold" $shift_hold(1) $shift_hold(2) \
+    [expr {$shift_hold(2) - $shift_hold(1)}]]
 lappend lines [format "ends timed: setup %d without, %d with; hold %d without, %d with" \
     [dict size $ends(max,1)] [dict size $ends(max,2)] [dict size $ends(min,1)] [dict size $ends(min,2)]]
 
@@ -166,12 +178,24 @@ if {[llength $misses]} {
 } else {
     lappend lines none
 }
+# the check: every slack with coupling met in both modes
+set failed {}
+foreach {name slack} [list "func setup" $setup(2) "func hold" $hold(2) "shift setup" $shift_setup(2) "shift hold" $shift_hold(2)] {
+    if {$slack < 0} {
+        lappend failed [format "%s %.1f ps" $name $slack]
+    }
+}
+set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
 lappend lines ""
-lappend lines [format "crosstalk %s %s: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d paths miss with coupling" \
-    $level $corner $setup(1) $setup(2) $hold(1) $hold(2) [llength $misses]]
+lappend lines [format "%s crosstalk %s %s: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d paths miss with coupling%s" \
+    $verdict $level $corner $setup(1) $setup(2) $hold(1) $hold(2) [llength $misses] \
+    [expr {[llength $failed] ? "; missed: [join $failed {, }]" : ""}]]
 
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [lindex $lines end]
+if {$verdict ne "PASS"} {
+    exit 1
+}
