@@ -7,6 +7,9 @@ ROUTE_COMMON := $(PNR_COMMON) flow/common/layout.tcl
 # options of laypnr's own that the stage scripts take from the environment
 TILE_CTS_OPTIONS := -max_skew 25 -max_slew 50
 TOP_CTS_OPTIONS := -max_skew 30 -max_slew 50
+# the repair timed with coupling on the routed design (layout_hooks.tcl)
+TILE_COUPLING_REPAIR := -area_per_period 10 -fill_share 0.01 -rounds 3 -port_buffers 0
+TOP_COUPLING_REPAIR := -area_per_period 20 -fill_share 0.01 -rounds 6 -port_buffers 1
 
 # $(call route_stage,LEVEL,NAME,SCRIPT,OUTPUT,INPUTS,ENVIRONMENT)
 # One layout session on one stage script under build/LEVEL/route. The stage is
@@ -41,7 +44,7 @@ ROUTE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_ROUTE := build/age_tile/route
 $(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
-$(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),COUPLING_REPAIR="$(TILE_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/eco.odb flow/age_tile/fill.json $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,views_ss,views,age_tile_ss.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ss))
 $(eval $(call route_stage,age_tile,views_ff,views,age_tile_ff.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ff))
@@ -61,8 +64,8 @@ views-tile: $(TILE_ROUTE_VIEWS) $(TILE_ROUTE)/final.v
 TOP_ROUTE := build/age_top/route
 TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
 $(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
-$(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),))
-$(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
+$(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/eco.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
 $(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
 $(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
