@@ -63,6 +63,9 @@ signoff:
 	$(MAKE) timing-893 || status=1; \
 	$(MAKE) path-classes || status=1; \
 	$(MAKE) crosstalk || status=1; \
+	$(MAKE) crosstalk-893 || status=1; \
+	$(MAKE) flat-coupling || status=1; \
+	$(MAKE) views-compare || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	$(MAKE) repair-buffers || status=1; \
 	$(MAKE) power-breakdown || status=1; \

@@ -55,7 +55,11 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {0 1 2 3}}
 set scan_chain_limit 1000
-set scan_strip 2.16
+# A QN output drives its successor's SI as well as its logic, so each hop is
+# wire on a weak driver. Serpentine strips left hops of up to 64 um between
+# clock groups, and with coupling those drivers missed setup by up to 156 ps
+# (runs/release_1.6.rst), so each band is run as a short path.
+set scan_order short
 set scan_by_clock_net 1
 set sync_first_stage {}
 

@@ -81,6 +81,24 @@ if {$changes} {
 } else {
     puts $report "no change, routing untouched"
 }
+
+# repair timed with coupling
+# Each mode is repaired as sign-off times it, now with the layout tool's
+# estimate of switching neighbours, which ends before the layout is saved.
+# Shift mode sees a 10 ns clock, so its hold repair can put delay cells on
+# paths that func mode needs for setup, and func mode is repaired once more.
+set instances [eco_instances]
+repair_with_coupling $rcx_rules $hold_cells $setup_repair_options
+read_sdc $shift_sdc_file
+repair_with_coupling $rcx_rules $hold_cells $setup_repair_options
+read_constraints
+repair_with_coupling $rcx_rules $hold_cells $setup_repair_options
+puts $report "repair timed with coupling:"
+eco_changes $instances $report
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $route_dir eco_coupled.spef]
+read_spef [file join $route_dir eco_coupled.spef]
+eco_figures coupled $report
 close $report
 
 set channel [open [file join $reports eco.rpt]]

@@ -40,6 +40,7 @@ set hold_cells [lmap size {1 2 3 4} { string cat HB $size xp67_ASAP7_75t_R }]
 set clock_routing_layers M5-M7
 set routing_adjustment 0.25
 set router_seed 1
+set spaced_net_length 100
 
 # finish
 set fill_cells [concat {*}[lmap vt {L R SL} {

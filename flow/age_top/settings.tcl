@@ -115,7 +115,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {32 33 34 35 36 37 38} cfg_clk {39}}
 set scan_chain_limit 1000
-set scan_strip 2.16
+set scan_order {serpentine 2.16}
 set sync_first_stage {*_sync.stage1_q*}
 
 # placement

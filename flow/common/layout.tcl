@@ -163,3 +163,50 @@ proc report_stage {stage} {
     close $channel
     report_design_area
 }
+
+# Signal nets whose pins span more than the given length, and with
+# block_inputs set every net into a hardened block or memory, get twice the
+# spacing on every layer, so that less of their load is coupled to the nets
+# that run beside them. Clock nets keep the rule of the tree.
+proc space_long_nets {rule min_length {block_inputs 0}} {
+    if {$min_length <= 0 && !$block_inputs} {
+        return
+    }
+    create_ndr -name $rule -spacing *2
+    set block [ord::get_db_block]
+    set limit [expr {round($min_length * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set into_block 0
+        foreach iterm [$net getITerms] {
+            if {$block_inputs && [$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+                set into_block 1
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$into_block || ($min_length > 0 && $span > $limit)} {
+            assign_ndr -ndr $rule -net [$net getName]
+            incr count
+        }
+    }
+    puts "spacing rule $rule on $count nets whose pins span over $min_length um[expr {$block_inputs ? " or that enter a block" : ""}]"
+}

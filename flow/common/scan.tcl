@@ -137,30 +137,104 @@ proc serpentine_order {flops strip} {
     return $ordered
 }
 
+# Orders flops into a short path from a given point: nearest neighbour
+# first, then 2-opt moves until no reversal shortens it. A QN output drives
+# its successor's SI as well as its logic, so a long hop loads a weak driver
+# with wire that switching neighbours couple into.
+proc hop_distance {a b} {
+    expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+proc short_order {flops x y} {
+    set left [lmap inst $flops { list $inst {*}[$inst getLocation] }]
+    set path [list [list {} $x $y]]
+    while {[llength $left]} {
+        set here [lindex $path end]
+        set best 0
+        set best_distance [hop_distance $here [lindex $left 0]]
+        for {set index 1} {$index < [llength $left]} {incr index} {
+            set distance [hop_distance $here [lindex $left $index]]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        lappend path [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+
+    # the start point stays first and the path end stays open
+    set count [llength $path]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $path $i]
+            set b [lindex $path [expr {$i + 1}]]
+            set ab [hop_distance $a $b]
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set c [lindex $path $j]
+                set gain [expr {$ab - [hop_distance $a $c]}]
+                if {$j + 1 < $count} {
+                    set d [lindex $path [expr {$j + 1}]]
+                    set gain [expr {$gain + [hop_distance $c $d] - [hop_distance $b $d]}]
+                }
+                if {$gain > 0} {
+                    set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] \
+                        [lrange $path [expr {$j + 1}] end]]
+                    set b [lindex $path [expr {$i + 1}]]
+                    set ab [hop_distance $a $b]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} {
+            break
+        }
+    }
+    return [lmap item [lrange $path 1 end] { lindex $item 0 }]
+}
+
 # With by_clock_net set, the flops of one chain are taken one clock net at a
-# time, each net's flops in their own serpentine, so that a hop crosses from
-# one clock gate's branch to another only where a net's run ends. A crossing
-# hop sees the skew between the branches, and hold repair pads it.
-proc group_order {flops strip by_clock_net} {
+# time, so that a hop crosses from one clock gate's branch to another only
+# where a net's run ends. A crossing hop sees the skew between the branches,
+# and hold repair pads it. The next net is the one with a flop nearest to
+# where the chain stands.
+proc group_order {flops x y by_clock_net} {
     if {!$by_clock_net} {
-        return [serpentine_order $flops $strip]
+        return [short_order $flops $x $y]
     }
     set groups {}
     foreach inst $flops {
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
     set ordered {}
-    foreach net [lsort [dict keys $groups]] {
-        lappend ordered {*}[serpentine_order [dict get $groups $net] $strip]
+    while {[dict size $groups]} {
+        set here [list {} $x $y]
+        set best {}
+        set best_distance {}
+        foreach net [lsort [dict keys $groups]] {
+            foreach inst [dict get $groups $net] {
+                set distance [hop_distance $here [list $inst {*}[$inst getLocation]]]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        set members [short_order [dict get $groups $best] $x $y]
+        dict unset groups $best
+        lappend ordered {*}$members
+        lassign [[lindex $members end] getLocation] x y
     }
     return $ordered
 }
 
 # Stitches the scan flops of each clock domain into that domain's chains,
-# cut into bands of equal count from south to north and run as a serpentine
-# over strips in each band. chains maps a clock port to its chain numbers.
-# Returns {chain clock length} for each chain.
-proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage strip {by_clock_net 0}} {
+# cut into bands of equal count from south to north. Each band is run as a
+# short path, or with order {serpentine STRIP} as a serpentine over strips
+# STRIP um high. chains maps a clock port to its chain numbers. Returns
+# {chain clock length} for each chain.
+proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage order {by_clock_net 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set domains {}
@@ -190,10 +264,17 @@ proc stitch_scan_chains {chains scan_in scan_out limit sync_first_stage strip {b
         set flops [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 1] }]]
         set flops [lmap item $flops { lindex $item 0 }]
         set per_chain [expr {([llength $flops] + $count - 1) / $count}]
+        set start_x [[$block getCoreArea] xMax]
         foreach chain $indices {
             set members [lrange $flops 0 [expr {$per_chain - 1}]]
             set flops [lrange $flops $per_chain end]
-            set members [group_order $members [expr {round($strip * $dbu)}] $by_clock_net]
+            if {[lindex $order 0] eq "serpentine"} {
+                set members [serpentine_order $members [expr {round([lindex $order 1] * $dbu)}]]
+            } else {
+                # the chain starts at the east edge, level with its band's southmost flop
+                set start_y [tcl::mathfunc::min {*}[lmap inst $members { lindex [$inst getLocation] 1 }]]
+                set members [group_order $members $start_x $start_y $by_clock_net]
+            }
 
             # A chain must not end on the first stage of a synchronizer, so
             # the last flop that is not one moves to the end.
