@@ -14,15 +14,17 @@ synth = "build/age_tile/synth/synth.v"
 def = "build/age_tile/route/final.def"
 gds = "build/age_tile/route/final.gds"
 
-# release 1.5 target: power under the workload at 800 ps, release 1.4's
-# energy per block (8.162 mW at 893 ps) scaled to 800 ps, plus 3 %
+# release 1.6 targets at 800 ps with coupling counted: power under the
+# workload at most release 1.5's 9.34 mW plus 3 %; cell area at most what
+# 58.0 % of the core gives (2,349.8 of 4,051.4 um2), less the 22.3 um2 of tap
+# cells that the routed utilization counts and this figure does not
 [[goal]]
 figure = "power_mw"
-max = 9.40
+max = 9.62
 
 [[goal]]
 figure = "cell_area_um2"
-max = 2315.0
+max = 2327.5
 
 [[mode]]
 name = "func"

@@ -14,10 +14,9 @@ synth = "build/age_top/synth/synth.v"
 def = "build/age_top/route/final.def"
 gds = "build/age_top/route/final.gds"
 
-# release 1.5 targets at 800 ps: the top's own power under the workload is
-# the total less the tiles and the SRAMs' configured 4 mW each, and its goal
-# is release 1.4's energy per block (23.07 mW at 893 ps) scaled to 800 ps,
-# plus 3 %
+# release 1.6 targets at 800 ps with coupling counted: the top's own power
+# under the workload is the total less the tiles and the SRAMs' configured
+# 4 mW each, and its goal is release 1.5's 25.97 mW plus 3 %
 [[goal]]
 figure = "cell_area_um2"
 max = 3500
@@ -25,7 +24,7 @@ max = 3500
 [[goal]]
 figure = "own_power_mw"
 value = "internal_power_mw + switching_power_mw + leakage_power_mw"
-max = 26.5
+max = 26.7
 
 [[mode]]
 name = "func"
