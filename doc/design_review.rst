@@ -6,8 +6,9 @@ case through it, with the case that shows it, the fix that the plan and
 "Anglesite-AGE interface" now carry, and the test or run that covers it.
 Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
 later one, row E1 the change of release 1.1, rows P1 and P2 the changes
-of release 1.2, row P3 the change of release 1.3 and row E2 the change of
-release 1.4. The runs named ``test=...`` are runs of the top-level testbench.
+of release 1.2, row P3 the change of release 1.3, row E2 the change of
+release 1.4 and rows C1 to C5 the plan of release 1.6, which counts coupling
+to switching neighbours by the layout tool's estimate. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +290,83 @@ release 1.4. The runs named ``test=...`` are runs of the top-level testbench.
        and the release 1.3 power run
      - passed: the equivalence, every run and the mutant; figures in
        ``runs/release_1.3.rst``
+   * - C1
+     - the layout tool's noise cures cannot be chosen by timing window
+     - The cures are one switch. Turned on, they also bring back the cures
+       that need no timing window (resets, tile inputs, wires over the
+       tiles), which buffered about 4,200 nets at the top in release 1.1 and
+       would take the top near 14,000 cells added by layout and 3,870 um2.
+     - serious
+     - The cures stay off. The repair timed with coupling sizes, buffers and
+       cuts the nets that neighbours push.
+     - the count of cells added by layout and the top's cell-area goal in
+       the release sign-off
+     - passed: the cures stayed off; the top added 8,260 cells in layout
+       (goal 9,000) and has 3,354.3 um2 of cells (goal 3,500) in the
+       sign-off of ``99246a0``
+   * - C2
+     - a clock with no coupling cannot be reached, since shields cannot be
+       routed
+     - The routing rules take only widths, spacings and vias. A spaced clock
+       net keeps coupling to the layers above and below, so a target of no
+       change of capture clock can never pass.
+     - serious
+     - The target is at most 6 ps of change of clock arrival at any register
+       with coupling, half of release 1.5's 12 ps, with the tracks of any
+       clock rule counted.
+     - the coupling table's clock arrival at every register without and with
+       coupling (``make coupling-table``)
+     - passed without a rule: coupling moves no clock arrival (0.0 ps at
+       every register at both levels, SS and FF, release 1.5 and 1.6). The
+       12 ps of release 1.5 was the flops' setup time, which grows with the
+       slower data edge.
+   * - C3
+     - delay cells on the SRAM write data trade hold at FF for setup at SS
+     - The same ``wd_in`` pins miss setup at SS and hold at FF with
+       coupling. A delay cell that buys 31 ps at FF costs 1.5 to 2 times
+       that at SS on pins that already miss setup.
+     - serious
+     - The write data is fixed on its wires first, by twice the spacing on
+       every net into a memory, and each trial is judged on both checks at
+       once. Delay cells take only what remains, at ends that miss.
+     - the crosstalk check at SS and FF on the same routed top
+     - passed: with every net into a memory spaced, the write data meets
+       setup at SS (+3.6 ps worst at the top) and hold at FF (+0.5 ps) with
+       coupling on the same layout; the count of cells added by layout puts
+       139 hold cells on logic-to-``wd_in`` paths
+   * - C4
+     - the tile's room cannot pay for 106 ps by cells
+     - The tile has about 20 um2 and 0.28 mW under its goals. Its worst
+       paths have 4 to 7 ps of wire, so coupling shows up as load on the
+       cells, and release 1.5's trials bought far less than 106 ps by repair
+       and SLVT in that room.
+     - serious
+     - The tile's wire trial comes first, and timing with coupling is the
+       target that gives way, under the three-attempts rule, never
+       utilization, SLVT, sign-off or the power and area goals. The table
+       found the 106 ps on one net, a weak ``QN`` that also carried a 44.6 um
+       scan hop, and the tile's chains now run as short paths.
+     - the release record's trials with power, area and timing with coupling
+       for each (``runs/release_1.6.rst``)
+     - passed without giving way: the tile meets +4.9 ps setup at SS with
+       coupling at 57.8 % utilization, 9.461 mW and 12.5 % SLVT
+   * - C5
+     - the coupling estimate stays in the saved database
+     - The layout tool keeps its timing model in the database, not in the
+       SDC. A tile database written under it gives a Liberty view timed with
+       coupling, which the top, sign-off and the hand-off read, and the model
+       also turns on layout parts that leave constrained ports unbuffered,
+       which sign-off's electrical check has failed on before.
+     - serious
+     - The estimate is set with those parts off, only around the repairs, and
+       ended before any database or view is written. The views stage ends it
+       again before it writes.
+     - the tile's views written again from the routed DEF, which holds no
+       estimate, and compared with the flow's (``make views-compare``), with
+       a view written under the estimate as its failing case (``make
+       views-compare-selftest``)
+     - passed: the views at SS, TT and FF equal those written from the DEF,
+       and a view written under the estimate differs on 19,567 lines
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

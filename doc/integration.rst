@@ -103,9 +103,9 @@ the ring. Results of any job that ran while a flag was set are void.
 From release 1.4, address 6 of each core is ``REVISION``, which reads 0x14
 and lets the host tell the register map that a core carries. Cores of
 earlier releases read 0 there. ``REVISION`` names the register function, not
-the speed grade: the 1.25 GHz part of release 1.5 has release 1.4's function
-and reads 0x14 too, and the grade is the part's, told by its marking and its
-timing views. ``ERROR`` bit 5 is set when a core
+the speed grade: the 1.25 GHz parts of releases 1.5 and 1.6 have release
+1.4's function and read 0x14 too, and the grade is the part's, told by its
+marking and its timing views. ``ERROR`` bit 5 is set when a core
 takes a write to a read-only or reserved address (3, 4, 6 or 7). The write
 itself is dropped as before, so in bring-up the host reads ``ERROR`` after
 each configuration sequence and expects bit 5 at 0. The bit is cleared by
@@ -138,8 +138,11 @@ stops the array. No beat is lost.
 Clocks
 ------
 
-Release 1.5 is the 1.25 GHz grade: ``clk`` runs at up to 1.25 GHz (800 ps).
-Release 1.4 is the 1.12 GHz part (893 ps), and the release 1.5 layout meets
+Release 1.6 is the 1.25 GHz grade with coupling counted: ``clk`` runs at up
+to 1.25 GHz (800 ps), and the layout also meets that period with coupling to
+switching neighbours in the layout tool's estimate. Release 1.5 is the same
+grade timed without coupling. Release 1.4 is the 1.12 GHz part (893 ps), and
+the release 1.6 layout meets
 that period as well (see `Speed grades`_). Port budgets count from the mean clock
 arrival at the core's port registers, so the core's own insertion delay does
 not reduce them, but it adds to the chip's clock latency. The chip's tree
@@ -154,8 +157,8 @@ every ring link see their registers clocked together:
   more than the link's minimum wire delay at FF.
 * The two cores' own insertion delays cancel on a link, because they are the
   same layout, except for on-chip variation, which the chip must add to its
-  own skew: 5 % of each core's insertion on each end, about 34 ps at SS and
-  20 ps at FF.
+  own skew: 5 % of each core's insertion on each end, about 36 ps at SS and
+  21 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -165,26 +168,26 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 337 ps
-     - 199 ps
-     - sign-off clocks check, ``make signoff`` at ``62c3121``
+     - 355 ps
+     - 207 ps
+     - sign-off clocks check, ``make signoff`` at ``99246a0``
    * - skew among the core's ``clk`` registers, flat
-     - 46.3 ps
-     - 35.2 ps
+     - 37.5 ps
+     - 20.7 ps
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 11.8 ps
+     - 15.3 ps
      -
      - sign-off clocks check (port skew)
    * - inside a tile, from its ``clk`` pin
-     - 192 ps
-     - 112 ps
+     - 212 ps
+     - 124 ps
      - the tile's sign-off clocks check
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight
 cores and the host's register-ring clock must be balanced as one clock. The
-core's own ``cfg_clk`` insertion is 112 ps at SS and 65 ps at FF.
+core's own ``cfg_clk`` insertion is 111 ps at SS and 65 ps at FF.
 
 In ``shift`` mode both clocks run at 10 ns.
 
@@ -203,18 +206,28 @@ Speed grades
      - 893 ps
      - release 1.3's, with a metal-only ECO of the top
    * - 1.5
-     - 1.25 GHz
+     - 1.25 GHz, timed without coupling
+     - 800 ps
+     - both levels laid out anew from the release 1.4 RTL
+   * - 1.6
+     - 1.25 GHz, coupling counted by the layout tool's estimate
      - 800 ps
      - both levels laid out anew from the release 1.4 RTL
 
-The two grades have the same function, ports, pins, pin order and outlines,
-so the same LEF abstracts serve both and ``REVISION`` reads 0x14 in both. The
-Liberty views of release 1.5 are the new grade's, timed at 800 ps, and the
-release 1.5 GDS is a new layout at every level: every mask is new, and no
-mask of release 1.4 can be reused. The release 1.5 layout also meets
-893 ps (``make timing-893``: tile setup +109.4 ps and hold +14.0 ps at FF,
-top setup +132.8 ps in ``clk`` and hold +6.1 ps at FF, ``runs/release_1.5.rst``),
-so it can stand as a 1.12 GHz part too.
+The grades have the same function, ports, pins, pin order and outlines, so
+the same LEF abstracts serve all of them and ``REVISION`` reads 0x14 in each.
+The timing views of release 1.6 are those of the 800 ps grade, written by the
+sign-off model without coupling. Coupling was counted by the layout tool's
+estimate, not by sign-off: with it, both levels meet setup and hold at SS and
+FF in both modes tile setup +4.9 ps at SS and
+hold +8.0 ps at FF, top +3.6 ps and +0.5 ps, ``runs/release_1.6.rst``. A chip team that times with its own
+coupling analysis should expect the slack of long nets at the top to be the
+smallest. The release 1.6 GDS is a new layout at every level: every mask is
+new, and no mask of release 1.4 or 1.5 can be reused. The release 1.6 layout
+also meets 893 ps ``make timing-893``: tile setup +137.6 ps and hold
++13.7 ps at FF, top +143.6 ps and +4.4 ps; with coupling tile +97.9 ps, top
++27.5 ps, so it can stand as a 1.12 GHz part
+too.
 
 Port budgets
 ------------
@@ -358,7 +371,7 @@ are tied to the island's ``spare_<island>_tie_low`` and
 ``spare_<island>_high``, and their outputs are open. A change takes a spare
 off its tie net and wires it in on the metal layers, and the spare flop
 needs a clock from the nearest leaf of the register tree. The places below
-are the lower-left corners of each island's cells in the release 1.5 layout.
+are the lower-left corners of each island's cells in the release 1.6 layout.
 Each island stands at its unit's register centroid, as in release 1.3, so
 the places follow the new placement. The tile's nine islands each hold an
 ``SDFHx1`` and 13 gates. The top's islands hold an ``SDFHx1`` and 16 gates,
@@ -376,56 +389,56 @@ the release 1.4 change used all of that island's logic but two inverters.
    * - tile
      - ``sw``, ``s``, ``se``
      - 16 each
-     - 8.9 to 12.2, 28.7 to 32.0, 48.7 to 51.2
-     - 10.5 to 13.0
+     - 8.4 to 12.2, 28.9 to 31.5, 48.7 to 51.2
+     - 10.5 to 12.7
    * - tile
      - ``w``, ``c``, ``e``
      - 16 each
-     - 9.2 to 11.8, 29.1 to 31.5, 48.5 to 51.2
-     - 33.8 to 35.9
+     - 8.4 to 11.8, 29.2 to 31.3, 48.6 to 51.0
+     - 33.5 to 35.6
    * - tile
      - ``nw``, ``n``, ``ne``
      - 16 each
-     - 9.3 to 11.8, 28.8 to 31.8, 47.5 to 51.1
-     - 56.2 to 58.6
+     - 9.3 to 12.3, 28.4 to 31.5, 47.9 to 51.2
+     - 56.2 to 58.9
    * - top
      - ``cw_stop``
      - 19
-     - 99.6 to 102.3
-     - 21.6 to 23.2
+     - 98.6 to 101.7
+     - 22.9 to 24.6
    * - top
      - ``ccw_stop``
      - 19
-     - 145.0 to 148.5
-     - 19.2 to 20.5
+     - 142.6 to 146.0
+     - 18.1 to 20.2
    * - top
      - ``cw_buf``, ``ccw_buf``
      - 19 each
-     - 106.3 to 108.6, 168.3 to 170.6
-     - 45.1 to 46.7
+     - 106.4 to 108.8, 177.7 to 180.7
+     - 45.6 to 46.7, 48.3 to 49.7
    * - top
      - ``drain``
      - 19
-     - 169.9 to 172.3
-     - 55.6 to 56.7
+     - 170.0 to 172.4
+     - 55.1 to 56.2
    * - top
      - ``seq``
      - 19
-     - 136.9 to 139.9
-     - 98.3 to 100.2
+     - 137.4 to 141.1
+     - 96.9 to 98.8
    * - top
      - ``cfg``
      - 35
-     - 135.6 to 138.9
+     - 135.4 to 138.6
      - 210.6 to 213.0
 
-Every island of release 1.5 is unused.
+Every island of release 1.6 is unused.
 
 Masks
 ~~~~~
 
-Release 1.5 is a new layout at both levels, so every mask of the core is
-new. Release 1.4 changed only wiring, vias and metal fill of the top. A die of
+Release 1.6 is a new layout at both levels, as release 1.5 was, so every
+mask of the core is new. Release 1.4 changed only wiring, vias and metal fill of the top. A die of
 release 1.3 becomes release 1.4 with new masks for these layers, which
 ``make gds-compare`` lists from the two GDS files (``runs/release_1.4.rst``):
 V1, M2, V2, M3, V3, M4, V4, M5 and V5. Every layer below M1, M1 itself, and
@@ -567,8 +580,9 @@ Earlier releases
 
 The views of an earlier release are rebuilt from its commit, ``8c19f12`` for
 release 1.0, ``44df24c`` for release 1.1, ``d42c760`` for release 1.2,
-``7c84d34`` for release 1.3 and ``b99d102`` for release 1.4, the 1.12 GHz
-part:
+``7c84d34`` for release 1.3, ``b99d102`` for release 1.4, the 1.12 GHz
+part, and ``93c19b7`` for release 1.5, the 1.25 GHz grade timed without
+coupling:
 
 .. code-block:: sh
 
@@ -576,7 +590,8 @@ part:
    make signoff
    make handoff
 
-The manifest of release 1.5 is ``runs/release_1.5/MANIFEST.tsv``, and that
+The manifest of release 1.6 is ``runs/release_1.6/MANIFEST.tsv``, that of
+release 1.5 is ``runs/release_1.5/MANIFEST.tsv``, and that
 of release 1.4, built at ``b99d102``, is ``runs/release_1.4/MANIFEST.tsv``.
 The manifests of the earlier releases, with the size and SHA-256 of every
 file, are kept in ``runs/release_1.0/MANIFEST.tsv``,
@@ -584,7 +599,7 @@ file, are kept in ``runs/release_1.0/MANIFEST.tsv``,
 ``runs/release_1.3/MANIFEST.tsv``, with the hashes of the release 1.3 GDS and
 SPEF files without their dates in ``runs/release_1.3/normalized.sha256``. The
 checkout of release 1.4 also rebuilds the release 1.3 top in ``build/base``,
-as the start of its ECO. Releases 1.2 to 1.5 keep release 1.1's
+as the start of its ECO. Releases 1.2 to 1.6 keep release 1.1's
 outlines and pins, and the tile abstract of release 1.3 is byte-equal to
 release 1.2's: ``make pin-compare`` holds each level's abstract to the outline and
 signal pin shapes of release 1.1, whose tables in ``runs/release_1.1/`` were

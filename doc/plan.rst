@@ -247,11 +247,15 @@ Scan and clock gates
 
 Scan is muxed-D. After the floorplan every flop is swapped for its ``SDFH``
 twin, and the chains are stitched by location after a first global placement.
-In the tile each chain takes its flops one clock net at a time, each net's
-flops in a serpentine of their own, so that a hop crosses from one clock
-gate's branch to another only where a net's run ends. Such a crossing sees
-the skew between the branches, and in release 1.2 every scan hop with hold
-buffers was one.
+In the tile each chain takes its flops one clock net at a time, so that a hop
+crosses from one clock gate's branch to another only where a net's run ends.
+Such a crossing sees the skew between the branches, and in release 1.2 every
+scan hop with hold buffers was one. Each net's flops run as a short path,
+ordered by nearest neighbour and then by 2-opt, and the next net is the one
+with a flop nearest to where the chain stands. A flop's only output drives
+its logic and the next flop's ``SI``, so a long hop is wire on a weak driver,
+which coupling to switching neighbours slows most (see `Release 1.6
+coupling`_). The top's chains run as serpentines over 2.16 um strips.
 ``SDFHx1`` has only an inverted output, so a chain inverts where it passes
 one. A chain stays within one clock domain, holds at most 1,000 flops, and
 never ends on the first stage of a synchronizer.
@@ -1193,6 +1197,66 @@ cells`_).
    * - cells added by layout, of them for hold; spare cells with ties
      - 1,936, 377; 144
      - 5,484, 1,232; 149
+
+Release 1.6 coupling
+--------------------
+
+Release 1.6 closes the 800 ps grade with coupling to switching neighbours
+counted by the layout tool's estimate: its timing with each coupled
+capacitance counted twice where the neighbour's switching window meets the
+victim's, and every other factor neutral, on the routed layout and an
+extraction with couplings by net pair. Sign-off does not count coupling and
+must pass as well. The estimate must show no negative setup or hold slack in
+``func`` and ``shift`` at SS and FF at either level (``make crosstalk``).
+
+The flow counts coupling at its causes. The tile's scan chains run as short
+paths (see `Scan and clock gates`_). At the top every signal net whose pins
+span over 100 um, and every net into a memory or tile, has twice the spacing
+on every layer, so that a bus such as the memories' write data couples less
+to its neighbouring bits. The top repairs setup on its global routes with the
+estimate on, and both levels repair setup and hold on the routed design with
+it, in ``func``, ``shift`` and ``func`` again, after the spare islands are
+placed and before fill. The estimate is ended before any database or view
+is written, so the timing views are those of sign-off's model. Coupling moves no clock arrival
+in the estimate, so the clock trees keep the rules of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make signoff`` at ``99246a0``)
+     - tile
+     - top
+   * - setup at SS, hold at SS and FF, at 800 ps, sign-off
+     - +44.6, +38.5, +13.7 ps
+     - +50.6, +26.4, +4.4 ps
+   * - with coupling: setup at SS and FF, hold at SS and FF
+     - +4.9, +186.2, +26.2, +8.0 ps
+     - +3.6, +144.8, +15.9, +0.5 ps
+   * - largest move of a clock arrival with coupling
+     - 0.0 ps
+     - 0.0 ps
+   * - clock latency, own-register skew, port skew
+     - 212, 9.1, 4.9 ps
+     - 355, 26.7, 15.3 ps
+   * - flat skew at SS and FF
+     -
+     - 37.5, 20.7 ps
+   * - power under the workload (TT), energy per block
+     - 9.46 mW, 15.50 nJ
+     - 133.8 mW with tiles and SRAMs, own share 26.1 mW and 42.79 nJ
+       (estimate)
+   * - static IR drop, worst rail
+     - 0.28 %
+     - 1.53 % (estimate)
+   * - cell area, routed utilization without fill
+     - 2,320.4 um2, 57.8 %
+     - 3,354.3 um2, 69.6 % with the macros
+   * - SLVT share
+     - 12.5 %
+     - 0 %, 10.7 % over all levels
+   * - cells added by layout, of them for hold; spare cells with ties
+     - 1,978, 422; 144
+     - 8,260, 3,424; 149
 
 Release 1.1 ECO
 ---------------

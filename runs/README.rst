@@ -464,6 +464,38 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,306 (tile), 3,133 (top)
      - `Release 1.5 <release_1.5.rst>`_
+   * - crosstalk check on the release 1.5 layouts (its failing case)
+     - ``ed7a107`` build, tools of ``ed8dee9``
+     - routed; estimate with coupling at SS and FF
+     - -105.9 ps (tile), -89.2 ps (top) with coupling
+     -
+     - -0.3 ps (tile), -30.8 ps (top) at FF with coupling
+     - 0
+     -
+     - 2,306 (tile), 3,133 (top)
+     - `Release 1.6 <release_1.6.rst>`_
+   * - coupling trials, 4 tile and 13 top layouts and 5 repairs on routed
+       databases
+     - settings in ``runs/release_1.6.rst``, section "Fixes"
+     - routed; crosstalk check and coupling table
+     - -98.7 to +4.9 ps (tile), -99.2 to +3.6 ps (top) with coupling
+     -
+     - -3.1 to +0.5 ps (top) at FF with coupling
+     - 0
+     -
+     - 2,339 to 2,357 (tile, with taps)
+     - `Release 1.6 <release_1.6.rst>`_
+   * - whole sign-off, both levels, release 1.6
+     - clean checkout of ``99246a0``
+     - SIGNOFF PASS at both levels (with ``--record``); every own check
+       passed; crosstalk check passed at 800 and 893 ps
+     - +44.6 ps (tile), +50.6 ps (top); with coupling +4.9, +3.6 ps
+     - 0
+     - +13.7 ps (tile), +4.4 ps (top) at FF; with coupling +8.0, +0.5 ps
+     - 0
+     - 0
+     - 2,320 (tile), 3,354 (top)
+     - `Release 1.6 <release_1.6.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
