@@ -512,6 +512,17 @@ coupling (``runs/release_1.6/after/crosstalk_893_*.rpt``):
 At the top the smallest setup with coupling at 893 ps is on the register-ring
 crossing, whose bound stays at 800 ps.
 
+Hand-off
+--------
+
+``make handoff`` on a clean checkout of ``bba5389``, which holds the record
+of the signed-off run (``runs/signoff.csv``) and no change to any input of
+the layout, read that run's build and collected 22 files with their sizes
+and SHA-256 in ``runs/release_1.6/MANIFEST.tsv``, every one from a clean
+tree. Its files equal, size and hash, those that ``make handoff`` collected
+in the signed-off checkout itself. The timing views are those of the 800 ps
+grade without coupling, and every mask is new.
+
 Not checked
 -----------
 
