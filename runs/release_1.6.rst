@@ -40,21 +40,21 @@ coupling. The tables of release 1.5 are in ``runs/release_1.6/before/``.
 
    * - class of end
      - ends
-     - worst with / without
+     - worst end with / without coupling
      - net that moves most, and cause
    * - accumulator high halves
      - 63
-     - -105.9 / +62.0 ps
+     - -105.9 / +43.8 ps
      - ``accum_low[0]`` QN (``SDFHx1``), 8.90 fF, 54 % coupled, 49.4 um:
        +155.7 ps. The net also carries the scan hop to ``g_out[2]``'s
        ``accum_low[14]`` SI, 44.6 um away. Weak driver on a long wire.
    * - shadow bank
      - 58
-     - -100.3 / +68.3 ps
+     - -100.3 / +50.0 ps
      - the same net
    * - accumulator low halves
      - 11
-     - -64.2 / +93.0 ps
+     - -64.2 / +47.9 ps
      - the same net
    * - drain data outputs
      - 5
@@ -63,14 +63,14 @@ coupling. The tables of release 1.5 are in ``runs/release_1.6/before/``.
        27 um: +133.7 ps. Weak driver on a long wire.
    * - products
      - 92
-     - -47.2 / +24.4 ps
+     - -47.2 / +13.6 ps
      - the operand broadcast, ``INVx4`` on 14.25 fF, 77.9 um, fanout 12:
        +35.2 ps. Long wire.
    * - drain data registers
      - 74
      - -22.1 / +33.7 ps
-     - the drain address tree, ``INVx4`` on 17.6 um, fanout 13, and an
-       ``OA332x2`` on 23.9 um: +18.1 and +18.1 ps. Long wires.
+     - the drain address tree, an ``OA332x2`` on 23.9 um (+18.1 ps) and an
+       ``INVx6`` on 49.3 um (+10.1 ps). Long wires.
 
 In the tile the scan hops were the cause. Each ``SDFHx1`` has only ``QN``,
 which drives its logic and the next flop's ``SI``. The chains ran as
@@ -82,7 +82,7 @@ over 20 um and 22 over 40 um, 9,219 um in all.
    :header-rows: 1
 
    * - classes
-     - worst with / without
+     - worst end with / without coupling
      - net that moves most, and cause
    * - ``feed_first``, ``feed_act`` and ``feed_stall`` into the far tiles
      - -89.2 / +171.7 ps
@@ -93,7 +93,7 @@ over 20 um and 22 over 40 um, 9,219 um in all.
      - the SRAM read select, ``AO32x1`` on 57.4 um, 71 % coupled: +103.0 ps.
        Weak driver on a long wire.
    * - sequencer, ring stop output data, SRAM enables and clock-gate enables
-     - -75.8 / +66.3 ps
+     - -75.7 / +66.3 ps
      - ``INVx1`` on 47.5 um of M6, 70 % coupled: +107.2 ps. Weak drivers on
        long wires.
    * - SRAM write data and address, hold at FF (about 560 ends)
