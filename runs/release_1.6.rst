@@ -512,6 +512,12 @@ coupling (``runs/release_1.6/after/crosstalk_893_*.rpt``):
 At the top the smallest setup with coupling at 893 ps is on the register-ring
 crossing, whose bound stays at 800 ps.
 
+Pictures
+--------
+
+``make picture`` drew the routed release 1.6 levels from the signed-off
+layouts: ``runs/age_top_routed.png`` and ``runs/age_tile_routed.png``.
+
 Hand-off
 --------
 
