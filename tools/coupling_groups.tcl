@@ -77,7 +77,8 @@ proc end_slacks {arguments} {
 
 set lines {}
 lappend lines "coupling change of the flat timing groups at $level, $check at [string toupper $corner], func mode"
-lappend lines "database $db_file, extraction with couplings by net pair; set_signoff_aim $aim, -coupling 1 and 2"
+lappend lines "database $db_file, extraction with couplings by net pair"
+lappend lines "timing: the estimate with every factor but coupling neutral, coupling counted once (without) and twice (with)"
 lappend lines [format "%-10s %6s %10s %10s %10s  %s" group ends without with change "end of the largest change"]
 foreach {group direction starts pins} $groups {
     set arguments [group_paths $direction $starts $pins]
@@ -110,4 +111,4 @@ file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "coupling groups $level $corner: [expr {[llength $lines] - 3}] groups"
+puts "coupling groups $level $corner: [expr {[llength $lines] - 4}] groups"

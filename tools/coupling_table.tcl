@@ -297,7 +297,7 @@ set class_rows [lsort -real -index 2 $class_rows]
 set lines {}
 lappend lines "coupling table of $level, $check at [string toupper $corner], func mode, period $clock_period ps"
 lappend lines "database $db_file, wires from $def_file, extraction $rcx_rules with couplings by net pair"
-lappend lines "timing: set_signoff_aim $aim, -coupling 1 (without) and 2 (with)"
+lappend lines "timing: the estimate with every factor but coupling neutral, coupling counted once (without) and twice (with)"
 set misses [llength [lmap {pin with} $ends(2) { if {[lindex $with 0] < 0} { set pin } else continue }]]
 lappend lines "ends timed [dict size $ends(2)], missing with coupling $misses, in [llength $class_rows] classes"
 lappend lines ""

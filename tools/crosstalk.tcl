@@ -109,8 +109,8 @@ set lines {}
 lappend lines "crosstalk estimate of $level at [string toupper $corner], func mode ([join $clocks {, }])"
 lappend lines "database $db_file, constraints $sdc_file"
 lappend lines "extraction: $rcx_rules, couplings by net pairs"
-lappend lines "aim: set_signoff_aim $aim, with -coupling 1 (without coupling) and 2 (with coupling)"
-lappend lines [format "flow reading of %s without the aim: setup %.1f ps, hold %.1f ps" $spef_file $flow_setup $flow_hold]
+lappend lines "timing: the estimate with every factor but coupling neutral, coupling counted once (without) and twice (with)"
+lappend lines [format "flow reading of %s without the estimate: setup %.1f ps, hold %.1f ps" $spef_file $flow_setup $flow_hold]
 lappend lines [format "couplings: %d of %d nets, %d pairs; wires %.1f fF, of which coupled %.1f fF (%.1f %%)" \
     $coupled_nets $nets $pairs $wire_cap $coupled_cap [expr {100.0 * $coupled_cap / $wire_cap}]]
 lappend lines ""
@@ -147,7 +147,7 @@ foreach side {max min} check {setup hold} {
     }
     lappend lines ""
     lappend lines "$check: the 20 ends whose slack changes most (ps; arrival and required are their changes,"
-    lappend lines "and at output ports the required time takes the aim's charge for slow edges, which comes with coupling)"
+    lappend lines "and at output ports the required time takes the estimate's charge for slow edges, which comes with coupling)"
     lappend lines [format "%-50s %9s %9s %9s %9s %9s" end without with delta arrival required]
     foreach row [lrange [lsort -real -decreasing -index 6 $rows] 0 19] {
         lappend lines [format "%-50s %9.1f %9.1f %9.1f %9.1f %9.1f" {*}[lrange $row 0 5]]
