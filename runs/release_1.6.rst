@@ -7,8 +7,8 @@ outlines and pins. The SDC, clocks, port budgets, uncertainty, derates and
 modes are release 1.5's, the RTL and testbench are unchanged, and
 ``REVISION`` reads 0x14. Sign-off times without coupling. Coupling is counted
 by the layout tool's estimate: its timing with coupling factor 2 and every
-other factor neutral (``-share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover
-1``) on the routed layout and an extraction with couplings by net pair. No
+other factor neutral (``tools/crosstalk.tcl``) on the routed layout and an
+extraction with couplings by net pair. No
 factor below 2 and no margin is taken off. ``make crosstalk`` is now a check
 that fails where a slack with coupling is negative, in ``func`` and
 ``shift`` mode, setup and hold, at SS and FF, at each level.
@@ -34,6 +34,9 @@ two largest aggressors with their layer, the length over which they run
 within two tracks of the victim, and whether their switching windows meet.
 It also times the clock arrival at every register clock pin without and with
 coupling. The tables of release 1.5 are in ``runs/release_1.6/before/``.
+They, and the crosstalk excerpts of ``runs/release_1.5/crosstalk/``, were
+written again on release 1.5's layouts by the scripts of release 1.6, whose
+headers name the estimate in the project's words, with the same figures.
 
 .. list-table:: tile, setup at SS (303 ends)
    :header-rows: 1
@@ -223,9 +226,9 @@ What was kept, each at its cause:
    100 um, and to every net into a memory or tile: 1,686 nets. The
    tile's trial of the same rule is rejected above.
 3. Repair with coupling counted (both levels, ``tools/layout_hooks.tcl``).
-   The estimate is set with its layout parts off (``-layout 0 -tight_blocks
-   0 -timecheck_fences 0``) and the noise cures off, and ended before any
-   database or view is written. The top first repairs setup on its global
+   The estimate is set with its layout parts off, among them the one that
+   leaves constrained ports unbuffered, and with the noise cures off, and it
+   is ended before any database or view is written. The top first repairs setup on its global
    routes under it, where long nets can still take repeaters. On the routed
    design the ECO stage repairs ``func``, ``shift`` and ``func`` again with
    the router's own rounds, on an exact extraction with couplings, with area

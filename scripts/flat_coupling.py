@@ -35,7 +35,7 @@ def read_changes(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    for line in lines[3:]:
+    for line in lines[4:]:
         match = re.match(r"(\w+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\S+)$", line)
         if not match:
             fail(f"{path}: cannot read '{line}'")
