@@ -316,10 +316,11 @@ to switching neighbours by the layout tool's estimate. The runs named ``test=...
        clock rule counted.
      - the coupling table's clock arrival at every register without and with
        coupling (``make coupling-table``)
-     - passed without a rule: coupling moves no clock arrival (0.0 ps at
-       every register at both levels, SS and FF, release 1.5 and 1.6). The
-       12 ps of release 1.5 was the flops' setup time, which grows with the
-       slower data edge.
+     - not shown: the estimate applies no coupling to clock nets, so the
+       0.0 ps of change at every register (both levels, SS and FF, release
+       1.5 and 1.6) says nothing of the clock nets, which are 54 to 57 %
+       coupled, and the 6 ps target is not shown. The 12 ps of release 1.5
+       was the flops' setup time, which grows with the slower data edge.
    * - C3
      - delay cells on the SRAM write data trade hold at FF for setup at SS
      - The same ``wd_in`` pins miss setup at SS and hold at FF with

@@ -1217,8 +1217,9 @@ to its neighbouring bits. The top repairs setup on its global routes with the
 estimate on, and both levels repair setup and hold on the routed design with
 it, in ``func``, ``shift`` and ``func`` again, after the spare islands are
 placed and before fill. The estimate is ended before any database or view
-is written, so the timing views are those of sign-off's model. Coupling moves no clock arrival
-in the estimate, so the clock trees keep the rules of release 1.5.
+is written, so the timing views are those of sign-off's model. The estimate
+applies no coupling to clock nets, so its clock arrivals are the same with and
+without coupling and say nothing of the clocks' own coupling.
 
 .. list-table::
    :header-rows: 1
@@ -1232,7 +1233,9 @@ in the estimate, so the clock trees keep the rules of release 1.5.
    * - with coupling: setup at SS and FF, hold at SS and FF
      - +4.9, +186.2, +26.2, +8.0 ps
      - +3.6, +144.8, +15.9, +0.5 ps
-   * - largest move of a clock arrival with coupling
+   * - largest move of a clock arrival with coupling, as the estimate reads
+       it (it applies no coupling to clock nets, so this is not the clocks'
+       figure)
      - 0.0 ps
      - 0.0 ps
    * - clock latency, own-register skew, port skew

@@ -105,6 +105,10 @@ over 20 um and 22 over 40 um, 9,219 um in all.
        the next bit over 73.1 um with meeting windows: -53.4 ps. Long wires
        run as a bus.
 
+Correction after release: the estimate applies no coupling to clock nets, so
+the figures below describe the estimate, not the clocks, and the 6 ps clock
+target was not shown by this release.
+
 Coupling moves no register's clock arrival in the estimate: the largest move
 at any of the tile's 2,838 and the top's 5,133 register and tile clock pins
 is 0.0 ps at SS and FF. The tile's compute clock nets are 56.7 % coupled, the
@@ -235,8 +239,9 @@ What was kept, each at its cause:
    priced at 10 (tile) and 20 (top), larger scan flops free, 1 % of the
    period kept for fill, and at the top the port buffers sizable. Hold takes
    delay cells only at ends that miss, with no margin on top of the estimate.
-4. Clock: no rule was given, since coupling moves no clock arrival (above).
-   The target of at most 6 ps is met at 0.0 ps, and the clock takes no extra
+4. Clock: no rule was given, since the estimate moves no clock arrival
+   (above). It applies no coupling to clock nets, so the target of at most
+   6 ps was not shown (correction after release); the clock takes no extra
    tracks.
 5. Vt: no SLVT beyond release 1.5's cones was needed. The routed repair may
    swap Vt, and the share is in the table below.
