@@ -12,6 +12,7 @@ include tools/equiv.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/crosstalk.mk
+include tools/clock.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk
