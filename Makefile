@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/route.mk
 include tools/crosstalk.mk
 include tools/clock.mk
+include tools/noise.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk
