@@ -14,6 +14,7 @@ include tools/route.mk
 include tools/crosstalk.mk
 include tools/clock.mk
 include tools/noise.mk
+include tools/flat.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/own_sim.mk
