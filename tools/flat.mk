@@ -11,11 +11,11 @@ FLAT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 FLAT_MERGE = python3 scripts/flat_def.py --top build/age_top/route/final.def --tile build/age_tile/route/final.def \
     $(addprefix --lef ,$(FLAT_LEFS))
 
-# $(call flat_session,DEF,OUT,VARIABLES)
+# $(call flat_extract_session,DEF,OUT,VARIABLES)
 # One layout session on the flat DEF that checks it against the levels,
 # extracts it with couplings by pairs and compares the counts with the sum of
 # the levels. Time and peak memory go to OUT/flat_extract.time.
-define flat_session
+define flat_extract_session
 	@mkdir -p $(2)
 	FLAT_DEF=$(1) FLAT_OUT=$(2) FLAT_CORNER=$(FLAT_CORNER) FLAT_LEVEL_PAIRS=$(FLAT_LEVEL_PAIRS) \
 	    FLAT_LEVEL_COUPLED_FF=$(FLAT_LEVEL_COUPLED_FF) $(3) /usr/bin/time -v -o $(2)/flat_extract.time \
@@ -33,7 +33,7 @@ flat-def:
 
 flat-extract:
 	@test -s $(FLAT_OUT)/flat.def || { echo "flat-extract: $(FLAT_OUT)/flat.def is missing, run make flat-def"; exit 1; }
-	$(call flat_session,$(FLAT_OUT)/flat.def,$(FLAT_OUT))
+	$(call flat_extract_session,$(FLAT_OUT)/flat.def,$(FLAT_OUT))
 
 # A flat DEF without the nets of one tile must fail on the netlist comparison
 # and the pair count, and one without the wires of a tile's nets on the
@@ -55,4 +55,4 @@ flat-extract-selftest:
 
 .PHONY: flat-extract-selftest-run
 flat-extract-selftest-run:
-	$(call flat_session,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE)/flat.def,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE),FLAT_SAVE=0)
+	$(call flat_extract_session,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE)/flat.def,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE),FLAT_SAVE=0)

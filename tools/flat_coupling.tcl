@@ -1,0 +1,353 @@
+foreach variable {FLAT_CORNER FLAT_MODE FLAT_DB FLAT_JOINS FLAT_REPORT FLAT_WORK FLAT_LEVEL_PAIRS FLAT_LEVEL_COUPLED_FF} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        error "flat coupling: $variable is not set"
+    }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set db_file $::env(FLAT_DB)
+set joins_file $::env(FLAT_JOINS)
+set report_file $::env(FLAT_REPORT)
+set out_dir $::env(FLAT_WORK)
+set level_pairs $::env(FLAT_LEVEL_PAIRS)
+set level_coupled $::env(FLAT_LEVEL_COUPLED_FF)
+set control_coupled [expr {[info exists ::env(FLAT_CONTROL_COUPLED_FF)] ? $::env(FLAT_CONTROL_COUPLED_FF) : ""}]
+set reference [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : ""}]
+set level flat
+set drop_net ""
+if {$corner ni {ss ff} || $mode ni {func shift}} {
+    error "flat coupling: corner '$corner' or mode '$mode' unknown"
+}
+file delete $report_file
+file mkdir $out_dir
+
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. flow common platform.tcl]
+source [file join $script_dir .. flow common layout.tcl]
+set sdc_file constraints/age_top/func.sdc
+set shift_sdc_file constraints/age_top/shift.sdc
+set libraries [concat [cell_libraries $corner] [list $sram_lib]]
+foreach file [list $db_file $joins_file $sdc_file $shift_sdc_file $rcx_rules {*}$libraries] {
+    if {![file isfile $file]} {
+        error "flat coupling: $file is missing"
+    }
+}
+
+foreach file $libraries {
+    read_liberty $file
+}
+if {[file extension $db_file] eq ".def"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_lef $sram_lef
+    read_def $db_file
+} else {
+    read_db $db_file
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $layer_rc_tcl
+extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
+
+# the session is trusted only with at least the couplings of both levels
+with_output_to_variable text { report_net_couplings }
+if {![regexp {(\d+) of (\d+) nets have their couplings listed, (\d+) in all} $text -> coupled_nets nets pairs]
+    || ![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+)} $text -> wire_cap coupled_cap]} {
+    error "flat coupling: no coupling was extracted: [string trim $text]"
+}
+set trust {}
+if {$pairs < $level_pairs} {
+    lappend trust "pairs $pairs below the levels' $level_pairs"
+}
+if {$coupled_cap < $level_coupled} {
+    lappend trust [format "coupled %.1f fF below the levels' %.1f fF" $coupled_cap $level_coupled]
+}
+
+# tile pins by flat net
+set tile_pin_net {}
+set channel [open $joins_file]
+while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [string match "tile_pin*" $line]} {
+        continue
+    }
+    dict set tile_pin_net [lindex $fields 0] [lindex $fields 1]
+}
+close $channel
+if {![dict size $tile_pin_net]} {
+    error "flat coupling: no tile pin in $joins_file"
+}
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+
+proc group_nets {pattern} {
+    set nets {}
+    foreach tile $::tiles {
+        foreach pin [dict keys [dict filter $::tile_pin_net key $tile/$pattern]] {
+            set net [get_nets -quiet [list [dict get $::tile_pin_net $pin]]]
+            if {$net eq ""} {
+                error "flat coupling: net [dict get $::tile_pin_net $pin] of $pin is not in the design"
+            }
+            dict set nets $tile [concat [expr {[dict exists $nets $tile] ? [dict get $nets $tile] : {}}] $net]
+        }
+    }
+    if {[dict size $nets] != [llength $::tiles]} {
+        error "flat coupling: tile pins $pattern are not joined in every tile"
+    }
+    return $nets
+}
+
+proc top_registers {pattern} {
+    set found {}
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        if {[string first / $name] < 0 && [string match $pattern $name]} {
+            lappend found $cell
+        }
+    }
+    if {![llength $found]} {
+        error "flat coupling: no register matches $pattern"
+    }
+    return $found
+}
+
+# groups: name, direction, start registers in the top, tile pins
+set groups {}
+if {$mode eq "func"} {
+    lappend groups \
+        stall in [top_registers {u_feeder.stall_q*}] feed_stall \
+        first in [top_registers {u_feeder.first_q*}] feed_first \
+        last in [top_registers {u_feeder.last_q*}] feed_last \
+        weight in [top_registers {u_feeder.wgt_q*}] {feed_wgt\[*\]} \
+        activation in [top_registers {u_feeder.act_q*}] {feed_act\[*\]} \
+        reset in [top_registers {u_rst_sync.stage3_q*}] rst_n \
+        read in [top_registers {u_drain.read_q*}] drain_read \
+        address in [top_registers {u_drain.addr_q*}] {drain_addr\[*\]} \
+        drain out {} {drain_data\[*\]}
+} else {
+    # scan_en is held by case analysis in both modes, so its hops are timed
+    # from the port with the case lifted
+    lappend groups \
+        scan_in in {} {scan_in\[*\]} \
+        scan_out out {} {scan_out\[*\]}
+}
+
+# the worst path to each end of a group, per tile: {end slack crpr start}
+proc group_ends {direction starts nets_by_tile side} {
+    set ends {}
+    foreach tile $::tiles {
+        set search [list -through [dict get $nets_by_tile $tile] -path_delay $side \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {[llength $starts]} {
+            set search [list -from $starts {*}$search]
+        }
+        foreach end [find_timing_paths {*}$search] {
+            set pin [get_full_name [$end pin]]
+            set slack [sta::time_sta_ui [$end slack]]
+            set key $tile,$pin
+            if {[dict exists $ends $key] && [lindex [dict get $ends $key] 1] <= $slack} {
+                continue
+            }
+            dict set ends $key [list $pin $slack [sta::time_sta_ui [$end check_crpr]] [get_full_name [$end startpoint]]]
+        }
+    }
+    return $ends
+}
+
+proc worst_end {ends} {
+    set worst ""
+    dict for {key row} $ends {
+        if {$worst eq "" || [lindex $row 1] < [lindex $worst 1]} {
+            set worst $row
+        }
+    }
+    return $worst
+}
+
+proc time_groups {label} {
+    foreach {group direction starts pattern} $::groups {
+        set nets [group_nets $pattern]
+        foreach side {max min} {
+            set ends [group_ends $direction $starts $nets $side]
+            if {![dict size $ends]} {
+                error "flat coupling: no $side path through the $group group"
+            }
+            dict set ::group_results $group $side $label $ends
+        }
+    }
+}
+
+# the tile-internal path of the reference: its data delay, from the launching
+# clock pin to the end, with the estimate
+proc reference_delay {start end} {
+    set clock_pin [get_pins $start/CLK]
+    set paths [find_timing_paths -from $clock_pin -to [get_pins $end] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        error "flat coupling: no path from $start to $end"
+    }
+    return [expr {[sta::time_sta_ui [[lindex $paths 0] data_arrival_time]] - [get_property $clock_pin arrival_max_rise]}]
+}
+
+set aim {-share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover 1}
+set group_results {}
+if {$mode eq "shift"} {
+    read_sdc $shift_sdc_file
+    unset_case_analysis [get_ports scan_en]
+    lappend groups scan_en in {} scan_en
+}
+set_signoff_aim -coupling 1 {*}$aim
+time_groups plain
+set_signoff_aim -coupling 2 {*}$aim
+time_groups data
+
+# The term for gates whose inputs switch together goes by each session's
+# windows, which differ between the tile alone and the flat design, so the
+# reference path is timed without it here and in the tile's session.
+set reference_line ""
+if {$reference ne "" && $mode eq "func"} {
+    set channel [open $reference]
+    lassign [split [string trim [read $channel]] \t] reference_start reference_end reference_figure reference_plain_figure
+    close $channel
+    set_joint_inputs 0
+    set flat_figure [reference_delay u_tile0/$reference_start u_tile0/$reference_end]
+    set_signoff_aim -coupling 1 {*}$aim
+    set reference_plain [reference_delay u_tile0/$reference_start u_tile0/$reference_end]
+    set_joint_inputs 1
+    set_signoff_aim -coupling 2 {*}$aim
+    set reference_line [format "tile-internal path in u_tile0 from %s to %s: data delay %.1f ps flat, %.1f ps in the tile alone (%+.1f ps); without coupling %.1f and %.1f ps (%+.1f ps)" \
+        $reference_start $reference_end $flat_figure $reference_figure [expr {$flat_figure - $reference_figure}] \
+        $reference_plain $reference_plain_figure [expr {$reference_plain - $reference_plain_figure}]]
+    if {abs($flat_figure - $reference_figure) > 1.0} {
+        lappend trust [format "the tile-internal path differs by %.1f ps" [expr {$flat_figure - $reference_figure}]]
+    }
+}
+
+# clock nets with their coupling, windowed; the session ends in that reading
+source [file join $script_dir clock_coupling_core.tcl]
+time_groups clock
+
+# setup takes no credit for the coupling on the shared clock path
+proc corrected_setup {ends files largest_move} {
+    set rows [lsort -real -index 1 [dict values $ends]]
+    read_spef -max [lindex $files 0]
+    read_spef -min [lindex $files 1]
+    set worst ""
+    foreach row $rows {
+        lassign $row pin slack crpr start
+        if {$worst ne "" && $slack - $largest_move >= [lindex $worst 1]} {
+            break
+        }
+        set from [get_pins -quiet $start]
+        if {$from eq ""} {
+            set from [get_ports $start]
+        }
+        set to [get_pins -quiet $pin]
+        if {$to eq ""} {
+            set to [get_ports $pin]
+        }
+        set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+        if {![llength $paths]} {
+            error "flat coupling: the path from $start to $pin cannot be timed again"
+        }
+        set plain_crpr [sta::time_sta_ui [[lindex $paths 0] check_crpr]]
+        set corrected [expr {$slack - max(0.0, $crpr - $plain_crpr)}]
+        if {$worst eq "" || $corrected < [lindex $worst 1]} {
+            set worst [list $pin $corrected $start]
+        }
+    }
+    read_spef -max [file join $::out_dir clock_late.spef]
+    read_spef -min [file join $::out_dir clock_early.spef]
+    return $worst
+}
+
+# skew of the compute domain from the midpoint of early and late arrival
+proc compute_skew {arrivals} {
+    set low ""
+    set high ""
+    dict for {name values} $arrivals {
+        if {[dict get $::sinks $name] ne "clk" || [string match {*u_ram/*} $name]} {
+            continue
+        }
+        lassign $values late early
+        set middle [expr {($late + $early) / 2.0}]
+        if {$low eq "" || $middle < $low} {
+            set low $middle
+        }
+        if {$high eq "" || $middle > $high} {
+            set high $middle
+        }
+    }
+    return [expr {$high - $low}]
+}
+
+set lines {}
+lappend lines "flat timing with coupling at [string toupper $corner], $mode mode"
+lappend lines "layout $db_file: the routed top with every tile's cells, wires, fill and supply merged in"
+lappend lines [format "extraction in one session: %d of %d nets coupled, %d pairs; wires %.1f fF, coupled %.1f fF (%.1f %%)" \
+    $coupled_nets $nets $pairs $wire_cap $coupled_cap [expr {100.0 * $coupled_cap / $wire_cap}]]
+lappend lines [format "sum of the levels: %d pairs (%+.1f %%), coupled %.1f fF (%+.2f %%)" $level_pairs \
+    [expr {100.0 * ($pairs - $level_pairs) / $level_pairs}] $level_coupled [expr {100.0 * ($coupled_cap - $level_coupled) / $level_coupled}]]
+if {$control_coupled ne ""} {
+    lappend lines [format "control without the top's fill over the tiles: coupled %.1f fF (%+.2f %% against the levels)" \
+        $control_coupled [expr {100.0 * ($control_coupled - $level_coupled) / $level_coupled}]]
+}
+if {$reference_line ne ""} {
+    lappend lines $reference_line
+}
+lappend lines "readings: plain (no coupling), data (the estimate with coupling), clock (the estimate and the clock nets' coupling by window)"
+lappend lines "setup in the clock reading takes no credit for coupling on the shared clock path"
+lappend lines ""
+
+lassign [arrival_changes $before_arrivals $windowed_arrivals] late_worst early_worst over
+set windowed_move [expr {[lindex $late_worst 0] + [lindex $early_worst 0]}]
+lappend lines [format "clock arrival at %d sinks: largest late move %.1f ps (%s), early %.1f ps (%s); %d sinks move more than 6 ps" \
+    [dict size $sinks] [lindex $late_worst 0] [lindex $late_worst 1] [lindex $early_worst 0] [lindex $early_worst 1] $over]
+lappend lines [format "compute domain skew, midpoint of early and late: %.1f ps without the clock's coupling, %.1f ps with it" \
+    [compute_skew $before_arrivals] [compute_skew $windowed_arrivals]]
+foreach {label setup_ends hold_ends} [list data $before_setup $before_hold clock $windowed_setup $windowed_hold] {
+    set setup_worst [worst_of $setup_ends]
+    set hold_worst [worst_of $hold_ends]
+    lappend lines [format "every end of the flat design, %s reading: worst setup %.1f ps at %s, hold %.1f ps at %s%s" $label \
+        [lindex $setup_worst 1] [lindex $setup_worst 0] [lindex $hold_worst 1] [lindex $hold_worst 0] \
+        [expr {$label eq "clock" ? " (setup with the credit)" : ""}]]
+}
+lappend lines ""
+
+set failed {}
+set checks [expr {$corner eq "ss" ? {max min} : {min}}]
+lappend lines [format "%-10s %-6s %9s %9s %9s %6s  %s" group check plain data clock ends "worst end (clock reading)"]
+foreach {group direction starts pattern} $groups {
+    foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set plain [worst_end [dict get $group_results $group $side plain]]
+        set data [worst_end [dict get $group_results $group $side data]]
+        set clock_ends [dict get $group_results $group $side clock]
+        if {$side eq "max"} {
+            set clock [corrected_setup $clock_ends [list [file join $out_dir clock_plain.spef] [file join $out_dir clock_plain.spef]] $windowed_move]
+        } else {
+            set clock [worst_end $clock_ends]
+        }
+        set judged [expr {$side in $checks || $mode eq "shift"}]
+        set verdict [expr {!$judged ? "shown" : ([lindex $clock 1] < 0 ? "FAIL" : "PASS")}]
+        if {$verdict eq "FAIL"} {
+            lappend failed [format "%s %s %.1f ps" $group $check [lindex $clock 1]]
+        }
+        lappend lines [format "%-10s %-6s %9.1f %9.1f %9.1f %6d  %s from %s %s" $group $check [lindex $plain 1] [lindex $data 1] \
+            [lindex $clock 1] [dict size $clock_ends] [lindex $clock 0] [lindex $clock end] $verdict]
+    }
+}
+
+if {[llength $trust]} {
+    lappend lines ""
+    lappend lines "the session falls short of its trust: [join $trust {; }]"
+}
+set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
+lappend lines ""
+lappend lines [format "%s flat coupling %s %s%s%s" $verdict $corner $mode \
+    [expr {[llength $failed] ? ": [join $failed {, }]" : ""}] [expr {[llength $trust] ? " (trust short: [join $trust {; }])" : ""}]]
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [lindex $lines end]
+exit [expr {$verdict eq "PASS" && ![llength $trust] ? 0 : 1}]
