@@ -294,6 +294,7 @@ def merge(args):
     if die[0][2] != "0" or die[0][3] != "0":
         fail(f"{args.tile}: DIEAREA does not start at 0 0")
     tile_width = int(die[0][6])
+    tile_height = int(die[0][7])
     for _, words in tile_header + top_header:
         if words[0] == "UNITS" and words[3] != "1000":
             fail(f"DEF units are {words[3]}, not 1000")
@@ -537,7 +538,16 @@ def merge(args):
             out.writelines(lines)
             write("END COMPONENTS\n")
         elif keyword == "FILLS":
-            lines = ["    " + " ".join(tokens) + " ;\n" for _, tokens in statements]
+            lines = []
+            tile_boxes = [placements[name].rect("0", "0", str(tile_width), str(tile_height)) for name in tiles]
+            for _, tokens in statements:
+                if args.no_top_fill_over_tiles and "RECT" in tokens:
+                    at = tokens.index("RECT")
+                    x1, y1, x2, y2 = (int(tokens[at + i]) for i in (2, 3, 6, 7))
+                    if any(x1 < right and x2 > left and y1 < top and y2 > bottom
+                           for left, bottom, right, top in tile_boxes):
+                        continue
+                lines.append("    " + " ".join(tokens) + " ;\n")
             tile_fills = (section(tile_sections, "FILLS") or ("", "", []))[2]
             for name in tiles:
                 placement = placements[name]
@@ -781,6 +791,8 @@ def main():
     parser.add_argument("--map", required=True, help="TSV of tile pins and their flat nets")
     parser.add_argument("--drop-tile-nets", default="", help="leave out the nets of this tile instance")
     parser.add_argument("--drop-tile-routing", default="", help="leave out the wires of this tile instance's nets")
+    parser.add_argument("--no-top-fill-over-tiles", action="store_true",
+                        help="leave out the top's fill shapes over the tiles, for the control extraction")
     args = parser.parse_args()
     try:
         merge(args)
