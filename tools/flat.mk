@@ -56,3 +56,76 @@ flat-extract-selftest:
 .PHONY: flat-extract-selftest-run
 flat-extract-selftest-run:
 	$(call flat_extract_session,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE)/flat.def,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE),FLAT_SAVE=0)
+
+# Flat timing with coupling: the ten boundary groups on the flat layout, with
+# the data estimate and the clock nets' coupling by window. The tile's own
+# figure for a reference path comes from a session of the tile alone, and a
+# control layout without the top's fill over the tiles shows what that fill
+# takes from the couplings between tile wires.
+FLAT_COUPLING_OUT := $(FLAT_OUT)/coupling
+FLAT_CONTROL_OUT := $(FLAT_OUT)/control
+
+.PHONY: flat-def-control flat-coupled flat-coupled-control flat-coupled-selftest
+
+flat-def-control:
+	@mkdir -p $(FLAT_CONTROL_OUT)
+	$(FLAT_MERGE) --no-top-fill-over-tiles --output $(FLAT_CONTROL_OUT)/flat.def --map $(FLAT_CONTROL_OUT)/flat_joins.tsv
+
+# $(call tile_reference_run,CORNER)
+define tile_reference_run
+.PHONY: tile-reference-$(1)
+tile-reference-$(1):
+	@mkdir -p $(FLAT_COUPLING_OUT)
+	@REFERENCE_CORNER=$(1) REFERENCE_FILE=$(FLAT_COUPLING_OUT)/tile_reference_$(1).tsv LAYOUT_THREADS=$(FLAT_THREADS) \
+	    $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/tile_reference.tcl > $(FLAT_COUPLING_OUT)/tile_reference_$(1).log 2>&1 \
+	    || { tail -n 5 $(FLAT_COUPLING_OUT)/tile_reference_$(1).log; exit 1; }
+	@tail -n 1 $(FLAT_COUPLING_OUT)/tile_reference_$(1).log
+endef
+$(foreach corner,ss ff,$(eval $(call tile_reference_run,$(corner))))
+
+# $(call flat_coupling_run,CORNER,MODE,DEF,JOINS,OUT,VARIABLES)
+define flat_coupling_session
+	@mkdir -p $(5)
+	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_DB=$(3) FLAT_JOINS=$(4) FLAT_REPORT=$(5)/$(1)_$(2).rpt FLAT_WORK=$(5)/$(1)_$(2) \
+	    FLAT_LEVEL_PAIRS=$(FLAT_LEVEL_PAIRS) FLAT_LEVEL_COUPLED_FF=$(FLAT_LEVEL_COUPLED_FF) $(6) \
+	    /usr/bin/time -v -o $(5)/$(1)_$(2).time $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/flat_coupling.tcl \
+	    > $(5)/$(1)_$(2).log 2>&1; status=$$?; \
+	    if [ -s $(5)/$(1)_$(2).rpt ]; then tail -n 1 $(5)/$(1)_$(2).rpt; else tail -n 5 $(5)/$(1)_$(2).log; status=1; fi; exit $$status
+endef
+
+flat-coupled-control: tile-reference-ss
+	$(call flat_coupling_session,ss,func,$(FLAT_CONTROL_OUT)/flat.def,$(FLAT_CONTROL_OUT)/flat_joins.tsv,$(FLAT_CONTROL_OUT),FLAT_EXTRACT_ONLY=1 FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv)
+
+# the control's coupled capacitance, once it has run
+flat_control_coupled = $(shell sed -n 's/^control .* coupled \([0-9.]*\) fF$$/\1/p' $(FLAT_CONTROL_OUT)/ss_func.rpt 2>/dev/null)
+
+# $(call flat_coupling_run,CORNER,MODE)
+define flat_coupling_run
+.PHONY: flat-coupled-$(1)-$(2)
+flat-coupled-$(1)-$(2): $(if $(filter func,$(2)),tile-reference-$(1))
+	$$(call flat_coupling_session,$(1),$(2),$(FLAT_OUT)/flat.def,$(FLAT_OUT)/flat_joins.tsv,$(FLAT_COUPLING_OUT),\
+	    FLAT_CONTROL_COUPLED_FF=$$(flat_control_coupled) $(if $(filter func,$(2)),FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_$(1).tsv))
+endef
+$(foreach corner,ss ff,$(foreach mode,func shift,$(eval $(call flat_coupling_run,$(corner),$(mode)))))
+
+FLAT_COUPLING_RUNS := ss-func ff-func ss-shift ff-shift
+
+flat-coupled:
+	@$(MAKE) --no-print-directory flat-def flat-def-control
+	@status=0; $(MAKE) --no-print-directory flat-coupled-control || status=1; \
+	for run in $(FLAT_COUPLING_RUNS); do \
+	    $(MAKE) --no-print-directory flat-coupled-$$run || status=1; \
+	done; exit $$status
+
+# a flat layout without one tile's nets must fall short of the levels' couplings
+flat-coupled-selftest: tile-reference-ss
+	@test -s $(FLAT_OUT)/selftest/no_tile_nets/flat.def || $(MAKE) --no-print-directory flat-extract-selftest
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-coupled-selftest-run; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "flat-coupled-selftest: a flat layout without one tile's nets passed"; exit 1; fi; \
+	if ! grep -q "^FAIL flat coupling .*trust short: pairs [0-9]* below" $(FLAT_OUT)/selftest/coupling/ss_func.rpt; then \
+	    echo "flat-coupled-selftest: the check failed, but not on the pair count"; exit 1; fi; \
+	echo "flat-coupled-selftest: failed as expected: $$(tail -n 1 $(FLAT_OUT)/selftest/coupling/ss_func.rpt | cut -c1-200)"
+
+.PHONY: flat-coupled-selftest-run
+flat-coupled-selftest-run:
+	$(call flat_coupling_session,ss,func,$(FLAT_OUT)/selftest/no_tile_nets/flat.def,$(FLAT_OUT)/selftest/no_tile_nets/flat_joins.tsv,$(FLAT_OUT)/selftest/coupling,FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv)

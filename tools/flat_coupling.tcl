@@ -223,6 +223,16 @@ if {$reference ne "" && $mode eq "func"} {
     }
 }
 
+# a control session gives its extraction and reference path only
+if {[info exists ::env(FLAT_EXTRACT_ONLY)] && $::env(FLAT_EXTRACT_ONLY)} {
+    set channel [open $report_file w]
+    puts $channel [format "control %s: %d pairs, wires %.1f fF, coupled %.1f fF" $db_file $pairs $wire_cap $coupled_cap]
+    puts $channel $reference_line
+    close $channel
+    puts [format "flat control: %d pairs, coupled %.1f fF" $pairs $coupled_cap]
+    exit 0
+}
+
 # clock nets with their coupling, windowed; the session ends in that reading
 source [file join $script_dir clock_coupling_core.tcl]
 time_groups clock
@@ -305,12 +315,28 @@ lappend lines [format "clock arrival at %d sinks: largest late move %.1f ps (%s)
     [dict size $sinks] [lindex $late_worst 0] [lindex $late_worst 1] [lindex $early_worst 0] [lindex $early_worst 1] $over]
 lappend lines [format "compute domain skew, midpoint of early and late: %.1f ps without the clock's coupling, %.1f ps with it" \
     [compute_skew $before_arrivals] [compute_skew $windowed_arrivals]]
+# register ends beyond the groups, inside the tiles and in the top; port ends
+# keep budgets that count from a mean arrival over the top's registers alone,
+# so they are not read flat
+proc worst_in {ends pattern} {
+    set worst ""
+    dict for {pin row} $ends {
+        if {[string first / $pin] < 0 || ![regexp $pattern $pin]} {
+            continue
+        }
+        if {$worst eq "" || [lindex $row 0] < [lindex $worst 1]} {
+            set worst [list $pin [lindex $row 0]]
+        }
+    }
+    return $worst
+}
 foreach {label setup_ends hold_ends} [list data $before_setup $before_hold clock $windowed_setup $windowed_hold] {
-    set setup_worst [worst_of $setup_ends]
-    set hold_worst [worst_of $hold_ends]
-    lappend lines [format "every end of the flat design, %s reading: worst setup %.1f ps at %s, hold %.1f ps at %s%s" $label \
-        [lindex $setup_worst 1] [lindex $setup_worst 0] [lindex $hold_worst 1] [lindex $hold_worst 0] \
-        [expr {$label eq "clock" ? " (setup with the credit)" : ""}]]
+    foreach {place pattern} {tiles {^u_tile\d+/} top {^(?!u_tile\d+/)}} {
+        set setup_worst [worst_in $setup_ends $pattern]
+        set hold_worst [worst_in $hold_ends $pattern]
+        lappend lines [format "register ends in the %s, %s reading: worst setup %.1f ps at %s, hold %.1f ps at %s" $place $label \
+            [lindex $setup_worst 1] [lindex $setup_worst 0] [lindex $hold_worst 1] [lindex $hold_worst 0]]
+    }
 }
 lappend lines ""
 
