@@ -177,3 +177,20 @@ $(eval $(call class_session,top_shift,top,ss,constraints/age_top/shift.sdc))
 
 .PHONY: path-classes
 path-classes: $(foreach scope,tile top flat,$(addprefix path-classes-$(scope)-,$(OWN_CORNERS))) path-classes-top_shift-ss
+
+# length of the top's signal wires over the tiles, which neither level's
+# extraction couples to the tiles' own wires
+.PHONY: over-tile-wire over-tile-wire-selftest
+over-tile-wire:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/over_tile_wire.py --top build/age_top/route/final.def --tile-size 60048,69120 \
+	    --report $(OWN_OUT)/over_tile_wire.rpt
+
+# a DEF without the tiles must fail
+over-tile-wire-selftest:
+	@mkdir -p $(SELFTEST_OUT)
+	@sed '/ age_tile + FIXED/d' build/age_top/route/final.def > $(SELFTEST_OUT)/no_tiles.def
+	@python3 scripts/over_tile_wire.py --top $(SELFTEST_OUT)/no_tiles.def --tile-size 60048,69120 \
+	    --report $(SELFTEST_OUT)/over_tile_wire.rpt > $(SELFTEST_OUT)/over_tile_wire.log; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "over-tile-wire-selftest: a top without tiles passed"; exit 1; fi; \
+	echo "over-tile-wire-selftest: failed as expected: $$(cat $(SELFTEST_OUT)/over_tile_wire.log)"
