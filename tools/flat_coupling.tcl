@@ -65,6 +65,15 @@ if {$coupled_cap < $level_coupled} {
     lappend trust [format "coupled %.1f fF below the levels' %.1f fF" $coupled_cap $level_coupled]
 }
 
+# the trust figures are written at once, so that a session that cannot go on
+# still shows them
+set channel [open $report_file w]
+puts $channel [format "extraction in one session: %d pairs, coupled %.1f fF; levels %d pairs, coupled %.1f fF" \
+    $pairs $coupled_cap $level_pairs $level_coupled]
+puts $channel [format "FAIL flat coupling %s %s: not timed yet%s" $corner $mode \
+    [expr {[llength $trust] ? " (trust short: [join $trust {; }])" : ""}]]
+close $channel
+
 # tile pins by flat net
 set tile_pin_net {}
 set channel [open $joins_file]
