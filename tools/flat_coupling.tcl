@@ -351,7 +351,7 @@ lappend lines ""
 
 set failed {}
 set checks [expr {$corner eq "ss" ? {max min} : {min}}]
-lappend lines [format "%-10s %-6s %9s %9s %9s %6s  %s" group check plain data clock ends "worst end (clock reading)"]
+lappend lines [format "%-10s %-6s %9s %9s %9s %6s %6s  %s" group check plain data clock ends misses "worst end (clock reading)"]
 foreach {group direction starts pattern} $groups {
     foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -368,8 +368,14 @@ foreach {group direction starts pattern} $groups {
         if {$verdict eq "FAIL"} {
             lappend failed [format "%s %s %.1f ps" $group $check [lindex $clock 1]]
         }
-        lappend lines [format "%-10s %-6s %9.1f %9.1f %9.1f %6d  %s from %s %s" $group $check [lindex $plain 1] [lindex $data 1] \
-            [lindex $clock 1] [dict size $clock_ends] [lindex $clock 0] [lindex $clock end] $verdict]
+        set misses 0
+        dict for {key row} $clock_ends {
+            if {[lindex $row 1] < 0} {
+                incr misses
+            }
+        }
+        lappend lines [format "%-10s %-6s %9.1f %9.1f %9.1f %6d %6d  %s from %s %s" $group $check [lindex $plain 1] [lindex $data 1] \
+            [lindex $clock 1] [dict size $clock_ends] $misses [lindex $clock 0] [lindex $clock end] $verdict]
     }
 }
 
