@@ -46,6 +46,10 @@ if {[file extension $db_file] eq ".def"} {
 } else {
     read_db $db_file
 }
+# trials of cures edit the flat layout before it is timed
+if {[info exists ::env(FLAT_EDITS)] && $::env(FLAT_EDITS) ne ""} {
+    source $::env(FLAT_EDITS)
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $layer_rc_tcl
