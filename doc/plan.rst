@@ -1261,6 +1261,67 @@ without coupling and say nothing of the clocks' own coupling.
      - 1,978, 422; 144
      - 8,260, 3,424; 149
 
+Release 1.7 coupling checks
+---------------------------
+
+Release 1.7 keeps the 800 ps grade and adds four checks of its own to the
+crosstalk estimate. None of them is sign-off, and each is run on the routed
+layouts of both levels.
+
+Clock nets. The estimate applies no coupling to clock nets, so their
+coupling is counted by the project's own check (``make clock-coupling``). The
+clock nets are traced from each clock's source through buffers, inverters and
+clock gates to the register, memory and tile clock pins, ``cfg_clk``
+included. Each clock net's extraction is written again twice and read with
+``read_spef -max`` and ``-min`` after the last extraction. In the late file
+every neighbour whose switching window meets the net's active clock edge
+counts twice and the others once. In the early file the meeting neighbours
+count not at all. A neighbour of the other clock always meets. The window of
+a data neighbour runs from its earliest to its latest arrival, widened by half
+its slew on each side, and is compared with the clock edge's window modulo the
+period. The coupled share is spread over the net's nodes in proportion to
+their capacitance. Hold takes the pessimism removal on the clock path that
+launch and capture share in full, since both are the same edge. Setup takes
+none of its growth from coupling, since its two edges are a period apart: the
+growth is taken back path by path. The bound with every neighbour counted
+twice late and not at all early is reported beside the windowed figure. The
+check fails where a clock net does not carry the capacitance of its file.
+
+Crossings in ``shift``. Both clocks run at 10 ns with one waveform in
+``shift``, and the estimate then compares the windows of neighbours of the
+other clock as if the clocks were in step. On the nets of the register ring
+and on the nets into a synchronizer those neighbours are counted as always
+switching, once more late and not at all early, on top of the estimate.
+
+Flat layout. The routed top with every tile's routed cells, wires, fill and
+supply merged in at its placement and orientation is written as one DEF by
+``scripts/flat_def.py`` and extracted with couplings in one session. The
+session is trusted when it has at least the pair count and coupled
+capacitance of both levels together and a tile-internal path in the west
+half of ``u_tile0`` gives the tile's own figure within 1 ps. The ten groups
+(the nine of `Timing budgets`_ and the scan hops across the tile
+boundary in ``shift``) are timed on it without coupling, with the estimate,
+and with the estimate and the clock nets' coupling.
+
+Noise. The quiet nets are screened at both levels: the resets into and out of
+their synchronizers, the ``scan_en`` trees, every clock-gate enable, the SRAM
+``ce_in`` and ``we_in``, the synchronizer inputs and the clock nets between
+their edges. Each neighbour's peak is the smaller of charge sharing
+(coupled over total capacitance) and R x Cc over the neighbour's slew, where R
+is the holding driver's resistance from its library tables and the wire
+resistance up to the coupling. The peaks of all neighbours are summed with no
+windows. A tile net that starts at a tile port is held by the top's driver and
+wire.
+
+The threshold is 25 % of VDD at the receiver. A receiving CMOS gate amplifies
+an input disturbance only beyond its unity-gain point, which for the near-
+symmetric ASAP7 inverters lies at about 40 % of VDD from either rail. From
+that, 3 % of VDD is kept for the static IR drop that the locked limits allow
+across both levels, 5 % for supply bounce on the holding driver's rail and 7 %
+for the screen's own simplifications (a single holding resistance taken from
+the delay tables, and a linear ramp for each neighbour). That leaves 25 %, at
+SS and at FF.
+
 Release 1.1 ECO
 ---------------
 
