@@ -2,8 +2,12 @@ LAYPNR ?= laypnr
 FLAT_OUT ?= build/flat
 FLAT_CORNER ?= ss
 FLAT_THREADS ?= 4
-FLAT_LEVEL_PAIRS ?= 8625289
-FLAT_LEVEL_COUPLED_FF ?= 97789.8
+# the levels' couplings from their crosstalk checks at SS: the top's and eight
+# times the tile's; a level without its report gives no sum, and the session
+# then stops on the unset variable
+crosstalk_couplings = $(shell sed -n 's/^couplings: [0-9]* of [0-9]* nets, \([0-9]*\) pairs; wires [0-9.]* fF, of which coupled \([0-9.]*\) fF.*/\1 \2/p' build/$(1)/route/reports/crosstalk_ss.rpt 2>/dev/null)
+FLAT_LEVEL_PAIRS ?= $(shell echo $(call crosstalk_couplings,age_top) $(call crosstalk_couplings,age_tile) | awk 'NF == 4 { print $$1 + 8 * $$3 }')
+FLAT_LEVEL_COUPLED_FF ?= $(shell echo $(call crosstalk_couplings,age_top) $(call crosstalk_couplings,age_tile) | awk 'NF == 4 { printf "%.1f", $$2 + 8 * $$4 }')
 FLAT_SELFTEST_TILE ?= u_tile5
 FLAT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
