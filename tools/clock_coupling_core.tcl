@@ -385,6 +385,11 @@ proc reading {label late early scales_late scales_early} {
 
 lassign [reading windowed [file join $out_dir clock_late.spef] [file join $out_dir clock_early.spef] \
     $scales_late $scales_early] windowed_arrivals windowed_setup windowed_hold
+# A cure of the layout needs the windowed reading alone, and the session goes
+# on with it.
+if {[info exists clock_windowed_only] && $clock_windowed_only} {
+    return
+}
 lassign [reading bound [file join $out_dir clock_bound_late.spef] [file join $out_dir clock_bound_early.spef] \
     $bound_late $bound_early] bound_arrivals bound_setup bound_hold
 

@@ -40,6 +40,12 @@ ROUTE_LYT := $(ASAP7)/KLayout/asap7.lyt
 ROUTE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ROUTE_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# After the repairs, hold ends that miss with the clock nets' coupling are
+# padded and the noise victims cured, one session per corner as the clock
+# coupling check times them, in two runs (flow/common/cure.tcl).
+CURE_INPUTS := flow/common/cure.tcl flow/common/eco.tcl tools/cure_hooks.tcl tools/clock_coupling_core.tcl
+CURE_HOOKS := CURE_HOOKS=$(CURDIR)/tools/cure_hooks.tcl
+
 # tile
 TILE_ROUTE := build/age_tile/route
 $(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
@@ -66,32 +72,38 @@ TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
 $(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
-$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/eco.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,cure1_ff,cure,cure1_ff.tsv,$(TOP_ROUTE)/eco.odb $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ff CURE_FROM=eco CURE_TO=cure1 $(CURE_HOOKS)))
+$(eval $(call route_stage,age_top,cure1,cure,cure1.odb,$(TOP_ROUTE)/eco.odb $(TOP_ROUTE)/cure1_ff.tsv $(CURE_INPUTS) $(wildcard flow/age_top/noise_cures.tsv) $(TOP_ROUTE_INPUTS),CURE_CORNER=ss CURE_FROM=eco CURE_TO=cure1 $(CURE_HOOKS)))
+$(eval $(call route_stage,age_top,cure_ff,cure,cure_ff.tsv,$(TOP_ROUTE)/cure1.odb $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ff CURE_FROM=cure1 CURE_TO=cure CURE_NOISE=0 $(CURE_HOOKS)))
+$(eval $(call route_stage,age_top,cure,cure,cure.odb,$(TOP_ROUTE)/cure1.odb $(TOP_ROUTE)/cure_ff.tsv $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ss CURE_FROM=cure1 CURE_TO=cure CURE_NOISE=0 $(CURE_HOOKS)))
+$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/cure.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
 $(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
 $(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
 $(eval $(call route_stage,age_top,views_tt,views,age_top_tt.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=tt))
 $(eval $(call route_gds,age_top,$(ROUTE_LEFS) $(ASAP7)/lef/fakeram_256x64.lef $(TILE_ROUTE)/age_tile.lef,$(ROUTE_GDS) $(TILE_ROUTE)/final.gds))
 $(TOP_ROUTE)/final.def $(TOP_ROUTE)/final.v $(TOP_ROUTE)/final.spef $(TOP_ROUTE)/age_top.lef: $(TOP_ROUTE)/final.odb
 
-.PHONY: cts-top route-top eco-top gds-top views-top
+.PHONY: cts-top route-top eco-top cure-top gds-top views-top
 cts-top: $(TOP_ROUTE)/cts.odb
 route-top: $(TOP_ROUTE)/route.odb
 eco-top: $(TOP_ROUTE)/eco.odb
+cure-top: $(TOP_ROUTE)/cure.odb
 gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
 # both levels to GDS and timing views, the tile first since the top reads its views and layout
 layout: gds-tile views-tile gds-top views-top
 
-# floorplan, scan and utilization checks on the routed design before fill
+# floorplan, scan and utilization checks on the routed design before fill,
+# the database that finish reads ($(3))
 define routed_check
-check-routed-$(2): build/$(1)/route/eco.odb
-	CHECK_LEVEL=$(1) CHECK_STAGE=routed CHECK_DB=build/$(1)/route/eco.odb $(LAYPNR) -threads 1 -no_init -exit \
+check-routed-$(2): build/$(1)/route/$(3).odb
+	CHECK_LEVEL=$(1) CHECK_STAGE=routed CHECK_DB=build/$(1)/route/$(3).odb $(LAYPNR) -threads 1 -no_init -exit \
 	    scripts/check_placed.tcl > build/$(1)/route/logs/check.log 2>&1; status=$$$$?; \
 	    grep -E '^(PASS|FAIL) |checks? (passed|failed)|^Error' build/$(1)/route/logs/check.log; exit $$$$status
 endef
-$(eval $(call routed_check,age_tile,tile))
-$(eval $(call routed_check,age_top,top))
+$(eval $(call routed_check,age_tile,tile,eco))
+$(eval $(call routed_check,age_top,top,cure))
 
 .PHONY: check-routed check-routed-tile check-routed-top check-routed-selftest
 check-routed: check-routed-tile check-routed-top
