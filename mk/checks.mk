@@ -65,6 +65,10 @@ signoff:
 	$(MAKE) crosstalk || status=1; \
 	$(MAKE) crosstalk-893 || status=1; \
 	$(MAKE) flat-coupling || status=1; \
+	$(MAKE) clock-coupling || status=1; \
+	$(MAKE) flat-coupled || status=1; \
+	$(MAKE) noise || status=1; \
+	$(MAKE) over-tile-wire || status=1; \
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	$(MAKE) repair-buffers || status=1; \

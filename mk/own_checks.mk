@@ -194,3 +194,33 @@ over-tile-wire-selftest:
 	    --report $(SELFTEST_OUT)/over_tile_wire.rpt > $(SELFTEST_OUT)/over_tile_wire.log; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "over-tile-wire-selftest: a top without tiles passed"; exit 1; fi; \
 	echo "over-tile-wire-selftest: failed as expected: $$(cat $(SELFTEST_OUT)/over_tile_wire.log)"
+
+# The cure stage (flow/common/cure.tcl) takes the noise victims' cures from
+# flow/LEVEL/noise_cures.tsv. They are chosen from a screen of a layout
+# without them, NOISE_CURE_FROM, and added to the list that is there.
+NOISE_CURE_FROM ?= build/noise
+NOISE_CURE_AREA_tile ?= 5
+NOISE_CURE_AREA_top ?= 60
+
+define noise_cure_run
+.PHONY: noise-cures-$(2)
+noise-cures-$(2):
+	python3 scripts/noise_cure.py --level $(1) --nets $(NOISE_CURE_FROM)/$(1)_ss $(NOISE_CURE_FROM)/$(1)_ff \
+	    --tables $(NOISE_CURE_FROM)/$(1)_ss.tsv $(NOISE_CURE_FROM)/$(1)_ff.tsv --area $(NOISE_CURE_AREA_$(2)) \
+	    --keep flow/$(1)/noise_cures.tsv --out flow/$(1)/noise_cures.tsv
+endef
+$(eval $(call noise_cure_run,age_tile,tile))
+$(eval $(call noise_cure_run,age_top,top))
+
+# a screen table of another kind must stop the choice
+.PHONY: noise-cures-selftest
+noise-cures-selftest:
+	@mkdir -p build/noise/cure_selftest
+	@printf 'net\tpeak\n_00001_\t30.0\n' > build/noise/cure_selftest/table.tsv
+	@python3 scripts/noise_cure.py --level age_tile --nets $(NOISE_CURE_FROM)/age_tile_ss \
+	    --tables build/noise/cure_selftest/table.tsv --area 1 --out build/noise/cure_selftest/cures.tsv \
+	    > build/noise/cure_selftest/log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "noise-cures-selftest: a table of another kind was taken"; exit 1; fi; \
+	if ! grep -q 'not a noise screen table' build/noise/cure_selftest/log; then \
+	    echo "noise-cures-selftest: the choice failed, but not on the table"; cat build/noise/cure_selftest/log; exit 1; fi; \
+	echo "noise-cures-selftest: failed as expected: $$(tail -n 1 build/noise/cure_selftest/log)"
