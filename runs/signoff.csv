@@ -13,17 +13,17 @@ age_tile,synth_cells,12204
 age_tile,timed_endpoints,11690
 age_tile,wire_length_um,67523.8
 age_top,bench_block_cycles,2048
-age_top,cell_area_um2,3354.33
+age_top,cell_area_um2,3398.74
 age_top,core_area_um2,60877.7
 age_top,die_area_um2,62578.8
 age_top,excepted_endpoints,244
 age_top,exceptions,18
-age_top,hold_slack_ns,0.004419
+age_top,hold_slack_ns,0.008109
 age_top,max_delays_ns,5.8
-age_top,own_power_mw,26.1159
+age_top,own_power_mw,26.1428
 age_top,period_ns,0.8
-age_top,power_mw,133.804
-age_top,setup_slack_ns,0.050614
+age_top,power_mw,133.831
+age_top,setup_slack_ns,0.050888
 age_top,synth_cells,11258
 age_top,timed_endpoints,25394
-age_top,wire_length_um,402668
+age_top,wire_length_um,403112
