@@ -368,6 +368,111 @@ to switching neighbours by the layout tool's estimate. The runs named ``test=...
        views-compare-selftest``)
      - passed: the views at SS, TT and FF equal those written from the DEF,
        and a view written under the estimate differs on 19,567 lines
+   * - H1
+     - the clock figure with twice and zero is not a bound as planned
+     - Read as late and early extractions, coupling on the clock path that
+       launch and capture share would be credited as pessimism removal in
+       setup too, where the two edges are a period apart, and the couplings
+       to the top's wires over the tiles are in neither level's extraction.
+     - serious
+     - Setup takes none of the growth of the pessimism removal that coupling
+       brings, hold takes it in full, and the over-tile couplings are counted
+       in the flat layout.
+     - the clock coupling check at both levels, SS and FF, ``func`` and
+       ``shift``, with the credit rule in its report (``make
+       clock-coupling``), and the clock reading of ``make flat-coupled``
+     - rule in force (``tools/clock_coupling_core.tcl``); figures and misses
+       in ``runs/release_1.7.rst``
+   * - H2
+     - the planned clock cure cannot work and delay cells do not fit
+     - With every neighbour twice and zero, FF hold loses the difference on
+       every branch that is not shared, and spacing left tile nets 51 to 66 %
+       coupled in release 1.6.
+     - serious
+     - The clock's coupling is counted by window as the estimate counts
+       data, with the unwindowed figure as a bound, misses counted and priced
+       on release 1.6's layouts first, cures judged against the layers above
+       and below and the budgets.
+     - the windowed and unwindowed figures on release 1.6's layouts, and the
+       three clock trials with their cells (``runs/release_1.7.rst``)
+     - measured; the 6 ps target is missed after three trials (best 10.6 ps
+       at the top, at 4,678 sinks) and stays open
+   * - H3
+     - a session with one tile would drop couplings silently
+     - One session with both levels' extractions kept fewer couplings than
+       the top alone, and read couplings are timed as ground.
+     - serious
+     - One flat layout, extracted with couplings in one session, trusted only
+       with at least the levels' pairs and coupled capacitance and a
+       tile-internal path within 1 ps of the tile alone.
+     - the flat session's totals and reference path (``make flat-coupled``),
+       failing on a flat layout without one tile's nets (``make
+       flat-coupled-selftest``, ``make flat-extract-selftest``)
+     - pairs +1.6 %, but coupled capacitance 0.3 % under the levels' sum
+       (the top's fill over the tiles; a control without it is 0.6 % over)
+       and the reference path 14.2 ps slower with coupling (2.1 ps without),
+       so the trust rule is missed as written and listed open
+   * - H4
+     - the stage sum would take the wrong paths and count the clocks twice
+     - The worst paths without coupling are not the worst with it, and the
+       tile's port delays hold a late launch, an early capture and credit for
+       the tile tree that the real path does not share.
+     - serious
+     - The flat layout is timed whole, so no stage sum is needed; the
+       fallback was not built.
+     - the flat groups with every end of each group timed (``make
+       flat-coupled``)
+     - not applicable: the layout tool built, extracted and timed the flat
+       layout in under a minute and 3.2 GB
+   * - H5
+     - flat hold only at FF, and scan hops across the boundary never timed
+       flat
+     - Hold is a requirement at SS and FF, and the chain hops between the top
+       and the tiles were timed flat in no mode.
+     - serious
+     - Flat hold at SS and FF, and a tenth group of the boundary scan hops
+       (``scan_in``, ``scan_out``, ``scan_en`` with its case lifted) in
+       ``shift`` at SS and FF.
+     - the flat check with coupling, ten groups (``make flat-coupled``)
+     - passed on the release 1.7 layouts; figures in ``runs/release_1.7.rst``
+   * - H6
+     - the noise screen misses the reset inputs and uses a stand-in driver
+     - ``rst_n`` and ``cfg_rst_n`` run from the pins to the synchronizers'
+       asynchronous inputs, and tile nets that start at ports are held by the
+       SDC's driving cell.
+     - minor
+     - The pin-to-synchronizer nets are victims, and tile port nets take the
+       top's driver and wire.
+     - the screen's victim list and its failing runs on a raised coupling
+       and an empty group (``make noise``, ``make noise-selftest``)
+     - screen in force; victims over the threshold remain at both levels and
+       are listed
+   * - H7
+     - nothing shows that the clock extraction replaced every clock net
+     - Nets that a file lacks keep what they had, a file read without
+       ``-min`` or ``-max`` serves both sides, and clock nets picked by
+       driver name miss ``cfg_clk``'s root.
+     - minor
+     - Clock nets traced from each source, the files read ``-max`` and
+       ``-min`` after the last extraction, and each clock net's late and
+       early capacitance checked against its file.
+     - the check on a file without one clock net (``make
+       clock-coupling-selftest``)
+     - passed: it fails on the missing net
+   * - H8
+     - neighbours from the other clock may be given a phase that does not
+       exist
+     - In ``shift`` both clocks are 10 ns with one waveform.
+     - minor
+     - The record shows how the estimate treats the other clock's
+       neighbours, and in ``shift`` the register ring and synchronizer input
+       nets count them as always switching.
+     - the trials of the estimate with ``cfg_clk`` moved and its neighbours
+       held quiet, and the crossing figures of the clock coupling report in
+       ``shift``
+     - in ``func`` the estimate counts them whatever their phase; in
+       ``shift`` it drops them, so the rule is applied there; the top's
+       worst ``shift`` setup with it is +46.4 ps (+45.5 ps on release 1.6)
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

@@ -213,6 +213,12 @@ Speed grades
      - 1.25 GHz, coupling counted by the layout tool's estimate
      - 800 ps
      - both levels laid out anew from the release 1.4 RTL
+   * - 1.7
+     - 1.25 GHz, with the clock nets' coupling, a flat check and a noise
+       screen
+     - 800 ps
+     - release 1.6's tile; release 1.6's top with a cure stage after its
+       repairs
 
 The grades have the same function, ports, pins, pin order and outlines, so
 the same LEF abstracts serve all of them and ``REVISION`` reads 0x14 in each.
@@ -228,6 +234,20 @@ also meets 893 ps ``make timing-893``: tile setup +137.6 ps and hold
 +13.7 ps at FF, top +143.6 ps and +4.4 ps; with coupling tile +97.9 ps, top
 +27.5 ps, so it can stand as a 1.12 GHz part
 too.
+
+Release 1.7 changes the top's masks alone. Its tile is release 1.6's layout:
+the tile's DEF, LEF, netlist and timing views are equal to release 1.6's, and
+its GDS and SPEF differ only in their time stamps
+(``runs/release_1.7/MANIFEST.tsv``). The top keeps release 1.6's placement,
+clock tree and routing, and adds 437 hold delay cells, 17 noise buffers and
+resized drivers, so its GDS, netlist, timing views and SPEF are new, with the
+same LEF abstract. Its timing views meet +50.9 ps of setup at SS and +8.1 ps
+of hold at FF without coupling, and +4.6 ps and +1.5 ps with the estimate. The
+clock nets' own coupling is counted by the project's check, which finds the
+top's clock arrival moving by up to 14.2 ps at SS, and ten port and SRAM ends
+short of setup by up to 14.8 ps with it (``runs/release_1.7.rst``). A chip team
+that times the clock with coupling should expect those ends to be the first
+to miss.
 
 Port budgets
 ------------

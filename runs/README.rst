@@ -496,6 +496,39 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,320 (tile), 3,354 (top)
      - `Release 1.6 <release_1.6.rst>`_
+   * - release 1.7 checks on the release 1.6 layouts (clock nets' coupling,
+       flat layout, noise)
+     - the build of ``99246a0``, tools of ``f6cb603`` to ``cc77a1c``
+     - routed; clock nets by window, flat session, noise screen
+     - -16.0 ps (top, clock coupling, SS); flat drain data -19.1 ps
+     -
+     - -5.0 ps (top, clock coupling, FF, 306 ends), -0.3 ps (tile)
+     - 0
+     -
+     - 2,320 (tile), 3,354 (top)
+     - `Release 1.7 <release_1.7.rst>`_
+   * - clock trials, 2 top layouts and one edit in place; setup cure and
+       tile drain driver trials
+     - ``runs/release_1.7.rst``, section "Cures"
+     - routed; clock coupling and flat checks
+     - -35.3 to -14.8 ps (top, clock coupling, SS)
+     -
+     - -6.4 to -1.9 ps (top, clock coupling, FF)
+     - 0
+     -
+     - 2,320 to 2,347 (tile)
+     - `Release 1.7 <release_1.7.rst>`_
+   * - whole sign-off, both levels, release 1.7
+     - clean checkout of ``c8a41a0``
+     - SIGNOFF PASS at both levels (with ``--record``); release 1.6's own
+       checks passed; the release 1.7 checks report their misses
+     - +44.6 ps (tile), +50.9 ps (top); with coupling +4.9, +4.6 ps
+     - 0
+     - +13.7 ps (tile), +8.1 ps (top) at FF; with coupling +8.0, +1.5 ps
+     - 0
+     - 0
+     - 2,320 (tile), 3,399 (top)
+     - `Release 1.7 <release_1.7.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
