@@ -25,7 +25,9 @@ define flat_extract_session
 	    FLAT_LEVEL_COUPLED_FF=$(FLAT_LEVEL_COUPLED_FF) $(3) /usr/bin/time -v -o $(2)/flat_extract.time \
 	    $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/flat_extract.tcl > $(2)/flat_extract.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL) flat extract|^Error' $(2)/flat_extract.log || { tail -n 20 $(2)/flat_extract.log; status=1; }; \
-	    grep -E 'Elapsed|Maximum resident' $(2)/flat_extract.time; exit $$status
+	    grep -E 'Elapsed|Maximum resident' $(2)/flat_extract.time; \
+	    if [ $$status -ne 0 ] && ! grep -q '^FAIL flat extract' $(2)/flat_extract.log; then \
+	        echo "FAIL flat extract $(FLAT_CORNER): the session ended with status $$status before its verdict"; fi; exit $$status
 endef
 
 .PHONY: flat-def flat-extract flat-extract-selftest
@@ -47,10 +49,10 @@ define flat_selftest_case
 	@mkdir -p $(FLAT_OUT)/selftest/$(1)
 	$(FLAT_MERGE) $(2) $(FLAT_SELFTEST_TILE) --output $(FLAT_OUT)/selftest/$(1)/flat.def --map $(FLAT_OUT)/selftest/$(1)/flat_joins.tsv
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-extract-selftest-run FLAT_SELFTEST_CASE=$(1); status=$$?; \
-	if [ $$status -eq 0 ]; then echo "flat-extract-selftest: $(1) passed"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "FAIL flat-extract-selftest: $(1) passed"; exit 1; fi; \
 	if ! grep -q '^FAIL flat extract .*$(3)' $(FLAT_OUT)/selftest/$(1)/flat_extract.log; then \
-	    echo "flat-extract-selftest: $(1) failed, but not on $(3)"; exit 1; fi; \
-	echo "flat-extract-selftest: $(1) failed as expected"
+	    echo "FAIL flat-extract-selftest: $(1) failed, but not on $(3)"; exit 1; fi; \
+	echo "PASS flat-extract-selftest: $(1) failed as expected"
 endef
 
 flat-extract-selftest:
@@ -62,18 +64,28 @@ flat-extract-selftest-run:
 	$(call flat_extract_session,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE)/flat.def,$(FLAT_OUT)/selftest/$(FLAT_SELFTEST_CASE),FLAT_SAVE=0)
 
 # Flat timing with coupling: the ten boundary groups on the flat layout, with
-# the data estimate and the clock nets' coupling by window. The tile's own
-# figure for a reference path comes from a session of the tile alone, and a
-# control layout without the top's fill over the tiles shows what that fill
-# takes from the couplings between tile wires.
+# the data estimate and the clock nets' coupling by window. The top's fill over
+# the tiles takes part of the couplings between tile wires, and its metal over
+# a tile changes the tile's own paths, so trust rests on a control layout
+# without that fill: it must reach the levels' summed couplings, and a
+# register path inside one tile must time within 1 ps of the tile alone with
+# the top's M6 and M7 straps over it, both without coupling.
 FLAT_COUPLING_OUT := $(FLAT_OUT)/coupling
 FLAT_CONTROL_OUT := $(FLAT_OUT)/control
+FLAT_REFERENCE_TILE ?= u_tile0
+FLAT_STRAPS_DEF := $(FLAT_CONTROL_OUT)/straps_$(FLAT_REFERENCE_TILE).def
+FLAT_TRUST := $(FLAT_CONTROL_OUT)/ss_func.rpt
 
-.PHONY: flat-def-control flat-coupled flat-coupled-control flat-coupled-selftest
+.PHONY: flat-def-control flat-def-straps flat-coupled flat-coupled-control flat-coupled-selftest flat-trust-selftest
 
 flat-def-control:
 	@mkdir -p $(FLAT_CONTROL_OUT)
 	$(FLAT_MERGE) --no-top-fill-over-tiles --output $(FLAT_CONTROL_OUT)/flat.def --map $(FLAT_CONTROL_OUT)/flat_joins.tsv
+
+flat-def-straps:
+	@mkdir -p $(FLAT_CONTROL_OUT)
+	python3 scripts/tile_straps_def.py --top build/age_top/route/final.def --tile build/age_tile/route/final.def \
+	    --instance $(FLAT_REFERENCE_TILE) --layers M6,M7 --output $(FLAT_STRAPS_DEF)
 
 # $(call tile_reference_run,CORNER)
 define tile_reference_run
@@ -82,54 +94,100 @@ tile-reference-$(1):
 	@mkdir -p $(FLAT_COUPLING_OUT)
 	@REFERENCE_CORNER=$(1) REFERENCE_FILE=$(FLAT_COUPLING_OUT)/tile_reference_$(1).tsv LAYOUT_THREADS=$(FLAT_THREADS) \
 	    $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/tile_reference.tcl > $(FLAT_COUPLING_OUT)/tile_reference_$(1).log 2>&1 \
-	    || { tail -n 5 $(FLAT_COUPLING_OUT)/tile_reference_$(1).log; exit 1; }
+	    || { tail -n 5 $(FLAT_COUPLING_OUT)/tile_reference_$(1).log; echo "FAIL tile reference $(1): the session stopped"; exit 1; }
 	@tail -n 1 $(FLAT_COUPLING_OUT)/tile_reference_$(1).log
 endef
 $(foreach corner,ss ff,$(eval $(call tile_reference_run,$(corner))))
 
-# $(call flat_coupling_run,CORNER,MODE,DEF,JOINS,OUT,VARIABLES)
+# $(call tile_straps_session,DEF,OUT)
+# the reference path of the tile alone, timed without coupling on a tile DEF
+define tile_straps_session
+	@mkdir -p $(dir $(2))
+	@REFERENCE_CORNER=ss REFERENCE_FILE=$(2) REFERENCE_DEF=$(1) REFERENCE_PATH=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv \
+	    LAYOUT_THREADS=$(FLAT_THREADS) $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/tile_reference.tcl \
+	    > $(basename $(2)).log 2>&1 || { tail -n 5 $(basename $(2)).log; echo "FAIL tile reference on $(1): the session stopped"; exit 1; }
+	@tail -n 1 $(basename $(2)).log
+endef
+
+.PHONY: tile-reference-straps-ss
+tile-reference-straps-ss: tile-reference-ss flat-def-straps
+	$(call tile_straps_session,$(FLAT_STRAPS_DEF),$(FLAT_CONTROL_OUT)/straps_reference_ss.tsv)
+
+# $(call flat_coupling_session,CORNER,MODE,DEF,JOINS,OUT,VARIABLES)
 define flat_coupling_session
 	@mkdir -p $(5)
 	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_DB=$(3) FLAT_JOINS=$(4) FLAT_REPORT=$(5)/$(1)_$(2).rpt FLAT_WORK=$(5)/$(1)_$(2) \
-	    FLAT_LEVEL_PAIRS=$(FLAT_LEVEL_PAIRS) FLAT_LEVEL_COUPLED_FF=$(FLAT_LEVEL_COUPLED_FF) $(6) \
+	    FLAT_LEVEL_PAIRS=$(FLAT_LEVEL_PAIRS) FLAT_LEVEL_COUPLED_FF=$(FLAT_LEVEL_COUPLED_FF) FLAT_REFERENCE_TILE=$(FLAT_REFERENCE_TILE) $(6) \
 	    /usr/bin/time -v -o $(5)/$(1)_$(2).time $(LAYPNR) -threads $(FLAT_THREADS) -no_init -exit tools/flat_coupling.tcl \
 	    > $(5)/$(1)_$(2).log 2>&1; status=$$?; \
-	    if [ -s $(5)/$(1)_$(2).rpt ]; then tail -n 1 $(5)/$(1)_$(2).rpt; else tail -n 5 $(5)/$(1)_$(2).log; status=1; fi; exit $$status
+	    if [ -s $(5)/$(1)_$(2).rpt ]; then tail -n 1 $(5)/$(1)_$(2).rpt; else tail -n 5 $(5)/$(1)_$(2).log; status=1; fi; \
+	    if [ $$status -ne 0 ] && tail -n 1 $(5)/$(1)_$(2).rpt 2>/dev/null | grep -q '^PASS'; then \
+	        echo "FAIL flat session $(1) $(2): exit status $$status after a passing report"; fi; exit $$status
 endef
 
-flat-coupled-control: tile-reference-ss
-	$(call flat_coupling_session,ss,func,$(FLAT_CONTROL_OUT)/flat.def,$(FLAT_CONTROL_OUT)/flat_joins.tsv,$(FLAT_CONTROL_OUT),FLAT_EXTRACT_ONLY=1 FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv)
-
-# the control's coupled capacitance, once it has run
-flat_control_coupled = $(shell sed -n 's/^control .* coupled \([0-9.]*\) fF$$/\1/p' $(FLAT_CONTROL_OUT)/ss_func.rpt 2>/dev/null)
+flat-coupled-control: tile-reference-ss tile-reference-straps-ss
+	$(call flat_coupling_session,ss,func,$(FLAT_CONTROL_OUT)/flat.def,$(FLAT_CONTROL_OUT)/flat_joins.tsv,$(FLAT_CONTROL_OUT),\
+	    FLAT_EXTRACT_ONLY=1 FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv FLAT_STRAPS_REFERENCE=$(FLAT_CONTROL_OUT)/straps_reference_ss.tsv)
 
 # $(call flat_coupling_run,CORNER,MODE)
 define flat_coupling_run
 .PHONY: flat-coupled-$(1)-$(2)
 flat-coupled-$(1)-$(2): $(if $(filter func,$(2)),tile-reference-$(1))
 	$$(call flat_coupling_session,$(1),$(2),$(FLAT_OUT)/flat.def,$(FLAT_OUT)/flat_joins.tsv,$(FLAT_COUPLING_OUT),\
-	    FLAT_CONTROL_COUPLED_FF=$$(flat_control_coupled) $(if $(filter func,$(2)),FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_$(1).tsv))
+	    FLAT_TRUST=$(FLAT_TRUST) $(if $(filter func,$(2)),FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_$(1).tsv))
 endef
 $(foreach corner,ss ff,$(foreach mode,func shift,$(eval $(call flat_coupling_run,$(corner),$(mode)))))
 
 FLAT_COUPLING_RUNS := ss-func ff-func ss-shift ff-shift
 
+# the control runs first, since every flat session takes its trust from it
 flat-coupled:
 	@$(MAKE) --no-print-directory flat-def flat-def-control
-	@status=0; $(MAKE) --no-print-directory flat-coupled-control || status=1; \
+	@failed=""; $(MAKE) --no-print-directory flat-coupled-control || failed="control"; \
 	for run in $(FLAT_COUPLING_RUNS); do \
-	    $(MAKE) --no-print-directory flat-coupled-$$run || status=1; \
-	done; exit $$status
+	    $(MAKE) --no-print-directory flat-coupled-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL flat coupled: $$(echo $$failed | wc -w) of 5 sessions fail ($$(echo $$failed))"; exit 1; fi; \
+	echo "PASS flat coupled: the control and 4 flat sessions pass"
 
-# a flat layout without one tile's nets must fall short of the levels' couplings
-flat-coupled-selftest: tile-reference-ss
-	@test -s $(FLAT_OUT)/selftest/no_tile_nets/flat.def || $(MAKE) --no-print-directory flat-extract-selftest
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-coupled-selftest-run; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "flat-coupled-selftest: a flat layout without one tile's nets passed"; exit 1; fi; \
-	if ! grep -q "^FAIL flat coupling .*trust short: pairs [0-9]* below" $(FLAT_OUT)/selftest/coupling/ss_func.rpt; then \
-	    echo "flat-coupled-selftest: the check failed, but not on the pair count"; exit 1; fi; \
-	echo "flat-coupled-selftest: failed as expected: $$(tail -n 1 $(FLAT_OUT)/selftest/coupling/ss_func.rpt | cut -c1-200)"
+# Bad inputs for the trust rule: a control without the wires of one tile's
+# nets must fall short of the levels' couplings, the tile alone without the
+# top's straps must miss the control's reference path, and a flat session
+# must fail on a failing control.
+FLAT_TRUST_SELFTEST := $(FLAT_OUT)/selftest/trust
+
+# $(call flat_trust_expect,NAME,TARGET,REPORT,PATTERN)
+define flat_trust_expect
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) > $(FLAT_TRUST_SELFTEST)/$(1).out 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL $(1): the check passed on a bad input"; exit 1; fi; \
+	if ! tail -n 1 $(strip $(3)) 2>/dev/null | grep -q -E '$(strip $(4))'; then \
+	    tail -n 5 $(FLAT_TRUST_SELFTEST)/$(1).out; echo "FAIL $(1): the check failed, but not on its own reason"; exit 1; fi; \
+	echo "PASS $(1): failed as expected: $$(tail -n 1 $(strip $(3)) | cut -c1-220)"
+endef
+
+flat-trust-selftest: tile-reference-ss tile-reference-straps-ss
+	@mkdir -p $(FLAT_TRUST_SELFTEST)/no_tile_wires $(FLAT_TRUST_SELFTEST)/no_straps
+	$(FLAT_MERGE) --no-top-fill-over-tiles --drop-tile-routing $(FLAT_SELFTEST_TILE) \
+	    --output $(FLAT_TRUST_SELFTEST)/no_tile_wires/flat.def --map $(FLAT_TRUST_SELFTEST)/no_tile_wires/flat_joins.tsv
+	$(call flat_trust_expect,trust-no-tile-wires,flat-trust-selftest-run FLAT_SELFTEST_CASE=no_tile_wires \
+	    FLAT_SELFTEST_DEF=$(FLAT_TRUST_SELFTEST)/no_tile_wires/flat.def FLAT_SELFTEST_STRAPS=$(FLAT_CONTROL_OUT)/straps_reference_ss.tsv,\
+	    $(FLAT_TRUST_SELFTEST)/no_tile_wires/ss_func.rpt,^FAIL flat trust ss: .*pairs [0-9]+ below)
+	$(call tile_straps_session,build/age_tile/route/final.def,$(FLAT_TRUST_SELFTEST)/no_straps/straps_reference_ss.tsv)
+	$(call flat_trust_expect,trust-no-straps,flat-trust-selftest-run FLAT_SELFTEST_CASE=no_straps \
+	    FLAT_SELFTEST_DEF=$(FLAT_CONTROL_OUT)/flat.def FLAT_SELFTEST_STRAPS=$(FLAT_TRUST_SELFTEST)/no_straps/straps_reference_ss.tsv,\
+	    $(FLAT_TRUST_SELFTEST)/no_straps/ss_func.rpt,^FAIL flat trust ss: .*reference path differs)
+
+.PHONY: flat-trust-selftest-run
+flat-trust-selftest-run:
+	$(call flat_coupling_session,ss,func,$(FLAT_SELFTEST_DEF),$(FLAT_CONTROL_OUT)/flat_joins.tsv,$(FLAT_TRUST_SELFTEST)/$(FLAT_SELFTEST_CASE),\
+	    FLAT_EXTRACT_ONLY=1 FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv FLAT_STRAPS_REFERENCE=$(FLAT_SELFTEST_STRAPS))
+
+# a flat session whose control failed must fail, whatever its groups give
+flat-coupled-selftest: flat-trust-selftest
+	$(call flat_trust_expect,flat-untrusted,flat-coupled-selftest-run,$(FLAT_OUT)/selftest/coupling/ss_func.rpt,\
+	    ^FAIL flat coupling ss func: .*trust short: control .*pairs [0-9]+ below)
 
 .PHONY: flat-coupled-selftest-run
 flat-coupled-selftest-run:
-	$(call flat_coupling_session,ss,func,$(FLAT_OUT)/selftest/no_tile_nets/flat.def,$(FLAT_OUT)/selftest/no_tile_nets/flat_joins.tsv,$(FLAT_OUT)/selftest/coupling,FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv)
+	$(call flat_coupling_session,ss,func,$(FLAT_OUT)/flat.def,$(FLAT_OUT)/flat_joins.tsv,$(FLAT_OUT)/selftest/coupling,\
+	    FLAT_TRUST=$(FLAT_TRUST_SELFTEST)/no_tile_wires/ss_func.rpt FLAT_REFERENCE=$(FLAT_COUPLING_OUT)/tile_reference_ss.tsv)

@@ -11,8 +11,11 @@ set report_file $::env(FLAT_REPORT)
 set out_dir $::env(FLAT_WORK)
 set level_pairs $::env(FLAT_LEVEL_PAIRS)
 set level_coupled $::env(FLAT_LEVEL_COUPLED_FF)
-set control_coupled [expr {[info exists ::env(FLAT_CONTROL_COUPLED_FF)] ? $::env(FLAT_CONTROL_COUPLED_FF) : ""}]
+set control [expr {[info exists ::env(FLAT_EXTRACT_ONLY)] && $::env(FLAT_EXTRACT_ONLY)}]
+set trust_report [expr {[info exists ::env(FLAT_TRUST)] ? $::env(FLAT_TRUST) : ""}]
 set reference [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : ""}]
+set straps_reference [expr {[info exists ::env(FLAT_STRAPS_REFERENCE)] ? $::env(FLAT_STRAPS_REFERENCE) : ""}]
+set reference_tile [expr {[info exists ::env(FLAT_REFERENCE_TILE)] ? $::env(FLAT_REFERENCE_TILE) : "u_tile0"}]
 set level flat
 set drop_net ""
 if {$corner ni {ss ff} || $mode ni {func shift}} {
@@ -55,27 +58,44 @@ read_sdc $sdc_file
 source $layer_rc_tcl
 extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
 
-# the session is trusted only with at least the couplings of both levels
 with_output_to_variable text { report_net_couplings }
 if {![regexp {(\d+) of (\d+) nets have their couplings listed, (\d+) in all} $text -> coupled_nets nets pairs]
     || ![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+)} $text -> wire_cap coupled_cap]} {
     error "flat coupling: no coupling was extracted: [string trim $text]"
 }
-set trust {}
-if {$pairs < $level_pairs} {
-    lappend trust "pairs $pairs below the levels' $level_pairs"
-}
-if {$coupled_cap < $level_coupled} {
-    lappend trust [format "coupled %.1f fF below the levels' %.1f fF" $coupled_cap $level_coupled]
-}
 
-# the trust figures are written at once, so that a session that cannot go on
-# still shows them
+# The top's fill over the tiles takes part of the coupling between the tiles'
+# own wires, so only the control without that fill must reach the levels'
+# sums. The flat layout itself is trusted through the control's verdict.
+set trust {}
+if {$control} {
+    if {$pairs < $level_pairs} {
+        lappend trust "pairs $pairs below the levels' $level_pairs"
+    }
+    if {$coupled_cap < $level_coupled} {
+        lappend trust [format "coupled %.1f fF below the levels' %.1f fF" $coupled_cap $level_coupled]
+    }
+} elseif {$trust_report eq "" || ![file isfile $trust_report]} {
+    lappend trust "no control verdict[expr {$trust_report eq "" ? "" : " in $trust_report"}]"
+} else {
+    set channel [open $trust_report]
+    set trust_lines [split [string trim [read $channel]] \n]
+    close $channel
+    set trust_verdict [lindex $trust_lines end]
+    if {[regexp {^FAIL flat trust [^:]*: (.*)$} $trust_verdict -> reason]} {
+        lappend trust "control $reason"
+    } elseif {![regexp {^PASS flat trust } $trust_verdict]} {
+        lappend trust "no control verdict in $trust_report"
+    }
+}
+set check_name [expr {$control ? "flat trust $corner" : "flat coupling $corner $mode"}]
+
+# the figures are written at once, so that a session that cannot go on still
+# shows them and fails
 set channel [open $report_file w]
 puts $channel [format "extraction in one session: %d pairs, coupled %.1f fF; levels %d pairs, coupled %.1f fF" \
     $pairs $coupled_cap $level_pairs $level_coupled]
-puts $channel [format "FAIL flat coupling %s %s: not timed yet%s" $corner $mode \
-    [expr {[llength $trust] ? " (trust short: [join $trust {; }])" : ""}]]
+puts $channel [format "FAIL %s: not timed yet%s" $check_name [expr {[llength $trust] ? "; [join $trust {; }]" : ""}]]
 close $channel
 
 # tile pins by flat net
@@ -203,6 +223,73 @@ proc reference_delay {start end} {
 }
 
 set aim {-share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover 1}
+
+# The term for gates whose inputs switch together goes by each session's
+# windows, which differ between the tile alone and the flat design, so the
+# reference path is timed without it here and in the tile's sessions.
+set reference_line ""
+if {$reference ne "" && $mode eq "func"} {
+    if {![file isfile $reference]} {
+        error "flat coupling: $reference is missing"
+    }
+    set channel [open $reference]
+    lassign [split [string trim [read $channel]] \t] reference_start reference_end reference_figure reference_plain_figure
+    close $channel
+    set_joint_inputs 0
+    set_signoff_aim -coupling 2 {*}$aim
+    set flat_figure [reference_delay $reference_tile/$reference_start $reference_tile/$reference_end]
+    set_signoff_aim -coupling 1 {*}$aim
+    set reference_plain [reference_delay $reference_tile/$reference_start $reference_tile/$reference_end]
+    set_joint_inputs 1
+    set reference_line [format "tile-internal path in %s from %s to %s: data delay %.1f ps here, %.1f ps in the tile alone (%+.1f ps); without coupling %.1f and %.1f ps (%+.1f ps)" \
+        $reference_tile $reference_start $reference_end $flat_figure $reference_figure [expr {$flat_figure - $reference_figure}] \
+        $reference_plain $reference_plain_figure [expr {$reference_plain - $reference_plain_figure}]]
+}
+
+# the control gives its extraction and the reference path against the tile
+# with the top's straps over it, both without coupling
+if {$control} {
+    set lines {}
+    lappend lines [format "control %s: %d pairs, wires %.1f fF, coupled %.1f fF" $db_file $pairs $wire_cap $coupled_cap]
+    lappend lines [format "sum of the levels: %d pairs (%+.2f %%), coupled %.1f fF (%+.2f %%)" $level_pairs \
+        [expr {100.0 * ($pairs - $level_pairs) / $level_pairs}] $level_coupled [expr {100.0 * ($coupled_cap - $level_coupled) / $level_coupled}]]
+    if {$reference_line eq ""} {
+        lappend trust "no tile-internal reference path"
+    } else {
+        lappend lines $reference_line
+    }
+    if {$straps_reference eq "" || ![file isfile $straps_reference]} {
+        lappend trust "no timing of the tile with the top's straps[expr {$straps_reference eq "" ? "" : " in $straps_reference"}]"
+    } elseif {$reference_line ne ""} {
+        set channel [open $straps_reference]
+        lassign [split [string trim [read $channel]] \t] straps_start straps_end straps_plain straps_def
+        close $channel
+        if {$straps_start ne $reference_start || $straps_end ne $reference_end} {
+            lappend trust "the tile with the top's straps was timed on another path, $straps_start to $straps_end"
+        } else {
+            set difference [expr {$reference_plain - $straps_plain}]
+            lappend lines [format "the same path without coupling: %.1f ps here, %.1f ps in the tile with the top's straps over %s (%s), %+.1f ps, limit 1.0 ps" \
+                $reference_plain $straps_plain $reference_tile $straps_def $difference]
+            if {abs($difference) > 1.0} {
+                lappend trust [format "the reference path differs by %+.1f ps from the tile with the top's straps" $difference]
+            }
+        }
+    }
+    lappend lines ""
+    if {[llength $trust]} {
+        lappend lines "FAIL $check_name: [join $trust {; }]"
+    } else {
+        lappend lines [format "PASS %s: pairs %+.2f %%, coupled %+.2f %% against the levels, reference path %+.1f ps" $check_name \
+            [expr {100.0 * ($pairs - $level_pairs) / $level_pairs}] \
+            [expr {100.0 * ($coupled_cap - $level_coupled) / $level_coupled}] $difference]
+    }
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [lindex $lines end]
+    exit [expr {[llength $trust] ? 1 : 0}]
+}
+
 set group_results {}
 if {$mode eq "shift"} {
     read_sdc $shift_sdc_file
@@ -213,38 +300,6 @@ set_signoff_aim -coupling 1 {*}$aim
 time_groups plain
 set_signoff_aim -coupling 2 {*}$aim
 time_groups data
-
-# The term for gates whose inputs switch together goes by each session's
-# windows, which differ between the tile alone and the flat design, so the
-# reference path is timed without it here and in the tile's session.
-set reference_line ""
-if {$reference ne "" && $mode eq "func"} {
-    set channel [open $reference]
-    lassign [split [string trim [read $channel]] \t] reference_start reference_end reference_figure reference_plain_figure
-    close $channel
-    set_joint_inputs 0
-    set flat_figure [reference_delay u_tile0/$reference_start u_tile0/$reference_end]
-    set_signoff_aim -coupling 1 {*}$aim
-    set reference_plain [reference_delay u_tile0/$reference_start u_tile0/$reference_end]
-    set_joint_inputs 1
-    set_signoff_aim -coupling 2 {*}$aim
-    set reference_line [format "tile-internal path in u_tile0 from %s to %s: data delay %.1f ps flat, %.1f ps in the tile alone (%+.1f ps); without coupling %.1f and %.1f ps (%+.1f ps)" \
-        $reference_start $reference_end $flat_figure $reference_figure [expr {$flat_figure - $reference_figure}] \
-        $reference_plain $reference_plain_figure [expr {$reference_plain - $reference_plain_figure}]]
-    if {abs($flat_figure - $reference_figure) > 1.0} {
-        lappend trust [format "the tile-internal path differs by %.1f ps" [expr {$flat_figure - $reference_figure}]]
-    }
-}
-
-# a control session gives its extraction and reference path only
-if {[info exists ::env(FLAT_EXTRACT_ONLY)] && $::env(FLAT_EXTRACT_ONLY)} {
-    set channel [open $report_file w]
-    puts $channel [format "control %s: %d pairs, wires %.1f fF, coupled %.1f fF" $db_file $pairs $wire_cap $coupled_cap]
-    puts $channel $reference_line
-    close $channel
-    puts [format "flat control: %d pairs, coupled %.1f fF" $pairs $coupled_cap]
-    exit 0
-}
 
 # clock nets with their coupling, windowed; the session ends in that reading
 source [file join $script_dir clock_coupling_core.tcl]
@@ -311,9 +366,8 @@ lappend lines [format "extraction in one session: %d of %d nets coupled, %d pair
     $coupled_nets $nets $pairs $wire_cap $coupled_cap [expr {100.0 * $coupled_cap / $wire_cap}]]
 lappend lines [format "sum of the levels: %d pairs (%+.1f %%), coupled %.1f fF (%+.2f %%)" $level_pairs \
     [expr {100.0 * ($pairs - $level_pairs) / $level_pairs}] $level_coupled [expr {100.0 * ($coupled_cap - $level_coupled) / $level_coupled}]]
-if {$control_coupled ne ""} {
-    lappend lines [format "control without the top's fill over the tiles: coupled %.1f fF (%+.2f %% against the levels)" \
-        $control_coupled [expr {100.0 * ($control_coupled - $level_coupled) / $level_coupled}]]
+if {$trust_report ne "" && [file isfile $trust_report]} {
+    lappend lines "control without the top's fill over the tiles ($trust_report): [lindex $trust_lines end]"
 }
 if {$reference_line ne ""} {
     lappend lines $reference_line
@@ -383,16 +437,18 @@ foreach {group direction starts pattern} $groups {
     }
 }
 
+set reasons $failed
 if {[llength $trust]} {
-    lappend lines ""
-    lappend lines "the session falls short of its trust: [join $trust {; }]"
+    lappend reasons "trust short: [join $trust {; }]"
 }
-set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
 lappend lines ""
-lappend lines [format "%s flat coupling %s %s%s%s" $verdict $corner $mode \
-    [expr {[llength $failed] ? ": [join $failed {, }]" : ""}] [expr {[llength $trust] ? " (trust short: [join $trust {; }])" : ""}]]
+if {[llength $reasons]} {
+    lappend lines "FAIL $check_name: [join $reasons {, }]"
+} else {
+    lappend lines "PASS $check_name: every group met, control trusted"
+}
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [lindex $lines end]
-exit [expr {$verdict eq "PASS" && ![llength $trust] ? 0 : 1}]
+exit [expr {[llength $reasons] ? 1 : 0}]

@@ -37,9 +37,11 @@ NOISE_RUNS := top-ss top-ff tile-ss tile-ff
 
 .PHONY: noise
 noise:
-	@status=0; for run in $(NOISE_RUNS); do \
-	    $(MAKE) --no-print-directory noise-$$run || status=1; \
-	done; exit $$status
+	@failed=""; for run in $(NOISE_RUNS); do \
+	    $(MAKE) --no-print-directory noise-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL noise: $$(echo $$failed | wc -w) of $(words $(NOISE_RUNS)) screens fail ($$(echo $$failed))"; exit 1; fi; \
+	echo "PASS noise: all $(words $(NOISE_RUNS)) screens pass"
 
 # Two bad copies of the tile's nets at SS must fail: one scan enable net with
 # 20 fF more to its fastest neighbour must be listed as a miss, and a victim
@@ -54,15 +56,15 @@ noise-selftest: noise-nets-tile-ss noise-nets-top-ss
 	@python3 scripts/noise_screen.py --level age_tile --corner ss --nets $(NOISE_SELFTEST)/coupling \
 	    --top $(NOISE_OUT)/age_top_ss --report $(NOISE_SELFTEST)/coupling.rpt; status=$$?; \
 	victim=$$(cut -f1 $(NOISE_SELFTEST)/coupling/raised.txt); \
-	if [ $$status -eq 0 ]; then echo "noise-selftest: a net with 20 fF more coupling passed"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "FAIL noise-selftest: a net with 20 fF more coupling passed"; exit 1; fi; \
 	if ! grep -q "^miss $$victim " $(NOISE_SELFTEST)/coupling.rpt; then \
-	    echo "noise-selftest: the screen failed, but $$victim is not listed as a miss"; exit 1; fi; \
-	echo "noise-selftest: failed as expected: $$(grep -m 1 "^miss $$victim " $(NOISE_SELFTEST)/coupling.rpt)"
+	    echo "FAIL noise-selftest: the screen failed, but $$victim is not listed as a miss"; exit 1; fi; \
+	echo "PASS noise-selftest: failed as expected: $$(grep -m 1 "^miss $$victim " $(NOISE_SELFTEST)/coupling.rpt)"
 	@python3 scripts/noise_screen.py --level age_tile --corner ss --make-bad group \
 	    --nets $(NOISE_OUT)/age_tile_ss --out $(NOISE_SELFTEST)/group
 	@python3 scripts/noise_screen.py --level age_tile --corner ss --nets $(NOISE_SELFTEST)/group \
 	    --top $(NOISE_OUT)/age_top_ss --report $(NOISE_SELFTEST)/group.rpt; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "noise-selftest: a victim list without clock gate enables passed"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "FAIL noise-selftest: a victim list without clock gate enables passed"; exit 1; fi; \
 	if ! grep -q '^FAIL noise age_tile ss: .*group gate_enable is empty' $(NOISE_SELFTEST)/group.rpt; then \
-	    echo "noise-selftest: the screen failed, but not on the empty group"; exit 1; fi; \
-	echo "noise-selftest: failed as expected: $$(tail -n 1 $(NOISE_SELFTEST)/group.rpt)"
+	    echo "FAIL noise-selftest: the screen failed, but not on the empty group"; exit 1; fi; \
+	echo "PASS noise-selftest: failed as expected: $$(tail -n 1 $(NOISE_SELFTEST)/group.rpt)"

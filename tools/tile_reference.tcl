@@ -5,15 +5,61 @@ foreach variable {REFERENCE_CORNER REFERENCE_FILE} {
 }
 set corner $::env(REFERENCE_CORNER)
 set reference_file $::env(REFERENCE_FILE)
+set straps_def [expr {[info exists ::env(REFERENCE_DEF)] ? $::env(REFERENCE_DEF) : ""}]
+set minimum_ps [expr {[info exists ::env(REFERENCE_MIN_PS)] ? $::env(REFERENCE_MIN_PS) : 300}]
 file delete $reference_file
 
 source [file join [file dirname [info script]] .. flow age_tile route_settings.tcl]
+set aim {-share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover 1}
+
+proc data_delay {start end_name} {
+    set clock_pin [get_pins $start/CLK]
+    set paths [find_timing_paths -from $clock_pin -to [get_pins $end_name] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        error "tile reference: no path from $start to $end_name"
+    }
+    return [expr {[sta::time_sta_ui [[lindex $paths 0] data_arrival_time]] - [get_property $clock_pin arrival_max_rise]}]
+}
+
+# the tile with the top's straps over it: the path chosen in the tile alone,
+# timed without coupling
+if {$straps_def ne ""} {
+    set path_file $::env(REFERENCE_PATH)
+    foreach file [list $straps_def $path_file] {
+        if {![file isfile $file]} {
+            error "tile reference: $file is missing"
+        }
+    }
+    set channel [open $path_file]
+    lassign [split [string trim [read $channel]] \t] start end_name
+    close $channel
+    read_corners $corner
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_def $straps_def
+    set_dont_use $dont_use
+    source_tool_hooks
+    set ::clock_tree_built 1
+    read_constraints
+    extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
+    set_joint_inputs 0
+    set_signoff_aim -coupling 1 {*}$aim
+    set plain [data_delay $start $end_name]
+    set channel [open $reference_file w]
+    puts $channel [join [list $start $end_name [format %.2f $plain] $straps_def] \t]
+    close $channel
+    puts [format "tile reference with straps at %s: %s to %s, %.1f ps without coupling in %s" $corner $start $end_name $plain $straps_def]
+    exit 0
+}
+
 open_layout [file join $route_dir final.odb] $corner
 set ::clock_tree_built 1
 read_constraints
 read_spef [file join $route_dir final.spef]
 extract_parasitics -ext_model_file $rcx_rules -for_timing -pairs
-set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover 1
+set_signoff_aim -coupling 2 {*}$aim
 # the term for inputs that switch together goes by each session's windows, so
 # the reference leaves it off at both levels
 set_joint_inputs 0
@@ -44,12 +90,13 @@ if {$chosen eq ""} {
     error "tile reference: no register path in the west half"
 }
 lassign $chosen start end_name
-set clock_pin [get_pins $start/CLK]
-set path [lindex [find_timing_paths -from $clock_pin -to [get_pins $end_name] -path_delay max -group_path_count 1] 0]
-set delay [expr {[sta::time_sta_ui [$path data_arrival_time]] - [get_property $clock_pin arrival_max_rise]}]
-set_signoff_aim -coupling 1 -share 1 -early 1 -stacks 0 -ports 0 -pins 0 -cover 1
-set path [lindex [find_timing_paths -from $clock_pin -to [get_pins $end_name] -path_delay max -group_path_count 1] 0]
-set plain [expr {[sta::time_sta_ui [$path data_arrival_time]] - [get_property $clock_pin arrival_max_rise]}]
+set delay [data_delay $start $end_name]
+set_signoff_aim -coupling 1 {*}$aim
+set plain [data_delay $start $end_name]
+# a short path would hide a change of wire load in its cell delays
+if {$plain < $minimum_ps} {
+    error [format "tile reference: the chosen path from %s is only %.1f ps, below %s ps" $start $plain $minimum_ps]
+}
 set channel [open $reference_file w]
 puts $channel [join [list $start $end_name [format %.2f $delay] [format %.2f $plain]] \t]
 close $channel
