@@ -20,6 +20,13 @@ FLAT_SDC ?= constraints/age_top/func.sdc
 # ideal clocks are only for netlists that have no clock tree yet
 FLAT_CLOCKS ?= propagated
 SKEW_LIMIT_PS := 100
+SKEW_OFFSET_LIMIT_PS := 10
+SKEW_INSERTION_LIMIT_PS := 300
+SKEW_TILE_PIN_LIMIT_PS := 100
+SKEW_SHIFT_SDC ?= constraints/age_top/shift.sdc
+# the placed pins come from the DEF beside each netlist
+SKEW_TOP_DEF ?= $(dir $(FLAT_TOP_NETLIST))final.def
+SKEW_TILE_DEF ?= $(dir $(FLAT_TILE_NETLIST))final.def
 SLVT_LIMIT_PCT := 25
 
 # sign-off names its extractions after the corner in capitals (SS.spef)
@@ -33,18 +40,36 @@ define flat_session
 	    FLAT_SDC=$(FLAT_SDC) $(4) \
 	    $(OWN_STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/$(2).tcl \
 	    > $(OWN_OUT)/$(3).log 2>&1; \
-	    status=$$$$?; grep -E '^(Error|flat timing|clock skew)' $(OWN_OUT)/$(3).log; exit $$$$status
+	    status=$$$$?; grep -E '^(Error|flat timing|clock skew)' $(OWN_OUT)/$(3).log; \
+	    if [ $$$$status -ne 0 ] && ! grep -q -E '^(flat timing|clock skew) .*FAIL' $(OWN_OUT)/$(3).log; then \
+	        echo "FAIL $(3): the session ended with status $$$$status before its verdict"; fi; \
+	    if [ $$$$status -eq 0 ] && grep -q -E '^(flat timing|clock skew) .*FAIL' $(OWN_OUT)/$(3).log; then \
+	        echo "FAIL $(3): a failing verdict with status 0"; status=1; fi; exit $$$$status
 endef
 
-# one timing session per corner
+# one timing session per corner, and for the clock one per mode
 define corner_checks
-.PHONY: flat-timing-$(1) clock-skew-$(1)
+.PHONY: flat-timing-$(1) clock-skew-$(1) clock-skew-$(1)-func clock-skew-$(1)-shift
 flat-timing-$(1):
 	$(call flat_session,$(1),flat_timing,flat_timing_$(1),FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$(OWN_OUT)/flat_timing_$(1).rpt)
 
+clock-skew-$(1)-func:
+	$(call flat_session,$(1),clock_skew,clock_skew_$(1)_func,SKEW_MODE=func $(SKEW_VARIABLES) SKEW_REPORT=$(OWN_OUT)/clock_skew_$(1)_func.rpt)
+
+clock-skew-$(1)-shift:
+	$(call flat_session,$(1),clock_skew,clock_skew_$(1)_shift,SKEW_MODE=shift FLAT_SDC=$(SKEW_SHIFT_SDC) $(SKEW_VARIABLES) \
+	    SKEW_REPORT=$(OWN_OUT)/clock_skew_$(1)_shift.rpt)
+
 clock-skew-$(1):
-	$(call flat_session,$(1),clock_skew,clock_skew_$(1),SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_REPORT=$(OWN_OUT)/clock_skew_$(1).rpt)
+	@failed=""; for mode in func shift; do \
+	    $(MAKE) --no-print-directory clock-skew-$(1)-$$$$mode || failed="$$$$failed $$$$mode"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "clock skew at $(1): FAIL in$$$$failed"; exit 1; fi; \
+	echo "clock skew at $(1): PASS in func and shift"
 endef
+SKEW_VARIABLES = SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_OFFSET_LIMIT_PS=$(SKEW_OFFSET_LIMIT_PS) \
+    SKEW_INSERTION_LIMIT_PS=$(SKEW_INSERTION_LIMIT_PS) SKEW_TILE_PIN_LIMIT_PS=$(SKEW_TILE_PIN_LIMIT_PS) \
+    SKEW_TOP_DEF=$(SKEW_TOP_DEF) SKEW_TILE_DEF=$(SKEW_TILE_DEF)
 
 $(foreach corner,$(OWN_CORNERS),$(eval $(call corner_checks,$(corner))))
 
@@ -97,23 +122,48 @@ define expect_failure
 	@echo "$(1): failed as expected"
 endef
 
+# the same for the flat timing and clock checks, with a verdict on every line
+define expect_own_failure
+	@mkdir -p $(SELFTEST_OUT)/$(1)
+	@if $(MAKE) --no-print-directory $(2) OWN_OUT=$(SELFTEST_OUT)/$(1) > $(SELFTEST_OUT)/$(1)/make.log 2>&1; then \
+	    echo "FAIL $(1): the check passed on a bad input"; exit 1; fi; \
+	if ! grep -q -E '$(3)' $(SELFTEST_OUT)/$(1)/make.log; then tail -n 20 $(SELFTEST_OUT)/$(1)/make.log; \
+	    echo "FAIL $(1): the check failed without its own message"; exit 1; fi; \
+	echo "PASS $(1): failed as expected: $$(grep -m 1 -E '$(3)' $(SELFTEST_OUT)/$(1)/make.log | cut -c1-200)"
+endef
+
 # the edited netlists no longer match the parasitics, so they are timed without
 # them
 flat-timing-selftest:
 	@mkdir -p $(addprefix $(SELFTEST_OUT)/,stall_chain no_stall_register extra_tile_port tied_address_bit)
 	python3 tests/cases/delay_chain.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/stall_chain/top.v age_top u_tile5 feed_stall 60
-	$(call expect_failure,stall_chain,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/stall_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,flat timing at ss: stall setup FAIL)
+	$(call expect_own_failure,stall_chain,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/stall_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,flat timing at ss: stall setup FAIL)
 	sh tests/cases/renamed_stall.sh $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/no_stall_register/top.v
-	$(call expect_failure,no_stall_register,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/no_stall_register/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,no register matches)
+	$(call expect_own_failure,no_stall_register,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/no_stall_register/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,no register matches)
 	python3 tests/cases/extra_tile_port.py $(FLAT_TILE_NETLIST) $(SELFTEST_OUT)/extra_tile_port/tile.v feed_spare
-	$(call expect_failure,extra_tile_port,flat-timing-ss FLAT_TILE_NETLIST=$(SELFTEST_OUT)/extra_tile_port/tile.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,in no flat timing group: feed_spare)
+	$(call expect_own_failure,extra_tile_port,flat-timing-ss FLAT_TILE_NETLIST=$(SELFTEST_OUT)/extra_tile_port/tile.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,in no flat timing group: feed_spare)
 	python3 tests/cases/tied_tile_pin.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/tied_address_bit/top.v age_top u_tile3 drain_addr 1
-	$(call expect_failure,tied_address_bit,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/tied_address_bit/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,address setup FAIL no path through u_tile3/drain_addr.1.)
+	$(call expect_own_failure,tied_address_bit,flat-timing-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/tied_address_bit/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,address setup FAIL no path through u_tile3/drain_addr.1.)
+
+# Each limit fails alone, with the other new limits opened wide: the register
+# skew through a tile clock pin behind twelve buffers, the skew with SRAM pins
+# through one SRAM clock pin behind sixteen, and the offset, insertion delay
+# and tile clock pin with their limits tightened to 1 ps.
+SKEW_WIDE = SKEW_OFFSET_LIMIT_PS=1000 SKEW_INSERTION_LIMIT_PS=10000 SKEW_TILE_PIN_LIMIT_PS=10000 \
+    SKEW_TOP_DEF=$(SKEW_TOP_DEF) SKEW_TILE_DEF=$(SKEW_TILE_DEF)
+SKEW_SELFTEST_SRAM ?= u_ccw_buf.u_h0_hi.u_ram
 
 clock-skew-selftest:
-	@mkdir -p $(SELFTEST_OUT)/clock_chain
+	@mkdir -p $(SELFTEST_OUT)/clock_chain $(SELFTEST_OUT)/sram_clock_late
 	python3 tests/cases/delay_chain.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/clock_chain/top.v age_top u_tile5 clk 12
-	$(call expect_failure,clock_chain,clock-skew-ss FLAT_TOP_NETLIST=$(SELFTEST_OUT)/clock_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF=,clock skew at ss: FAIL)
+	$(call expect_own_failure,clock_chain,clock-skew-ss-func FLAT_TOP_NETLIST=$(SELFTEST_OUT)/clock_chain/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF= $(SKEW_WIDE),clock skew at ss func: FAIL.*skew with SRAM pins)
+	python3 scripts/sram_clock_delay.py $(FLAT_TOP_NETLIST) $(SELFTEST_OUT)/sram_clock_late/top.v --instance $(SKEW_SELFTEST_SRAM) --buffers 16
+	$(call expect_own_failure,sram_clock_late,clock-skew-ss-func FLAT_TOP_NETLIST=$(SELFTEST_OUT)/sram_clock_late/top.v FLAT_TOP_SPEF= FLAT_TILE_SPEF= $(SKEW_WIDE),clock skew at ss func: FAIL.*skew with SRAM pins)
+	@grep -q -E '^with sram .*, $(SKEW_SELFTEST_SRAM)/clk$$' $(SELFTEST_OUT)/sram_clock_late/clock_skew_ss_func.rpt \
+	    || { echo "FAIL sram_clock_late: the late SRAM pin does not set the skew"; exit 1; }
+	$(call expect_own_failure,offset_tight,clock-skew-ss-shift $(SKEW_WIDE) SKEW_OFFSET_LIMIT_PS=1,clock skew at ss shift: FAIL. offset [-+0-9.]+ ps over 1 ps$$)
+	$(call expect_own_failure,insertion_tight,clock-skew-ss-func $(SKEW_WIDE) SKEW_INSERTION_LIMIT_PS=1,clock skew at ss func: FAIL. insertion delay [0-9.]+ ps over 1 ps$$)
+	$(call expect_own_failure,tile_pin_tight,clock-skew-ss-func $(SKEW_WIDE) SKEW_TILE_PIN_LIMIT_PS=1,clock skew at ss func: FAIL. tile clock pin u_tile[0-7]/clk [0-9.]+ ps over 1 ps$$)
 
 vt-mix-selftest:
 	@mkdir -p $(SELFTEST_OUT)/slvt_swap
@@ -192,8 +242,8 @@ over-tile-wire-selftest:
 	@sed '/ age_tile + FIXED/d' build/age_top/route/final.def > $(SELFTEST_OUT)/no_tiles.def
 	@python3 scripts/over_tile_wire.py --top $(SELFTEST_OUT)/no_tiles.def --tile-size 60048,69120 \
 	    --report $(SELFTEST_OUT)/over_tile_wire.rpt > $(SELFTEST_OUT)/over_tile_wire.log; status=$$?; \
-	if [ $$status -eq 0 ]; then echo "over-tile-wire-selftest: a top without tiles passed"; exit 1; fi; \
-	echo "over-tile-wire-selftest: failed as expected: $$(cat $(SELFTEST_OUT)/over_tile_wire.log)"
+	if [ $$status -eq 0 ]; then echo "FAIL over-tile-wire-selftest: a top without tiles passed"; exit 1; fi; \
+	echo "PASS over-tile-wire-selftest: failed as expected: $$(cat $(SELFTEST_OUT)/over_tile_wire.log)"
 
 # The cure stage (flow/common/cure.tcl) takes the noise victims' cures from
 # flow/LEVEL/noise_cures.tsv. They are chosen from a screen of a layout

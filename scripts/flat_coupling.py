@@ -76,8 +76,10 @@ for group, check, flat, top, tile, bound in rows:
     lines.append(f"{group:<11}{check:<10}{flat:>9.1f}{top:>9.1f}{tile:>9.1f}{bound:>9.1f}")
 negative = [f"{group} {check}" for group, check, _, _, _, bound in rows if bound < 0]
 lines.append("")
-lines.append("flat coupling: the sum stays positive in every group" if not negative
-             else f"flat coupling: the sum is negative in {', '.join(negative)}")
+# a bound, not a verdict: the groups are judged on the flat layout with its
+# couplings (make flat-coupled), so this report never fails on its sums
+lines.append("flat coupling bound, shown and not judged: the sum stays positive in every group" if not negative
+             else f"flat coupling bound, shown and not judged: the sum is negative in {', '.join(negative)}")
 with open(args.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(lines[-1])

@@ -652,6 +652,8 @@ def main():
         lines, verdict = screen(args)
     except (ScreenError, OSError) as error:
         lines, verdict = [f"FAIL noise {args.level} {args.corner}: cannot screen {args.nets}: {error}"], "FAIL"
+    except Exception as error:
+        lines, verdict = [f"FAIL noise {args.level} {args.corner}: the screen stopped on {type(error).__name__}: {error}"], "FAIL"
     text = "\n".join(lines) + "\n"
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

@@ -79,10 +79,16 @@ def main():
                      f"{100.0 * over[layer] / total[layer]:6.1f}%")
     lines.append(f"{'all':8} {sum(over.values()) / scale:12.1f} {sum(total.values()) / scale:12.1f} "
                  f"{100.0 * sum(over.values()) / sum(total.values()):6.1f}%")
+    lines.append("")
+    lines.append(f"PASS over-tile wire: {sum(over.values()) / scale:.1f} um of the top's {sum(total.values()) / scale:.1f} um "
+                 f"of signal wire over {len(tiles)} tiles ({100.0 * sum(over.values()) / sum(total.values()):.1f} %)")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(lines[-1])
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (OSError, ValueError) as error:
+        fail(f"{type(error).__name__}: {error}")
