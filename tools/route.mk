@@ -51,17 +51,25 @@ TILE_ROUTE := build/age_tile/route
 $(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),COUPLING_REPAIR="$(TILE_COUPLING_REPAIR)"))
-$(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/eco.odb flow/age_tile/fill.json $(TILE_SDC),))
+
+# The tile is timed with the coupling estimate and the windows that the top
+# delivers at its ports (tools/windows.mk), and the ends that miss are cured
+# before fill.
+include tools/windows.mk
+TILE_WINDOWS_INPUTS := flow/common/eco.tcl $(TILE_WINDOWS_FILE) tools/windows_hooks.tcl
+$(eval $(call route_stage,age_tile,windows,windows,windows.odb,$(TILE_ROUTE)/eco.odb $(TILE_WINDOWS_INPUTS) $(TILE_SDC),WINDOWS_HOOKS=$(CURDIR)/tools/windows_hooks.tcl WINDOWS_FILE=$(TILE_WINDOWS_FILE) LAYOUT_THREADS=$(PNR_THREADS)))
+$(eval $(call route_stage,age_tile,finish,finish,final.odb,$(TILE_ROUTE)/windows.odb flow/age_tile/fill.json $(TILE_SDC),FINISH_FROM=windows))
 $(eval $(call route_stage,age_tile,views_ss,views,age_tile_ss.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ss))
 $(eval $(call route_stage,age_tile,views_ff,views,age_tile_ff.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=ff))
 $(eval $(call route_stage,age_tile,views_tt,views,age_tile_tt.lib,$(TILE_ROUTE)/final.odb $(TILE_SDC),CORNER=tt))
 $(eval $(call route_gds,age_tile,$(ROUTE_LEFS),$(ROUTE_GDS)))
 $(TILE_ROUTE)/final.def $(TILE_ROUTE)/final.v $(TILE_ROUTE)/final.spef $(TILE_ROUTE)/age_tile.lef: $(TILE_ROUTE)/final.odb
 
-.PHONY: cts-tile route-tile eco-tile gds-tile views-tile layout
+.PHONY: cts-tile route-tile eco-tile windows-tile gds-tile views-tile layout
 cts-tile: $(TILE_ROUTE)/cts.odb
 route-tile: $(TILE_ROUTE)/route.odb
 eco-tile: $(TILE_ROUTE)/eco.odb
+windows-tile: $(TILE_ROUTE)/windows.odb
 gds-tile: $(TILE_ROUTE)/final.gds
 TILE_ROUTE_VIEWS := $(TILE_ROUTE)/age_tile.lef $(addprefix $(TILE_ROUTE)/age_tile_,ss.lib ff.lib tt.lib)
 views-tile: $(TILE_ROUTE_VIEWS) $(TILE_ROUTE)/final.v
