@@ -34,7 +34,7 @@ clock-coupling:
 	echo "PASS clock coupling: all $(words $(CLOCK_COUPLING_RUNS)) runs pass"
 
 # a clock file that lacks one clock net must fail the check
-CLOCK_SELFTEST_NET ?= clknet_leaf_23__02840_
+CLOCK_SELFTEST_NET ?= clknet_leaf_23
 clock-coupling-selftest:
 	@mkdir -p $(CLOCK_OUT_DIR)
 	@CLOCK_LEVEL=age_tile CLOCK_CORNER=ss CLOCK_MODE=func CLOCK_REPORT=$(CLOCK_OUT_DIR)/selftest.rpt \

@@ -5,7 +5,6 @@ ROUTE_TOOL_WORDS := $(shell $(LAYPNR) -version 2>/dev/null)
 ROUTE_COMMON := $(PNR_COMMON) flow/common/layout.tcl
 
 # options of laypnr's own that the stage scripts take from the environment
-TILE_CTS_OPTIONS := -max_skew 25 -max_slew 50
 TOP_CTS_OPTIONS := -max_skew 30 -max_slew 50
 # the repair timed with coupling on the routed design (layout_hooks.tcl)
 TILE_COUPLING_REPAIR := -area_per_period 10 -fill_share 0.01 -rounds 3 -port_buffers 0
@@ -48,7 +47,8 @@ CURE_HOOKS := CURE_HOOKS=$(CURDIR)/tools/cure_hooks.tcl
 
 # tile
 TILE_ROUTE := build/age_tile/route
-$(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb $(TILE_SDC),CTS_OPTIONS="$(TILE_CTS_OPTIONS)"))
+# the tile's tree is built by its own script, without the tree builder
+$(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb flow/age_tile/clock_tree.tcl scripts/tile_clock_tree.tcl $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),COUPLING_REPAIR="$(TILE_COUPLING_REPAIR)"))
 
@@ -77,7 +77,10 @@ views-tile: $(TILE_ROUTE_VIEWS) $(TILE_ROUTE)/final.v
 # top
 TOP_ROUTE := build/age_top/route
 TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
-$(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
+# the trunk, SRAM clocks and the tree report are scripts of their own that the
+# tree stage sources
+TOP_CLOCK_INPUTS := flow/age_top/clock_tree.tcl flow/age_top/sram_clocks.tcl flow/age_top/clock_report.tcl
+$(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_CLOCK_INPUTS) $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_top,cure1_ff,cure,cure1_ff.tsv,$(TOP_ROUTE)/eco.odb $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ff CURE_FROM=eco CURE_TO=cure1 $(CURE_HOOKS)))
@@ -101,6 +104,25 @@ views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.
 
 # both levels to GDS and timing views, the tile first since the top reads its views and layout
 layout: gds-tile views-tile gds-top views-top
+
+# the tile's clock tree on the routed database, and the same report on a tree
+# that misses one register, which must fail
+CLOCK_TREE_SELFTEST_REGISTER ?= drain_data[5]$$_DFF_P_
+.PHONY: clock-tree-tile clock-tree-tile-selftest
+clock-tree-tile: $(TILE_ROUTE)/final.odb
+	LAYOUT_THREADS=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit scripts/tile_clock_tree.tcl \
+	    > $(TILE_ROUTE)/logs/clock_tree.log 2>&1 || { tail -n 5 $(TILE_ROUTE)/logs/clock_tree.log; exit 1; }
+	@tail -n 3 $(TILE_ROUTE)/reports/clock_tree_final.rpt
+
+clock-tree-tile-selftest: $(TILE_ROUTE)/final.odb
+	@rm -f $(TILE_ROUTE)/reports/clock_tree_selftest.rpt
+	@CLOCK_TREE_CUT='$(CLOCK_TREE_SELFTEST_REGISTER)' CLOCK_TREE_REPORT=$(TILE_ROUTE)/reports/clock_tree_selftest.rpt \
+	    LAYOUT_THREADS=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit scripts/tile_clock_tree.tcl \
+	    > $(TILE_ROUTE)/logs/clock_tree_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "clock-tree-tile-selftest: a tree without the clock of $(CLOCK_TREE_SELFTEST_REGISTER) passed"; exit 1; fi; \
+	if ! grep -q "the tree reaches [0-9]* of [0-9]* register clock pins" $(TILE_ROUTE)/logs/clock_tree_selftest.log; then \
+	    echo "clock-tree-tile-selftest: the report failed, but not on the missing register"; tail -n 5 $(TILE_ROUTE)/logs/clock_tree_selftest.log; exit 1; fi; \
+	echo "clock-tree-tile-selftest: failed as expected: $$(grep -o 'the tree reaches .*' $(TILE_ROUTE)/logs/clock_tree_selftest.log)"
 
 # floorplan, scan and utilization checks on the routed design before fill,
 # the database that finish reads ($(3))
