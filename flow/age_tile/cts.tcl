@@ -6,14 +6,22 @@ read_constraints
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 
 # port buffers
+# The last flop of a scan chain drives its scan_out port and logic, and only
+# repair put a buffer there, which a changed tree can leave out.
 buffer_bare_inputs $port_buffer
+buffer_bare_outputs $port_buffer
 detailed_placement
 estimate_parasitics -placement
 
 # clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    {*}[tool_options CTS_OPTIONS]
+source [file join $flow_root age_tile clock_tree.tcl]
+
+# quiet nets hook
+# Steps on the built tree that must run ahead of the repair go here.
+set quiet_nets [file join $flow_root age_tile quiet_nets.tcl]
+if {[file exists $quiet_nets]} {
+    source $quiet_nets
+}
 
 # budgets against the built tree
 set ::clock_tree_built 1
@@ -32,3 +40,12 @@ estimate_parasitics -placement
 
 report_stage cts
 save_layout cts
+
+# tree report
+# The report times the saved tree in a session of its own, because latency at
+# SS is read per pin and this session holds both corners.
+set ::env(CLOCK_TREE_DB) [file join $route_dir cts.odb]
+set ::env(CLOCK_TREE_REPORT) [file join $route_dir reports clock_tree.rpt]
+set ::env(CLOCK_TREE_SPEF) ""
+exec [info nameofexecutable] -threads $threads -no_init -exit \
+    [file join $flow_root .. scripts tile_clock_tree.tcl] >@ stdout 2>@ stderr

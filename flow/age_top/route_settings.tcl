@@ -15,18 +15,62 @@ set macro_libraries [list \
     tt [list $sram_lib [file join $tile_route_dir age_tile_tt.lib]]]
 
 # clock tree
-# The builder reads each tile's own tree (about 190 ps at SS) from its timing
-# view and reaches the tile's clock pin that much before the top's registers,
-# whose mean arrival ends near 320 ps.
+# The trunk runs from the north clk pin down the spine's centre line to a
+# pair of row drivers for each row of tile clock pins and to the band's hub,
+# which stands beside the row-0 drivers and feeds the tap of the top's leaf
+# tree. The drivers are strong buffers placed by script. Trunk nets take the
+# minimum width with one free track on each side on M6 and M7. The root's net
+# and the row nets, which run 70 to 120 um, take 0.16 um instead, the next
+# legal width (twice the minimum is illegal), which took the farthest tile pin
+# from about 128 to 92 ps at SS in the placed estimate.
+set trunk_north_gap 4.32
+set trunk_row_offset 1.0
+set band_hub_y 88.0
+set clock_tap_count 1
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_row_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_trim_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L}
+set trunk_layers M6-M7
+set trunk_rule clock_trunk
+set trunk_spacing {M6:M7 0.096}
+set trunk_wide_rule clock_trunk_wide
+set trunk_wide_width {M6:M7 0.16}
+
+# The band's branch starts with this many stages and is then lengthened or
+# shortened until the mean arrival at the top's registers meets that of the
+# tiles' registers (tile pin plus the tile's own tree from its timing view).
+set band_stages 1
+set band_min_stages 0
+set band_balance_tolerance 3.0
+
+# Routing slows the trunk to the tile pins more than the placed estimate
+# does: on the first routed top of this tree the top's registers came 13.8 ps
+# earlier against the tiles' at SS than estimated, and 1.3 ps later at FF.
+# The estimate therefore aims the top's registers this much later than the
+# tiles' (ps).
+set band_balance_offsets {ss 13.8 ff -1.3}
+
+# leaf trees under the taps
+set tap_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 20
+
+# SRAM clocks
 set sram_clock_pin clk
-set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_chain_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_tap_reach 60.0
 set sram_clock_gate ICG*
 set sram_gate_delay 45.0
+set sram_window_margin 5.0
+# On the first routed top of this tree the SRAM write data kept at least
+# 31.9 ps of setup at SS with the clock's coupling and missed hold at FF by up
+# to 3.2 ps, so each SRAM clock aims this far ahead of the band's mean (ps).
+set sram_clock_lead 8.0
 
 # repair after the tree
 set setup_margin 10
