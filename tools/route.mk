@@ -48,7 +48,7 @@ CURE_HOOKS := CURE_HOOKS=$(CURDIR)/tools/cure_hooks.tcl
 # tile
 TILE_ROUTE := build/age_tile/route
 # the tile's tree is built by its own script, without the tree builder
-$(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb flow/age_tile/clock_tree.tcl scripts/tile_clock_tree.tcl $(TILE_SDC),))
+$(eval $(call route_stage,age_tile,cts,cts,cts.odb,$(TILE)/placed.odb flow/age_tile/clock_tree.tcl scripts/tile_clock_tree.tcl flow/age_tile/quiet_nets.tcl flow/common/quiet_nets.tcl $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,route,route,route.odb,$(TILE_ROUTE)/cts.odb $(TILE_SDC),))
 $(eval $(call route_stage,age_tile,eco,eco,eco.odb,$(TILE_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_tile/spares.tcl $(TILE_SDC),COUPLING_REPAIR="$(TILE_COUPLING_REPAIR)"))
 
@@ -79,7 +79,8 @@ TOP_ROUTE := build/age_top/route
 TOP_ROUTE_INPUTS := $(TILE_ROUTE_VIEWS) $(TOP_SDC)
 # the trunk, SRAM clocks and the tree report are scripts of their own that the
 # tree stage sources
-TOP_CLOCK_INPUTS := flow/age_top/clock_tree.tcl flow/age_top/sram_clocks.tcl flow/age_top/clock_report.tcl
+TOP_CLOCK_INPUTS := flow/age_top/clock_tree.tcl flow/age_top/sram_clocks.tcl flow/age_top/clock_report.tcl \
+    flow/age_top/quiet_nets.tcl flow/common/quiet_nets.tcl
 $(eval $(call route_stage,age_top,cts,cts,cts.odb,$(TOP)/placed.odb $(TOP_CLOCK_INPUTS) $(TOP_ROUTE_INPUTS),CTS_OPTIONS="$(TOP_CTS_OPTIONS)"))
 $(eval $(call route_stage,age_top,route,route,route.odb,$(TOP_ROUTE)/cts.odb $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
 $(eval $(call route_stage,age_top,eco,eco,eco.odb,$(TOP_ROUTE)/route.odb flow/common/eco.tcl flow/common/spares.tcl flow/age_top/spares.tcl $(TOP_ROUTE_INPUTS),COUPLING_REPAIR="$(TOP_COUPLING_REPAIR)"))
