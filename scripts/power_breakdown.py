@@ -307,7 +307,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL)")
 CLOCK_BUFFER = re.compile(r"^(clkbuf|clkload)")
 ADDED = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|hold|port_buffer_|input|output|wgt_tree_|split|wire|"
-                   r"remap|delay|gate_clone|bridge|cure_hold|cure_noise)")
+                   r"remap|delay|gate_clone|bridge|cure_hold|cure_noise|quiet_)")
 SPARE = re.compile(r"^spare_")
 
 CLASSES = [

@@ -13,7 +13,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out", "drain_data", "scan_out"}
 ADDED = re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|remap|hold|input|output|port_buffer_|clkbuf|clkload|"
-                   r"clknet|delay|gate_clone|bridge|wgt_tree_|cure_hold|cure_noise)")
+                   r"clknet|delay|gate_clone|bridge|wgt_tree_|cure_hold|cure_noise|quiet_)")
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"^spare_")
 # registers that scan insertion rebuilt, and tie cells split by repair, keep
@@ -25,7 +25,7 @@ REPAIRS = {"clkbuf": "clock tree", "clkload": "clock tree", "clknet": "clock tre
            "hold": "hold", "port_buffer_": "port buffer", "input": "port buffer", "output": "port buffer",
            "rebuffer": "rebuffering (placement and setup)", "wgt_tree_": "planned weight tree",
            "remap": "sizing and remapping", "cure_hold": "hold with the clock nets' coupling",
-           "cure_noise": "noise cures"}
+           "cure_noise": "noise cures", "quiet_": "quiet-net trees"}
 
 
 def repair_of(name):

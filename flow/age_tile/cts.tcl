@@ -16,13 +16,6 @@ estimate_parasitics -placement
 # clock tree
 source [file join $flow_root age_tile clock_tree.tcl]
 
-# quiet nets hook
-# Steps on the built tree that must run ahead of the repair go here.
-set quiet_nets [file join $flow_root age_tile quiet_nets.tcl]
-if {[file exists $quiet_nets]} {
-    source $quiet_nets
-}
-
 # budgets against the built tree
 set ::clock_tree_built 1
 read_constraints
@@ -31,6 +24,9 @@ report_stage cts_tree
 
 # SLVT on the named cones ahead of the repair
 slvt_stage cts $route_dir
+
+# quiet nets
+source [file join $flow_root age_tile quiet_nets.tcl]
 
 # repair
 repair_both_modes

@@ -83,8 +83,7 @@ write_clock_tree_report [file join $route_dir reports clock_tree.rpt] [list SS m
 read_constraints
 
 # quiet nets
-# hook: the quiet-net step (flow/age_top/quiet_nets.tcl) is sourced here, after
-# the tree and before repair
+source [file join $flow_root age_top quiet_nets.tcl]
 
 # repair
 repair_both_modes

@@ -121,7 +121,29 @@ proc pad_end {name cell} {
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
             return ""
         }
+        # A port's driver and net are kept by dont_touch, which the buffer
+        # insertion refuses, so both are released around it and kept again.
+        set block [ord::get_db_block]
+        set kept {}
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set db_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+            if {$db_inst ne "NULL" && [$db_inst isDoNotTouch]} {
+                lappend kept $db_inst
+                $db_inst setDoNotTouch 0
+            }
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        set net_kept [expr {$db_net ne "NULL" && [$db_net isDoNotTouch]}]
+        if {$net_kept} {
+            $db_net setDoNotTouch 0
+        }
         set inst [insert_buffer -net [get_full_name $net] -buffer_cell $cell -buffer_name cure_hold_$index -net_name cure_hold_net_$index]
+        foreach db_inst $kept {
+            $db_inst setDoNotTouch 1
+        }
+        if {$net_kept} {
+            $db_net setDoNotTouch 1
+        }
     }
     incr ::pad_count
     copy_net_rule $inst
