@@ -113,52 +113,51 @@ proc build_branch {name source end count} {
 set band_count [build_branch band clkbuf_trunk_root clkbuf_trunk_hub $band_stages]
 
 # taps
-# The top's clock gates and plain registers are cut into groups of equal
-# count, each cut across the longer side of its group, and each group hangs on
-# a tap buffer at its centre. The taps are cut the same way into branches,
-# each fed from the hub by a branch buffer at the centre of its taps, so that
-# no tap's tree spans the whole band.
-proc split_points {points groups} {
-    if {$groups <= 1 || [llength $points] <= 1} {
-        return [list $points]
+# The top's clock gates and plain registers are split into groups by k-means
+# on their places, and each group hangs on a tap buffer at its centre, fed by
+# the hub.
+proc split_places {points count} {
+    set sorted [lsort -real -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
     }
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-    set first [expr {$groups / 2}]
-    set cut [expr {round([llength $points] * $first / double($groups))}]
-    return [concat [split_points [lrange $sorted 0 $cut-1] $first] \
-        [split_points [lrange $sorted $cut end] [expr {$groups - $first}]]]
+    for {set round 0} {$round < 20} {incr round} {
+        set members {}
+        set sums [lrepeat $count {0.0 0.0 0}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance inf
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] centre_x centre_y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lappend members $best
+            lassign [lindex $sums $best] sum_x sum_y size
+            lset sums $best [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$size + 1}]]
+        }
+        set centres [lmap sum $sums centre $centres {
+            lassign $sum sum_x sum_y size
+            expr {$size ? [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]] : $centre}
+        }]
+    }
+    return [list $centres $members]
 }
 
-proc centre {points} {
-    set count [llength $points]
-    return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double($count)}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double($count)}]]
-}
-
-set sink_points [lmap iterm $top_sinks { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
-set tap_groups [split_points $sink_points $clock_tap_count]
-set tap_points {}
-foreach group $tap_groups {
-    lappend tap_points [list $group {*}[centre $group]]
-}
 set tap_nets {}
-set tap_index 0
-set branch_index 0
-foreach branch [split_points $tap_points $clock_branch_count] {
-    lassign [centre $branch] x y
-    set branch_net [clock_buffer clkbuf_tap_branch_$branch_index $tap_branch_buffer [micron $x] [micron $y] $hub_net]
-    incr branch_index
-    foreach tap $branch {
-        lassign $tap group x y
-        set tap_net [clock_buffer clkbuf_tap_$tap_index $tap_buffer [micron $x] [micron $y] $branch_net]
-        incr tap_index
-        lappend tap_nets $tap_net
-        foreach point $group {
-            [lindex $point 0] connect $tap_net
+lassign [split_places [lmap iterm $top_sinks { lrange [$iterm getAvgXY] 1 2 }] $clock_tap_count] centres members
+for {set index 0} {$index < $clock_tap_count} {incr index} {
+    lassign [lindex $centres $index] x y
+    set tap_net [clock_buffer clkbuf_tap_$index $tap_buffer [micron $x] [micron $y] $hub_net]
+    lappend tap_nets $tap_net
+    foreach iterm $top_sinks member $members {
+        if {$member == $index} {
+            $iterm connect $tap_net
         }
     }
 }
@@ -185,7 +184,7 @@ foreach net [concat $tap_nets [$block findNet cfg_clk]] {
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options CTS_OPTIONS]]
-# The tree's buffers may be of a flavour that the repairs do not use.
+# The tree's buffers are SLVT, which the repairs do not use.
 unset_dont_use [concat $clock_root_buffer $clock_buffers]
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $gate_nets { $net getName }]
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net [concat $tap_nets [$block findNet cfg_clk]] { $net getName }]

@@ -17,8 +17,8 @@ set macro_libraries [list \
 # clock tree
 # The trunk runs from the north clk pin down the spine's centre line to a
 # pair of row drivers for each row of tile clock pins and to the band's hub,
-# which stands beside the row-0 drivers and feeds four branch buffers, each
-# at the centre of four taps of the top's leaf trees. The drivers are strong buffers placed by script. Trunk nets take the
+# which stands beside the row-0 drivers and feeds the tap of the top's leaf
+# tree. The drivers are strong buffers placed by script. Trunk nets take the
 # minimum width with one free track on each side on M6 and M7. The root's net
 # and the row nets, which run 70 to 120 um, take 0.16 um instead, the next
 # legal width (twice the minimum is illegal), which took the farthest tile pin
@@ -26,11 +26,12 @@ set macro_libraries [list \
 set trunk_north_gap 4.32
 set trunk_row_offset 1.0
 set band_hub_y 88.0
-# The builder's tree under a single tap for all 5,109 top sinks took about
-# 190 ps at SS after the tap with low-Vt buffers and 175 ps with SLVT, and
-# kept the top's registers 50 to 70 ps behind the tiles' (runs/release_1.8.rst).
-set clock_tap_count 16
-set clock_branch_count 4
+# One tap takes every top sink, so that the builder balances the gated
+# branches against the plain registers. Sixteen taps in four branches were
+# tried and dropped: the builder balances each tap's tree only within itself,
+# so taps of plain registers clocked 100 ps ahead of those with gates.
+# The leaf trees are SLVT, which took 15 ps off them.
+set clock_tap_count 1
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_row_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
@@ -58,7 +59,6 @@ set band_balance_offsets {ss 13.8 ff -1.3}
 
 # leaf trees under the taps
 set tap_buffer BUFx12f_ASAP7_75t_SL
-set tap_branch_buffer BUFx16f_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 32
