@@ -72,10 +72,11 @@ set sram_tap_reach 60.0
 set sram_clock_gate ICG*
 set sram_gate_delay 45.0
 set sram_window_margin 5.0
-# On the first routed top of this tree the SRAM write data kept at least
-# 31.9 ps of setup at SS with the clock's coupling and missed hold at FF by up
-# to 3.2 ps, so each SRAM clock aims this far ahead of the band's mean (ps).
-set sram_clock_lead 8.0
+# With the SRAM clocks 8 ps ahead of the band's mean, the write data from the
+# ring stops, padded for hold at FF, missed setup at SS by up to 26 ps with
+# coupling on the pads' long nets. With the clocks 10 ps behind the mean, no
+# SRAM end missed with coupling (runs/release_1.8.rst).
+set sram_clock_lead -10.0
 
 # repair after the tree
 set setup_margin 10
