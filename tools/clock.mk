@@ -45,3 +45,41 @@ clock-coupling-selftest:
 	if ! grep -q "^FAIL clock coupling .*do not carry the file's capacitance.*$(CLOCK_SELFTEST_NET) " $(CLOCK_OUT_DIR)/selftest.log; then \
 	    tail -n 5 $(CLOCK_OUT_DIR)/selftest.log; echo "FAIL clock-coupling-selftest: the check failed, but not on the missing net"; exit 1; fi; \
 	echo "PASS clock-coupling-selftest: failed as expected: $$(grep -m 1 '^FAIL clock coupling' $(CLOCK_OUT_DIR)/selftest.log | cut -c1-160)"
+
+# The top's trunk, tile clock pins and balance, and each SRAM's clock pin
+# against its own window, on the routed top, one corner and mode a session;
+# each report fails on a miss, and on a copy made bad on purpose
+# $(call top_clock_run,SCRIPT,PREFIX,NAME,CORNER,MODE,VARIABLES)
+define top_clock_run
+.PHONY: $(3)-$(4)-$(5)
+$(3)-$(4)-$(5): $(TOP_ROUTE)/final.odb
+	$(2)_CORNER=$(4) $(2)_MODE=$(5) $(6) LAYOUT_THREADS=$(PNR_THREADS) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit \
+	    scripts/$(1).tcl > $(TOP_ROUTE)/logs/$(3)_$(4)_$(5).log 2>&1; status=$$$$?; \
+	    tail -n 1 $(TOP_ROUTE)/logs/$(3)_$(4)_$(5).log; exit $$$$status
+endef
+$(foreach corner,ss ff,$(foreach mode,func shift,$(eval $(call top_clock_run,top_clock_tree,CLOCK_TREE,clock-tree-top,$(corner),$(mode),))))
+$(foreach corner,ss ff,$(foreach mode,func shift,$(eval $(call top_clock_run,sram_windows,SRAM_WINDOWS,sram-windows,$(corner),$(mode),))))
+$(eval $(call top_clock_run,top_clock_tree,CLOCK_TREE,clock-tree-top-selftest,ss,func,CLOCK_TREE_SELFTEST=1 CLOCK_TREE_REPORT=$(TOP_ROUTE)/reports/clock_tree_selftest.rpt))
+$(eval $(call top_clock_run,sram_windows,SRAM_WINDOWS,sram-windows-selftest,ss,func,SRAM_WINDOWS_SELFTEST=1 SRAM_WINDOWS_REPORT=$(TOP_ROUTE)/reports/sram_windows_selftest.rpt))
+
+TOP_CLOCK_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,$(corner)-$(mode)))
+
+.PHONY: clock-tree-top sram-windows top-clock-selftest
+clock-tree-top:
+	@failed=""; for run in $(TOP_CLOCK_RUNS); do \
+	    $(MAKE) --no-print-directory clock-tree-top-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL top clock tree:$$failed"; exit 1; fi; echo "PASS top clock tree: all runs pass"
+
+sram-windows:
+	@failed=""; for run in $(TOP_CLOCK_RUNS); do \
+	    $(MAKE) --no-print-directory sram-windows-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL SRAM windows:$$failed"; exit 1; fi; echo "PASS SRAM windows: all runs pass"
+
+# both reports must fail on their bad copies
+top-clock-selftest:
+	@for run in clock-tree-top-selftest-ss-func sram-windows-selftest-ss-func; do \
+	    if $(MAKE) --no-print-directory $$run > /dev/null 2>&1; then echo "FAIL $$run: a bad copy passed"; exit 1; fi; \
+	    echo "PASS $$run: failed as expected"; \
+	done
