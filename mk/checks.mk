@@ -68,6 +68,10 @@ signoff:
 	$(MAKE) clock-coupling || status=1; \
 	$(MAKE) flat-coupled || status=1; \
 	$(MAKE) noise || status=1; \
+	$(MAKE) clock-tree-tile || status=1; \
+	$(MAKE) clock-tree-top || status=1; \
+	$(MAKE) sram-windows || status=1; \
+	$(MAKE) flat-windows || status=1; \
 	$(MAKE) over-tile-wire || status=1; \
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) pin-compare || status=1; \
