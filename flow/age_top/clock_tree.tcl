@@ -184,7 +184,7 @@ foreach net [concat $tap_nets [$block findNet cfg_clk]] {
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options CTS_OPTIONS]]
-# The tree's buffers are SLVT, which the repairs do not use.
+# The tree's buffers may be of a flavour that the repairs do not use.
 unset_dont_use [concat $clock_root_buffer $clock_buffers]
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $gate_nets { $net getName }]
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net [concat $tap_nets [$block findNet cfg_clk]] { $net getName }]

@@ -30,7 +30,8 @@ set band_hub_y 88.0
 # branches against the plain registers. Sixteen taps in four branches were
 # tried and dropped: the builder balances each tap's tree only within itself,
 # so taps of plain registers clocked 100 ps ahead of those with gates.
-# The leaf trees are SLVT, which took 15 ps off them.
+# SLVT leaf trees took 15 ps off them, but raised the top's own power from
+# about 26.2 to 26.95 mW, over its 26.7 mW goal, so they stay low-Vt.
 set clock_tap_count 1
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_row_buffer BUFx12f_ASAP7_75t_L
@@ -58,9 +59,9 @@ set band_balance_tolerance 3.0
 set band_balance_offsets {ss 13.8 ff -1.3}
 
 # leaf trees under the taps
-set tap_buffer BUFx12f_ASAP7_75t_SL
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 20
 
