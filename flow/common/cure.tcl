@@ -121,6 +121,26 @@ proc pad_end {name cell} {
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
             return ""
         }
+        # An output port is padded ahead of its port buffer, which keeps
+        # driving the port's load. A pad on the port itself drove it with a
+        # 507 ps edge at SS, over the 320 ps limit.
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] == 1} {
+            set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction==input"]
+            if {[llength $inputs] == 1} {
+                # the port buffer is kept by dont_touch, which the insertion refuses
+                set port_buffer [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
+                set kept [$port_buffer isDoNotTouch]
+                $port_buffer setDoNotTouch 0
+                set inst [insert_buffer -load_pins $inputs -buffer_cell $cell -buffer_name cure_hold_$index \
+                    -net_name cure_hold_net_$index]
+                $port_buffer setDoNotTouch $kept
+                incr ::pad_count
+                copy_net_rule $inst
+                return [get_full_name $inst]
+            }
+        }
+
         # A port's driver and net are kept by dont_touch, which the buffer
         # insertion refuses, so both are released around it and kept again.
         set block [ord::get_db_block]
