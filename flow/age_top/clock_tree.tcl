@@ -69,6 +69,10 @@ foreach y $row_ys {
     foreach side {west east} {
         set x [expr {$side eq "west" ? $spine_x - $trunk_row_offset : $spine_x + $trunk_row_offset}]
         set row_net [clock_buffer clkbuf_trunk_row${row}_$side $trunk_row_buffer $x $y $root_net]
+        for {set stage 2} {$stage <= $trunk_row_stages} {incr stage} {
+            assign_ndr -ndr $trunk_wide_rule -net [$row_net getName]
+            set row_net [clock_buffer clkbuf_trunk_row${row}_${side}_$stage $trunk_row_buffer $x $y $row_net]
+        }
         foreach iterm [dict get $sides $side] {
             $iterm connect $row_net
         }

@@ -35,6 +35,11 @@ set band_hub_y 88.0
 set clock_tap_count 1
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_row_buffer BUFx12f_ASAP7_75t_L
+# A second stage on each row's branch clocks the tiles about 20 ps later. The
+# top's leaf tree keeps the top's registers some 50 ps behind the tiles', and
+# with one stage the tile-to-top hold pads took the top to 3,514 um2 of cell
+# area at sign-off of 0061860, over its 3,500 um2 goal.
+set trunk_row_stages 2
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_trim_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L}
