@@ -54,7 +54,7 @@ signoff:
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) own-checks \
+	$(MAKE) -k own-checks \
 	    FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/age_top/layout/final.v \
 	    FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/age_tile/layout/final.v \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/age_top/parasitics/%.spef \
