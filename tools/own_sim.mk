@@ -20,7 +20,7 @@ define scan_shift
 	        sed -E '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$$/d' $$netlist > $$copy || exit 1; \
 	        echo $$copy >> $(OWN_OUT)/scan_$(1)/netlists.f; \
 	    done
-	$(POPPY) sim $(POPPY_OPTIONS) $(5) -nospecify build/own/cells/asap7_cells.v tb/cells/ICGx1_ASAP7_75t_L.v $(6) \
+	$(POPPY) sim $(POPPY_OPTIONS) $(5) -nospecify build/own/cells/asap7_cells.v $(wildcard tb/cells/ICGx*_ASAP7_75t_*.v) $(6) \
 	    -f $(OWN_OUT)/scan_$(1)/netlists.f \
 	    tests/scan_shift_tb.sv --top scan_shift_tb -f $(OWN_OUT)/scan_$(1)/chains.args \
 	    > $(OWN_OUT)/scan_$(1)/sim.log 2>&1; \
