@@ -7,8 +7,11 @@ case through it, with the case that shows it, the fix that the plan and
 Rows R1 to R10 concern the first version of the plan, rows S1 to S4 a
 later one, row E1 the change of release 1.1, rows P1 and P2 the changes
 of release 1.2, row P3 the change of release 1.3, row E2 the change of
-release 1.4 and rows C1 to C5 the plan of release 1.6, which counts coupling
-to switching neighbours by the layout tool's estimate. The runs named ``test=...`` are runs of the top-level testbench.
+release 1.4, rows C1 to C5 the plan of release 1.6, which counts coupling
+to switching neighbours by the layout tool's estimate, rows H1 to H8 the plan
+of release 1.7, which counts coupling on the clocks, across the hierarchy and
+as noise, and rows J1 to J8 the plan of release 1.8, which designs both
+levels' clock trees and builds the quiet nets as buffered trees. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +476,102 @@ to switching neighbours by the layout tool's estimate. The runs named ``test=...
      - in ``func`` the estimate counts them whatever their phase; in
        ``shift`` it drops them, so the rule is applied there; the top's
        worst ``shift`` setup with it is +46.4 ps (+45.5 ps on release 1.6)
+   * - J1
+     - a balanced trunk puts the band's registers about 55 ps ahead of the
+       tiles'
+     - The tiles' registers clock at their pin (up to 100 ps) plus the
+       tile's tree, about 260 ps at SS, while a trunk tap in the band plus a
+       top leaf tree reaches about 205 ps. Drain setup at SS (+7.9 ps in
+       release 1.7) would go to about -47 ps and the ``scan_in`` hop hold at
+       FF in ``shift`` to about -25 ps.
+     - serious
+     - The band's branches of the trunk are made later by wire and strong
+       stages, not by padding the leaves, and the mean arrival at the top's
+       registers must lie within 10 ps of the mean at the tiles' registers,
+       at SS and FF, in both modes.
+     - the flat skew check, which reports both means and their offset
+       (``make clock-skew``)
+     - missed: the top's registers clock +44.1 ps after the tiles' at SS and +14.9 ps at FF; the band's branch takes no stage and the builder's leaf tree is about 190 ps deep, three top trees tried (``runs/release_1.8.rst``); drain setup at SS reads +34.9 ps and the ``scan_in`` hold at FF +15.6 ps flat
+   * - J2
+     - new tile input windows could make the tile's sign-off kinder
+     - A later minimum arrival relaxes hold at the tile's ports (the listed
+       ``input_wgt[74]`` miss of -0.3 ps at FF in ``shift`` would pass with
+       no change of layout), and an earlier maximum gives port paths more
+       setup than their budget.
+     - serious
+     - Windows are only widened (maximum the later, minimum the earlier of
+       budget and flat arrival), and only the estimate reads them.
+     - the budget-window check of the flat arrivals (``make flat-windows``)
+       with its failing copies (``make flat-windows-selftest``)
+     - check in force and seen to fail on its bad copies; on the 1.8 flat layout it fails on ``scan_in`` and ``rst_n`` plain and on ``feed_*`` with the estimate, every minimum inside; windows only widened
+   * - J3
+     - the SRAM clock rule pulled one way and nothing measured its bound
+     - Write data hold at FF and read data setup at SS favour an earlier
+       SRAM clock, write data setup at SS and read data hold at FF a later
+       one, and the skew check left the SRAM clock pins out.
+       ``u_cw_buf.u_h0_hi`` at ``c8a41a0`` has ``wd_in[55]`` at -1.5 ps setup
+       at SS and ``wd_in[22]`` at -1.0 ps hold at FF.
+     - serious
+     - Each SRAM's clock arrival lies in a window of its own, an empty window
+       is cured on the data path by a pad sized to the deficit, and the SRAM
+       clock pins count in the skew.
+     - the per-SRAM window report and the flat skew check with the SRAM
+       pins
+     - met: all eight SRAM clock pins inside their windows at SS and FF in both modes, nearest edge 66.3 ps (SS) and 40.2 ps (FF); no window empty; flat skew with the SRAM pins 73.4 ps
+   * - J4
+     - the 160 ps tile tree holds only with one leaf level
+     - At about 30 ps a level, two leaf levels give about 195 ps in the tile
+       and 295 ps at the farthest tile register.
+     - serious
+     - One leaf level behind every clock gate clone, each gate sized for
+       about eight leaf buffers of about 16 registers.
+     - the tile's tree report by clone (``scripts/tile_clock_tree.tcl``)
+     - met: 61 clones, each with one leaf level; 134.0 to 167.2 ps at SS on the routed tile
+   * - J5
+     - twice the minimum width is an illegal wire width in this process
+     - The kit's width table allows 0.024, 0.12 and 0.216 um on M4 and M5
+       and 0.032, 0.16 and 0.288 um on M6 and M7; a trunk at 0.048 or
+       0.064 um breaks the router's table or the sign-off DRC.
+     - serious
+     - The clock rule is minimum width with one free track on each side;
+       a wider trunk uses only the table's widths.
+     - sign-off DRC at both levels
+     - met: trunks at minimum width with 0.072 or 0.096 um spacing, the top's root and row nets at 0.16 um; sign-off DRC passed at both levels on ``1aa6715``
+   * - J6
+     - an ``ICGx1`` clone with one leaf level gives about 182 ps, not 160
+     - From the SS tables an ``ICGx1`` driving four ``BUFx4f`` inputs takes
+       48 ps and each leaf into 32 clock pins 44 to 51 ps, so with the port
+       buffer and the trunk the tile's tree is about 182 ps.
+     - serious
+     - The tile's target is 185 ps, and the flat insertion cap 300 ps.
+     - the tile's tree report by clone and the flat skew check's insertion
+       figure
+     - tile met (167.2 ps at SS against 185 ps); the flat insertion cap is missed at the top's registers, whose leaf tree is deeper than the plan's budget (``runs/release_1.8.rst``)
+   * - J7
+     - delivered windows in the tile's sign-off constraints would pass its
+       port hold miss unchanged
+     - The flat minimum arrivals at the tile's ports are 75 to 100 ps later
+       than the budget, so taking them into the tile's SDC relaxes hold at
+       the ports where nearly all of the tile's hold cells stand.
+     - serious
+     - Sign-off and the repair keep the budgets; the delivered windows are
+       read only by the estimate in an added tile pass, after the first top
+       of the release.
+     - the budget-window check (``make flat-windows``) and the tile's
+       windows stage, which refuses a window narrower than its budget
+       (``make windows-tile-selftest``)
+     - in force: sign-off and repair keep the budgets, the windows stage refuses a narrower window; with the windows of the first 1.8 top it found no end below zero
+   * - J8
+     - no tile path lies under none of the top's metal
+     - The top's M6 and M7 straps stand every 5.4 um over the whole core, so
+       the only windows free of top metal are about 2 by 5 um.
+     - serious
+     - The reference is a real tile path of at least 300 ps, timed with no
+       coupling in the control without the top's fill, against the tile
+       alone extracted with the top's straps over it.
+     - the flat trust check and its failing cases (``make
+       flat-coupled-selftest``)
+     - passed on the 1.8 flat layout: control +1.73 % pairs and +0.60 % coupled capacitance, reference path 681.5 ps within 0.1 ps of the tile under the straps; its failing cases fail
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

@@ -157,8 +157,8 @@ every ring link see their registers clocked together:
   more than the link's minimum wire delay at FF.
 * The two cores' own insertion delays cancel on a link, because they are the
   same layout, except for on-chip variation, which the chip must add to its
-  own skew: 5 % of each core's insertion on each end, about 36 ps at SS and
-  21 ps at FF.
+  own skew: 5 % of each core's insertion on each end, about 29 ps at SS and
+  18 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -168,21 +168,37 @@ every ring link see their registers clocked together:
      - FF
      - run
    * - to the core's registers
-     - 355 ps
-     - 207 ps
-     - sign-off clocks check, ``make signoff`` at ``99246a0``
-   * - skew among the core's ``clk`` registers, flat
-     - 37.5 ps
-     - 20.7 ps
+     - 292.7 ps
+     - 180.6 ps
+     - sign-off clocks check, ``make signoff`` at ``1aa6715``
+   * - to the tiles' registers, flat
+     - 248.6 ps
+     - 165.6 ps
+     - own skew check on the same run
+   * - latest register, flat (late edge)
+     - 333.1 ps
+     -
+     - own skew check on the same run
+   * - skew among the core's ``clk`` registers and SRAM clock pins, flat
+     - 73.4 ps
+     -
      - own skew check on the same run
    * - spread of the port registers around their mean
-     - 15.3 ps
+     - 12.0 ps
      -
      - sign-off clocks check (port skew)
-   * - inside a tile, from its ``clk`` pin
-     - 212 ps
-     - 124 ps
+   * - inside a tile, from its ``clk`` pin, mean
+     - 148.3 ps
+     - 97.5 ps
      - the tile's sign-off clocks check
+
+Release 1.8 builds both levels' clock trees by script. A tile's clock pin
+now reaches its registers about 63 ps sooner at SS than in release 1.7, and
+the core's ``clk`` pin reaches its own registers about 62 ps sooner, so the
+chip's tree sees about 60 ps less latency from the core. A block that reads
+the tile's timing views must take the new latency from them. The core's
+port budgets are unchanged, because they count from the mean clock arrival
+at the port registers.
 
 ``cfg_clk`` runs at 200 MHz and is asynchronous to ``clk``. Bytes pass from
 core to core in one ``cfg_clk`` cycle, so the ``cfg_clk`` pins of the eight

@@ -298,8 +298,13 @@ chains.
 Clock gates are ``age_clock_gate`` with their test enable on ``scan_en``, so
 that shift reaches every gated register. A tile has 37: one for each of the
 input, product, accumulator, shadow and drain registers, and one for the
-accumulator high half of each MAC. ``scan_en`` gets a buffer tree of its
-own.
+accumulator high half of each MAC, and the layout clones them into 61 (see
+`Clock structure`_). ``scan_en``, both resets before and after their
+synchronizers and every clock-gate enable are built as buffered trees after
+the clock tree, with a holding driver of at least ``BUFx4f``, a repeater
+every 22 um (0.5 kohm of M4 at 0.0203 kohm/um, less a tenth) and the clock
+rule's spacing, so that no quiet net is held through a long wire by a weak
+cell.
 
 Floorplan
 ---------
@@ -579,30 +584,57 @@ register ring's strip. Their places in the signed-off layout are in
 Clock structure
 ---------------
 
-``clk`` enters on the north edge on the spine's centre line. The tree builder
-builds the whole top tree, trunk included, on M5 to M7: a root buffer
-(``BUFx12f_ASAP7_75t_L``) at the north pin, a buffer at the spine's middle, one
-at the band, and a leaf buffer for each tile clock pin, with the leaf trees of
-the top's registers below them. The floorplan script places no trunk. The
-builder reads each tile's own tree from its timing view and reaches each tile
-clock pin that much before the top's registers.
+Both levels' clock trees are designed from the data flow and built by script
+(``flow/age_tile/clock_tree.tcl``, ``flow/age_top/clock_tree.tcl``). The tree
+builder makes only the top's leaf trees under the trunk's taps.
 
-Each SRAM is clocked through its own gate, which stands beside the SRAM's
-clock pin. The clock pins of these eight gates are taken off the net before
-the tree is built, so that the builder does not put them on one tree with the
-tiles. Each gate then gets a buffer of its own, fed from the tap of the
-ungated register tree whose timed arrival at the SRAM pin comes closest to
-the mean arrival of the band's registers. A tap more than 60 um away feeds
-the gate through a chain of two or three buffers, so that the clock slew
-limit holds.
-``cfg_clk`` gets a small tree of its own in the north strip, beside its
-registers.
+Inside the tile the clock pin on the east edge drives a port buffer, one
+trunk buffer at the centre of the tile and eight tap buffers spread over it.
+Every clock gate is cloned in the layout flow, once for each 130 registers or
+part of them and again until no clone's registers span more than 50 um, so
+the tile's 37 gates become 61 clones, each standing at the centre of its own
+registers with the gate's enable and test enable. Each clone drives exactly
+one level of leaf buffers of at most 32 registers. Clones with a single leaf
+and the two ungated registers take a balance buffer, and gates, leaves and
+balance buffers are sized so that every branch arrives together at SS. Every
+cell of the tree is SLVT. The clones are proved equal to the RTL by
+sign-off's equivalence check of the layout netlist. The stage budget at SS is
+30 ps for the port buffer, 60 ps for the trunk and its taps, 48 ps for a
+clone with its load and 45 ps for a leaf into 32 clock pins, 183 ps in all,
+against a limit of 185 ps.
 
-Inside the tile each clock gate drives up to 1,024 registers from the east
-edge, with four levels of buffers behind it. That tree takes 192 ps at SS in
-the signed-off layout, against 120 ps in the first version of this plan. The
-tile's tree is therefore limited to 200 ps at SS, with 30 ps of skew inside
-the tile.
+At the top ``clk`` enters on the north edge on the spine's centre line. A
+``BUFx16f`` root 4.3 um below the pin drives the trunk down the spine to a
+pair of row drivers (``BUFx12f``) for each row of tile clock pins, each of
+drives a second ``BUFx12f`` that reaches the inner tile's pin and, over the
+inner tile on M6, the outer tile's pin, so that every tile clock pin is
+three stages from the ``clk`` pin. The second stage clocks the tiles about
+15 ps later, nearer the top's registers (see `Clock latency`_).
+The root's net also feeds the band hub on the spine beside the row-0
+drivers. The hub drives one tap at the centre of the top's sinks, and the
+builder makes the leaf trees of the top's clock gates and plain registers
+under it, with low-Vt buffers, so that it balances the gated branches
+against the plain registers. The band's branch can take further stages,
+which the flow adds until the mean arrival at the top's registers meets that
+at the tiles' registers (tile pin plus the middle of the tile's tree, from
+its timing view). With the tile's tree near 150 ps the branch takes no stage,
+and the top's registers stay later than the tiles' (see `Clock latency`_).
+
+Trunk nets at both levels take the clock rule: minimum width with one free
+track on each side (0.072 um spacing on M4 and M5, 0.096 um on M6 and M7).
+Twice the minimum width is not a legal width in this process, so the top's
+root and row nets, which run 70 to 120 um, take 0.16 um, the next width of
+the kit's table. The top's trunk and tap nets are kept to M6 and M7 and held
+by dont_touch through the repairs.
+
+Each SRAM is clocked through its own gate beside its clock pin. The gates'
+clock pins are taken off the net before the tree is built, and each gate is
+then hung on the top's leaf tree through a buffer chain whose length and
+sizes put the SRAM's clock inside its own window: no earlier than write data,
+address and enable setup at SS and read data hold at FF allow, and no later
+than write data and address hold at FF and read data setup at SS allow. The
+flow aims 10 ps behind the band's mean arrival. ``cfg_clk`` gets a small
+tree of its own in the north strip, beside its registers.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -611,87 +643,86 @@ At SS a ring output has 800 - 490 - 27 = 283 ps from the clock at its port
 register (376 ps at 893 ps). The port budgets are times outside the core,
 set by the neighbour core across the spine and by the core's own units, so
 they keep their values at the faster grade and the time inside shrinks by
-the whole 93 ps. Port budgets are counted from the mean clock arrival at the port
-registers, so the core's insertion delay does not reduce that time at
+the whole 93 ps. Port budgets are counted from the mean clock arrival at the
+port registers, so the core's insertion delay does not reduce that time at
 sign-off. The chip must still balance the clock pins of the eight cores, and
 the core's own latency adds to the chip's.
 
-The top's registers are balanced to the tile clock pins plus the tile's own
-tree. The path from the ``clk`` pin runs about 200 um down the spine and up to
-65 um along the band to the stop columns. A ``BUFx12f`` at SS drives 100 um of
-double-width M7 wire (about 15 fF) and the next repeater (2.3 fF) in about
-30 ps, and the wire adds about 6 ps, so the trunk takes about 0.37 ps per um
-and the farthest tile pin is reached in about 90 ps (estimate). With the
-tile's tree at 190 ps the top's registers can be balanced no earlier than
-about 280 ps, and the built tree places them at a mean of 321 ps. The
-insertion delay at SS from the ``clk`` pin to the ring port registers is
-therefore budgeted at 350 ps.
+The flat budget at SS is 100 ps from the ``clk`` pin to the farthest tile
+clock pin, 185 ps inside the tile and 15 ps of balance, 300 ps to every
+register of the compute domain. The top's registers are meant to clock with
+the tiles' registers, the mean of each within 10 ps of the other at SS and
+FF. The trunk meets its share: two stages reach every tile clock pin. The
+builder's leaf tree under the top's one tap is six levels deep for the top's
+5,109 sinks and takes about 190 ps after the tap, against 105 ps in the
+budget, so the top's registers clock later than the tiles' and the latest
+ones beyond 300 ps. The second stage of each row's branch narrows the gap,
+at the cost of the tile clock pin's 100 ps. Both misses are listed in the release 1.8 record, with
+the trees that were tried.
 
 .. list-table::
    :header-rows: 1
 
-   * - quantity (SS)
+   * - quantity (SS unless named)
      - plan
      - measured
      - run
    * - tile tree, ``clk`` pin to the tile's registers
-     - 200 ps (120 ps before)
-     - 197 ps
-     - the tile's sign-off clocks check, ``7c84d34``
-   * - ``clk`` pin to the top's registers, mean
-     -
-     - 353 ps
-     - the top's sign-off clocks check, ``7c84d34``
-   * - ``clk`` pin to the ring port registers
-     - 350 ps (300 ps before)
-     - 353 ps, port skew 20.7 ps
-     - the top's sign-off clocks check, ``7c84d34``
-   * - SRAM clock pins against the top's registers (flat)
-     - within their range
-     - 326.2 to 364.1 ps against 317.4 to 363.9 ps
-     - own skew check, ``7c84d34``, estimate
+     - 185 ps
+     - 134.0 to 167.2 ps; mean 148.3 ps (98 ps at FF)
+     - ``make clock-tree-tile``; the tile's sign-off clocks check
+   * - skew inside the tile
+     - 30 ps
+     - 7.4 ps (24.5 ps between register pairs with early and late derates)
+     - the tile's sign-off clocks check; ``make clock-tree-tile``
+   * - ``clk`` pin to the farthest tile clock pin
+     - 100 ps
+     - 103.9 ps at ``u_tile3`` with the late derate, 7.8 ps spread; missed
+     - ``make clock-tree-top``
+   * - top's registers against the tiles', mean
+     - within 10 ps at SS and FF
+     - +35.8 ps at SS, +17.0 ps at FF (mean of early and late); missed
+     - ``make clock-tree-top``; ``make clock-skew``
+   * - largest insertion delay to a compute-domain register, flat
+     - 300 ps
+     - TOP_INSERTION
+     - ``make clock-skew``
+   * - SRAM clock pins inside their windows
+     - every SRAM, SS and FF, both modes
+     - all eight inside, 66.3 ps from the nearest edge at SS, 40.2 ps at FF
+     - ``make sram-windows``
 
-Each SRAM's clock pin is fed from the tap of the register tree that brings it
-nearest the band registers' mean arrival (see `Clock structure`_), so its
-read and write paths see no skew of their own. The SRAM figures rest on its
-typical view and are estimates.
+Each SRAM's window is bounded early by write data, address and enable setup
+at SS and read data hold at FF, and late by write data and address hold at
+FF and read data setup at SS. The SRAM figures rest on its typical view and
+are estimates.
 
 Skew
 ~~~~
 
-Skew is the spread, over every ``clk`` register of the compute domain, of the
-mean of the early and the late clock arrival. It is measured flat across the
-hierarchy on the routed netlists of both levels with sign-off's extraction.
-Clock gates are excluded, and the SRAM clock pins are reported separately and
-not judged. The limit is the specification's 100 ps.
+Skew is the spread, over every ``clk`` register of the compute domain and the
+eight SRAM clock pins, of the mean of the early and the late clock arrival.
+It is measured flat across the hierarchy on the routed netlists of both
+levels with sign-off's extraction, in ``func`` and ``shift`` at SS and FF.
+Clock gates are excluded. The limit is the specification's 100 ps. The same
+check reports the mean arrival at the top's and at the tiles' registers and
+their offset, the largest insertion delay and the farthest tile clock pin.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - share (SS and FF)
+     - limit
      - measured at SS
      - run
    * - inside a tile
      - 30 ps
-     - 14.3 ps
-     - the tile's sign-off clocks check, ``8c19f12``
-   * - among the top's own registers
-     - 30 ps
-     - 30.9 ps (15.2 ps at FF)
-     - flat, ``8c19f12``
-   * - compute domain, 27,682 registers
+     - 7.4 ps
+     - the tile's sign-off clocks check
+   * - compute domain with the SRAM clock pins
      - 100 ps (the specification's)
-     - 59.0 ps (34.8 ps at FF)
-     - flat, ``8c19f12``
-   * - SRAM clock pins, eight
-     - not judged
-     - 15.1 ps (10.6 ps at FF)
-     - flat, ``8c19f12``
-
-The top's own registers spread 0.9 ps more than their share at SS, and the
-whole domain stays well inside its limit. The sign-off clocks check measures
-8.2 ps of port skew at the tile's ports and 17.5 ps at the top's.
+     - SKEW_ALL
+     - own skew check (``make clock-skew``)
 
 Power grid and IR drop
 ----------------------
@@ -1296,12 +1327,27 @@ switching, once more late and not at all early, on top of the estimate.
 Flat layout. The routed top with every tile's routed cells, wires, fill and
 supply merged in at its placement and orientation is written as one DEF by
 ``scripts/flat_def.py`` and extracted with couplings in one session. The
-session is trusted when it has at least the pair count and coupled
-capacitance of both levels together and a tile-internal path in the west
-half of ``u_tile0`` gives the tile's own figure within 1 ps. The ten groups
+session is trusted when a control without the top's fill over the tiles has
+at least the pair count and coupled capacitance of both levels together, and
+a register-to-register path of at least 300 ps in the west half of
+``u_tile0``, timed with no coupling in that control, is within 1 ps of the
+same path in the tile alone extracted with the top's M6 and M7 straps over
+it at its placement (``scripts/tile_straps_def.py``). The top's fill takes
+part of the tile wires' lateral coupling, and the straps cover the whole
+core, so no tile path lies under none of the top's metal. The ten groups
 (the nine of `Timing budgets`_ and the scan hops across the tile
 boundary in ``shift``) are timed on it without coupling, with the estimate,
 and with the estimate and the clock nets' coupling.
+
+Tile port windows. The tile's sign-off constraints and its repair keep their
+input budgets. Every flat arrival at a tile input, at SS and FF, in both
+modes, plain and with the estimate, must lie inside the window that the
+tile alone shows under its budgets, both counted from the mean clock
+arrival at the tile's registers (``make flat-windows``). The windows that the
+top delivers, widened only, are written to
+``flow/age_tile/delivered_windows.tsv``, which only the tile's windows stage
+reads: it times the tile with the estimate and those windows, cures the ends
+that miss and times the tile again under its budgets.
 
 Noise. The quiet nets are screened at both levels: the resets into and out of
 their synchronizers, the ``scan_en`` trees, every clock-gate enable, the SRAM

@@ -529,6 +529,49 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,320 (tile), 3,399 (top)
      - `Release 1.7 <release_1.7.rst>`_
+   * - release 1.8 top tree trials to the tree stage (one tap low-Vt or SLVT,
+       8, 16 and 32 taps)
+     - ``runs/release_1.8.rst``, section "Top"
+     - tree stage
+     - -15.8 to -2.9 ps
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.8 <release_1.8.rst>`_
+   * - whole sign-off, both levels, release 1.8, SLVT top leaf trees
+     - clean checkout of ``25f08ed``
+     - SIGNOFF PASS tile; top FAIL on its own power goal (26.953 mW)
+     - +48.6 ps (tile), +34.6 ps (top)
+     - 0
+     - +6.9 ps (tile), +7.5 ps (top)
+     - 0
+     - 0
+     - 2,323 (tile), 3,418 (top)
+     - `Release 1.8 <release_1.8.rst>`_
+   * - whole sign-off, both levels, release 1.8, low-Vt top leaf trees
+     - clean checkout of ``0061860``
+     - SIGNOFF PASS tile; top FAIL on cell area (3,514.1 um2) and one pad's
+       slew
+     - +48.6 ps (tile), +25.7 ps (top)
+     - 0
+     - +6.9 ps (tile), +7.3 ps (top)
+     - 0
+     - 0
+     - 2,323 (tile), 3,514 (top)
+     - `Release 1.8 <release_1.8.rst>`_
+   * - whole sign-off, both levels, release 1.8
+     - clean checkout of ``1aa6715``
+     - SIGNOFF PASS at both levels (with ``--record``); own checks report
+       misses
+     - +48.6 ps (tile), +24.8 ps (top); with coupling +15.5, -42.7 ps
+     - 0
+     - +6.9 ps (tile), +7.4 ps (top); with coupling +2.3, -1.5 ps at FF
+     - 0
+     - 0
+     - 2,323 (tile), 3,479 (top)
+     - `Release 1.8 <release_1.8.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows
