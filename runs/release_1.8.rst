@@ -580,3 +580,8 @@ Not run or not met
   had no simulation model; with models added (``c9f32a5``) it passed on
   the same netlists, 40 chains. ``make signoff`` now keeps going after a
   failing own check.
+* The routed pictures (``runs/age_top_routed.png``, ``runs/age_tile_routed.png``,
+  ``make picture``) show the layouts of ``1aa6715``; the trunks are not drawn
+  in a colour of their own.
+* The top's clock tree report fails on the tile pin and balance limits
+  (``make clock-tree-top``); the tile's passes.
