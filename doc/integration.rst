@@ -394,8 +394,10 @@ the layout, so ``scan_out`` reads 0 in the RTL.
        ``ERROR`` bit 5 flop of release 1.4
      - yes
 
-The scan shift simulation of the routed netlists passes through every chain
-with these lengths and inversions.
+The lengths and inversions are those of the scan shift simulation's chain
+table for the signed-off top, whose run passes through every chain. A chain
+inverts when its length is odd, because each flop has only an inverted
+output.
 
 Spare cells
 -----------

@@ -249,26 +249,29 @@ when that direction's in-link writes a flit into its slots in a cycle in which
 all eight slots are held and none is freed (a flit sent with no credit), or
 when that direction's out-link counts a returned credit while it already holds
 eight (a ninth credit). A flit is written into a slot in the cycle after it is
-on the pin, and a credit is counted in the cycle after it is on the pin. The
-flag then stays set until the compute reset, and is read as ``ERROR`` bit 3
-(clockwise) or bit 4 (counterclockwise). The offending flit or credit is
-handled as any other: the flit is written over the slot at the write pointer
-and the credit is added to the count. Slot contents, credit counts and every
-later result are undefined from then until the compute reset. A flit that
-arrives with no credit while a slot is freed in the same cycle leaves the flag
-clear, and so does any fault that never fills the slots or the credit count.
+on the pin, and a credit is counted in the cycle after it is on the pin. A
+credit counted while eight are held sets the flag, also in a cycle in which a
+flit spends one. The flag then stays set until the compute reset, and is read
+as ``ERROR`` bit 3 (clockwise) or bit 4 (counterclockwise). The offending flit
+or credit is handled as any other: the flit is written over the slot at the
+write pointer and the credit is added to the count. Slot contents, credit
+counts and every later result are undefined from then until the compute reset.
+A flit that arrives with no credit while a slot is freed in the same cycle
+leaves the flag clear, and so does a fault that never fills the slots and never
+counts a credit while eight are held.
 
 A core's in-link holds three register stages: the pin register, the slot and,
 for a flit that is forwarded, the out register. A flit that is forwarded with
 its in-link's slots otherwise empty, a credit in hand and nothing to wait for
-leaves on the same direction's out-link three cycles after it arrived (it is
-on ``cw_in_data`` in cycle ``t`` and on ``cw_out_data`` in cycle ``t+3``). The
-limit is four cycles. A slot is freed when its flit is written into the shard
-buffer and, if forwarded, loaded into the out register, both in the same cycle.
-Its credit is sent in the next cycle, so a forwarded flit's credit appears in
-the same cycle as the flit on the out-link. The limit from a freed slot to its
-credit is three cycles. The round trip is about seven cycles, so eight slots
-carry one flit per cycle.
+leaves on the same direction's out-link three cycles after it arrived (it is on
+``cw_in_data`` in cycle ``t`` and on ``cw_out_data`` in cycle ``t+3``). The
+limit is four cycles. A credit on ``cw_out_credit`` in cycle ``t`` can be spent
+by a flit on ``cw_out_data`` in cycle ``t+3``, and likewise counterclockwise. A
+slot is freed when its flit is written into the shard buffer and, if forwarded,
+loaded into the out register, both in the same cycle. Its credit is sent in the
+next cycle, so a forwarded flit's credit appears in the same cycle as the flit
+on the out-link. The limit from a freed slot to its credit is three cycles. The
+round trip is about seven cycles, so eight slots carry one flit per cycle.
 
 Rounds and hop counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +410,10 @@ enable of the result register directly, so one beat can leave in every cycle.
 ``res_valid`` never drops without a transfer, and ``res_data`` does not change
 while ``res_valid`` is high and ``res_ready`` low. With two accumulator banks
 (``ACC_BANKS = 2``) the drain overlaps the next block. With one bank the array
-stops while its accumulators are read, about 64 cycles per block.
+stops while its accumulators are read, and a block takes 2,117 cycles in steady
+state with ``res_ready`` high, 69 more than with two banks. That is 5 cycles
+more than the 64 extra drain cycles per block that the specification gives for
+one bank.
 
 Register ring
 -------------
@@ -477,7 +483,7 @@ Registers
      - read
      -
      - bit 0: busy (a job is running or a start is open); bit 1: start
-       request open
+       request open; bits 7:2 read 0
    * - 4
      - ``BLOCKS_DONE``
      - read
@@ -516,16 +522,22 @@ is read as binary.
 
 ``ERROR`` bits 3 and 4 are the compute domain's protocol-error flags (see
 `Links`_), read through a two-stage synchronizer in ``cfg_clk``. A read shows a
-flag that was set at least three ``cfg_clk`` cycles before the read's data
-byte is on ``cfg_in_data``, and can show either value for a flag set later.
-Writes to bits 3 and 4 are ignored, since the flags live in the compute domain
-and the only recovery from a protocol error is the ring-wide compute reset,
-which clears them. A register-ring reset leaves the flags as they are. A block counts as finished when its last result beat has
-left the result port. A read of ``BLOCKS_DONE`` or of ``ERROR`` bits 3 and
-4 in the three ``cfg_clk`` cycles after a compute reset starts, and a read of
-``STATUS``, ``BLOCKS_DONE`` or ``ERROR`` bits 3 and 4 in the three ``cfg_clk``
-cycles after the register-ring domain's release, can return any value,
-because the status synchronizers are refilling. Read responses keep the position of the read in the byte stream.
+flag that was set at least three ``cfg_clk`` cycles before the read's data byte
+is on ``cfg_in_data``, and can show either value for a flag set later. A read
+of ``STATUS`` bit 0 or ``BLOCKS_DONE`` shows a block's or a job's end, or a job
+stopped by the compute reset, that took place at least three ``cfg_clk`` cycles
+and two ``clk`` cycles before the read's data byte is on ``cfg_in_data``, and
+can show either value for a later one. Writes to bits 3 and 4 are ignored,
+since the flags live in the compute domain and the only recovery from a
+protocol error is the ring-wide compute reset, which clears them. A
+register-ring reset leaves the flags as they are. A block counts as finished
+when its last result beat has left the result port. A read of ``BLOCKS_DONE``
+or of ``ERROR`` bits 3 and 4 in the three ``cfg_clk`` cycles and two ``clk``
+cycles after a compute reset starts, and a read of ``STATUS``, ``BLOCKS_DONE``
+or ``ERROR`` bits 3 and 4 in the three ``cfg_clk`` cycles after the
+register-ring domain's release, can return any value, because the status
+synchronizers are refilling. Read responses keep the position of the read in
+the byte stream.
 
 Start handshake
 ~~~~~~~~~~~~~~~
@@ -537,15 +549,17 @@ into a holding bank, which has no reset, and opens a request. The compute
 domain sees the request through a synchronizer and, while idle, takes the
 configuration from the holding bank only, marks itself busy and acknowledges.
 The register ring then closes the request and waits for the acknowledge to
-fall.
+fall. The request closes at most three ``clk`` cycles and five ``cfg_clk``
+cycles after the cycle in which the start's data byte is on ``cfg_in_data``. A
+compute reset that starts before then may or may not be followed by the job
+after release, and ``STATUS`` read after the release shows which.
 
-While a job runs or a start request is open, a start is refused and sets
-``ERROR`` bit 0, and a write to ``POSITION`` or ``BLOCKS`` is refused and sets
-``ERROR`` bit 1. The registers and the holding bank therefore stay stable from
-request to acknowledge. A register-ring reset during an open request clears
-the visible registers and the request, never the holding bank, so the compute
-domain either starts with the configuration that was written or does not
-start at all.
+While the core is not idle, a start is refused and sets ``ERROR`` bit 0, and a
+write to ``POSITION`` or ``BLOCKS`` is refused and sets ``ERROR`` bit 1. The
+registers and the holding bank therefore stay stable from request to
+acknowledge. A register-ring reset during an open request clears the visible
+registers and the request, never the holding bank, so the compute domain either
+starts with the configuration that was written or does not start at all.
 
 The job ends, and busy falls, when the last block's last result beat has left
 the result port. The next job starts at the round after the last one's.

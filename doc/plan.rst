@@ -185,8 +185,11 @@ Sizing parameter
 
 ``ACC_BANKS`` in ``rtl/age_config.vh`` sets the accumulator banks per MAC.
 With 2, the shadow bank holds a finished block while the next one
-accumulates, and a block takes 2,048 cycles. With 1 the array stops for about
-64 drain cycles per block. The value is 2. In the first synthesis two banks
+accumulates, and a block takes 2,048 cycles. With 1 the array stops for the
+drain, and a block takes 2,117 cycles in steady state with ``res_ready`` high,
+69 more than with two banks and so 5 more than the specification's 64 extra
+drain cycles (the top bench's workload run with ``ACC_BANKS`` at 1,
+``runs/release_1.9.rst``). The value is 2. In the first synthesis two banks
 gave 106,131 cells in all and one bank 96,938, and only two banks meet the
 specification's goal of 2,048 cycles per block. Every size in this plan is for two banks.
 
@@ -256,8 +259,8 @@ with a flop nearest to where the chain stands. A flop's only output drives
 its logic and the next flop's ``SI``, so a long hop is wire on a weak driver,
 which coupling to switching neighbours slows most (see `Release 1.6
 coupling`_). The top's chains run as serpentines over 2.16 um strips.
-``SDFHx1`` has only an inverted output, so a chain inverts where it passes
-one. A chain stays within one clock domain, holds at most 1,000 flops, and
+``SDFHx1`` has only an inverted output, so a chain of an odd number of flops
+inverts. A chain stays within one clock domain, holds at most 1,000 flops, and
 never ends on the first stage of a synchronizer.
 
 .. list-table::
@@ -267,33 +270,23 @@ never ends on the first stage of a synchronizer.
      - registers
      - clock
      - flops
-     - flops per chain
-     - inverting
    * - 0 to 31
      - tile ``i`` owns chains ``4i`` to ``4i+3``
      - ``clk``
      - 2,838 per tile
-     - 710, 710, 710, 708
-     - no
    * - 32 to 38
      - top
      - ``clk``
-     - 5,107
-     - 730 (32 to 37), 727 (38)
-     - 38 only
+     - 5,106
    * - 39
      - top
      - ``cfg_clk``
      - 75
-     - 75
-     - yes
 
-The lengths are those stitched in the placement of release 1.3, with the
-flop that the release 1.4 ECO added to chain 39, which turned that chain
-inverting. The scan shift simulation of the routed netlists confirms them and
-the inversion of each chain. The release 1.3 top has 5,187 flops, of which the six reset synchronizer
-flops are not scanned, and the spare flops of both levels stay off the
-chains.
+The length and inversion of each chain are given in "Anglesite-AGE
+integration notes", section "Scan". The top has 5,187 flops, of which the six
+reset synchronizer flops are not scanned, and the spare flops of both levels
+stay off the chains.
 
 Clock gates are ``age_clock_gate`` with their test enable on ``scan_en``, so
 that shift reaches every gated register. A tile has 37: one for each of the
