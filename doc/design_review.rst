@@ -11,7 +11,8 @@ release 1.4, rows C1 to C5 the plan of release 1.6, which counts coupling
 to switching neighbours by the layout tool's estimate, rows H1 to H8 the plan
 of release 1.7, which counts coupling on the clocks, across the hierarchy and
 as noise, and rows J1 to J8 the plan of release 1.8, which designs both
-levels' clock trees and builds the quiet nets as buffered trees. The runs named ``test=...`` are runs of the top-level testbench.
+levels' clock trees and builds the quiet nets as buffered trees, and row K1
+the change of release 1.9. The runs named ``test=...`` are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -572,6 +573,25 @@ levels' clock trees and builds the quiet nets as buffered trees. The runs named 
      - the flat trust check and its failing cases (``make
        flat-coupled-selftest``)
      - passed on the 1.8 flat layout: control +1.73 % pairs and +0.60 % coupled capacitance, reference path 681.5 ps within 0.1 ps of the tile under the straps; its failing cases fail
+   * - K1
+     - after a register-ring reset of one core, that core or the next pairs
+       every later header with the wrong data byte
+     - Core ``k`` forwards a header (write, ``hops`` 0, ``POSITION``) to core
+       ``k+1``, and its reset drops the data byte. Core ``k+1`` takes the
+       header of the host's repeat as the data byte and its data byte as a
+       header, and stays out of step until its own reset. A reset core that
+       had taken a header likewise takes the data byte that follows its
+       release as a header.
+     - serious
+     - A frame's two bytes come in consecutive cycles with at least one idle
+       cycle between frames, and a core takes a byte as a data byte only in
+       the cycle after a header, so a header without its data byte is a lone
+       byte that every core and the host drop. Made on the routed release
+       1.8 top by a metal-only ECO.
+     - ``test=reset_cfg``, whose cut-frame part resets a model node ahead of
+       the core under test and the core under test itself, each in the
+       gapped and the consecutive form
+     - STATUS_K1
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

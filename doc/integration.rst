@@ -52,9 +52,11 @@ two cores can still leave reset one cycle apart, which the cores allow for.
 
 ``cfg_rst_n`` may be asserted on any one core at any time. It returns that
 core's registers to their defaults and drops any register-ring frame passing
-through it, so the host must repeat a frame that was in flight. A job that is
-running finishes on the configuration it started with, and the data ring is
-not disturbed. The behaviour of both resets is given in "Anglesite-AGE
+through it, so the host must repeat a frame that was in flight. A frame that
+the reset cuts can leave a lone byte, which every later core and the host drop,
+so every core takes the repeat and each later frame as the host sent it. A job
+that is running finishes on the configuration it started with, and the data
+ring is not disturbed. The behaviour of both resets is given in "Anglesite-AGE
 interface", section "Clocks and resets".
 
 Register ring
@@ -64,6 +66,12 @@ The register ring is one chain. The host drives ``cfg_in`` of the first core,
 each core's ``cfg_out`` drives ``cfg_in`` of the next, and ``cfg_out`` of the
 eighth core returns to the host. The chain order need not follow the ring
 positions.
+
+The host sends each frame as two bytes in consecutive ``cfg_clk`` cycles, the
+header first, with ``cfg_in_valid`` low for at least one cycle between two
+frames, and drops a lone byte that returns from the eighth core (a header with
+no byte in the next cycle). The first cycle after the first core's
+register-ring release may carry a header.
 
 The eight cores are identical and have no address of their own. A frame is
 addressed by its ``hops`` field, the number of cores it must pass before its

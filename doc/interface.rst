@@ -424,8 +424,14 @@ Bytes and frames
 The register ring is a daisy chain through the eight cores at 200 MHz, from
 the host into core 0's ``cfg_in`` and from core 7's ``cfg_out`` back to the
 host. A byte is transferred in each ``cfg_clk`` cycle in which its valid is
-high. A frame is two bytes, a header and a data byte, which need not be in
-consecutive cycles. After ``cfg_rst_n`` the next byte is a header.
+high. A frame is two bytes in consecutive cycles, a header and then its data
+byte, and ``cfg_in_valid`` is low for at least one cycle between two frames.
+The first cycle after the register-ring domain's release may carry a header.
+A core takes a byte as a header unless the byte of the cycle before was a
+header. A header with no byte in the next cycle is a lone byte: it changes no
+register and is forwarded as a header is, and every later core and the host
+drop it in the same way. A lone byte arises only where a register-ring reset
+cuts a frame, and the frames behind it are taken as sent.
 
 .. list-table:: Header byte
    :header-rows: 1

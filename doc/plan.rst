@@ -1070,6 +1070,12 @@ high half now has its own clock gate (see `Data flow`_ and "Design review",
 row P3). The synthesized tile is proved equal to release 1.2's tile RTL at
 every port from reset.
 
+Release 1.9 changes the register ring's frame decode, because a register-ring
+reset of one core could leave that core, or the next, pairing every later
+header with the wrong data byte ("Design review", row K1). A data byte is now
+only the byte in the cycle after a header ("Anglesite-AGE interface", section
+"Bytes and frames"), made on the routed top (see `Release 1.9 ECO`_).
+
 Release 1.2 figures
 -------------------
 

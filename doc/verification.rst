@@ -22,7 +22,8 @@ Bench structure
    * - file
      - contents
    * - ``tb/age_tb.sv``
-     - clocks, resets, ring wiring, drivers, reset checks and the runs
+     - clocks, resets, ring wiring, drivers, reset checks, the register-ring
+       node ahead of the core under test and the runs
    * - ``tb/age_ref_pkg.sv``
      - reference model: ring tables, stimulus data, exact block results
    * - ``tb/age_tb_pkg.sv``
@@ -37,7 +38,8 @@ Bench structure
    * - ``tb/age_tb_stream.sv``
      - valid/ready source for weight rows or the local shard
    * - ``tb/age_tb_cfg_host.sv``
-     - register-ring host: frames out, frames back, read and write tasks
+     - register-ring host: frames and raw bytes out, frames and lone bytes
+       back, read and write tasks
    * - ``tb/age_tb_cfg_node.sv``
      - model of another register-ring node
    * - ``tb/age_tb_cfg_check.sv``
@@ -85,6 +87,18 @@ and may send their first flit in the first cycle after its release, which is
 earlier than a real neighbour would (the fourth cycle after its own release).
 A model core can also start late and hold back its credit returns for a
 while, as the runs below describe.
+
+The host sends each register-ring frame as its header and data byte in
+consecutive ``cfg_clk`` cycles, after 1 to 4 idle cycles drawn from its
+generator. A reset of the first core of the chain counts as that gap, so a
+frame queued in the reset leaves in the first cycle after release, and a frame
+whose data byte would fall into the reset is sent again whole. While that core
+is in reset the host drives noise on ``cfg_in_valid`` and ``cfg_in_data``, or
+the back-to-back writes of ``+test=reset_cfg``. Sequences that break the frame
+rule on purpose are sent as raw bytes, one per cycle. The host, the model node
+and the byte check take a byte as a header unless the byte of the cycle before
+was one. The host keeps each lone header apart from the frames, for the run to
+claim.
 
 Checks
 ------
@@ -134,10 +148,14 @@ reset pins fall at time 0.
        ``wgt_valid`` and ``cfg_in_valid`` while the domain is in reset, and
        the results and trains that follow must be right
    * - register ring
-     - a forwarded byte leaves exactly two ``cfg_clk`` cycles after it
-       arrives, with ``hops`` reduced for reads and writes and unchanged for
-       responses and reserved frames; a taken write leaves nothing; a taken
-       read comes back as one response; nothing else appears
+     - every byte on ``cfg_out`` leaves exactly two ``cfg_clk`` cycles after
+       the byte that it comes from, which is a header unless the byte of the
+       cycle before was one. Reads and writes pass with ``hops`` reduced, and
+       responses and reserved frames unchanged. A taken write leaves nothing,
+       and a taken read leaves a response header and data byte in its own
+       place, so a lone read leaves a lone response header. Nothing else
+       appears, and a frame or lone byte that reaches the host unclaimed fails
+       the run
    * - registers
      - values read back in each run, as listed under `Runs`_
    * - SRAM accesses
@@ -233,9 +251,10 @@ The scan enable opens every gate, so edges while it is high are allowed.
      - ``+test=workload``, in ``u_tile0.g_token[0].g_out[0]`` at 338 ns
 
 Every run of the bench catches each of these mutants on the same assertion,
-and all twelve runs pass on each of them with the assertions turned off
-(``+verilator+noassert``). No other change of the SRAM and drain enables that
-was tried survives. An inverted enable, an inverted reset term or a row gate that takes
+and all twelve runs passed on each of them with the assertions turned off
+(``+verilator+noassert``) before the cut-frame part of ``+test=reset_cfg``
+was added, which was not run on them. No other
+change of the SRAM and drain enables that was tried survives. An inverted enable, an inverted reset term or a row gate that takes
 the other row's reads fails the same assertions. A gate that stays closed, or a
 ``row_q`` that never loads, gives wrong results, and an SRAM gate without its
 reset term fails the SRAM access check in ``+test=reset_compute`` only.
@@ -249,8 +268,10 @@ Runs
 Each run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL``
 and raises ``$error``. Every run also checks results, trains, credits, reset
 outputs and register-ring bytes throughout, and reads ``ERROR`` at its end,
-where bits 3 and 4 must be 0. The findings are those of the design review of
-the plan.
+where bits 3 and 4 must be 0. The register-ring frames of every run follow the
+frame rule, except the raw bytes of the cut-frame part of ``+test=reset_cfg``.
+The
+findings are those of the design review of the plan.
 
 The model cores can send a flit with no credit and return a credit that is
 not owed, one direction at a time, for ``+test=protocol_errors``. The bench
@@ -301,7 +322,8 @@ reset. A run that ends in it fails.
        start, each of which must leave the core started with the written
        position and block count or not started at all; ``ERROR`` bit 5, set
        before the reset, reads 0 after it, and the writes to read-only
-       addresses that the host sends while ``cfg_rst_n`` is low leave it 0
+       addresses that the host sends back to back while ``cfg_rst_n`` is low
+       leave it 0
      - R2, R4, S3, E2
    * - ``+test=busy_writes``
      - a start while a start is open sets ``ERROR`` bit 0; in the job, a
@@ -326,8 +348,9 @@ reset. A run that ends in it fails.
    * - ``+test=cfg_chain``
      - the core and one model node after it, both fresh from reset; writes
        and reads addressed by hop count give them different positions; a
-       frame for a third node, a read response and a reserved frame pass
-       through with the right headers; ``REVISION`` read at both nodes; writes
+       frame for a third node, a read response and a reserved frame, each 1 to
+       4 idle cycles after the frame before, pass through with the right
+       headers; ``REVISION`` read at both nodes; writes
        to 3, 4, 6 and 7 for the second node set its bit 5 and leave the
        first node's ``ERROR`` 0; then a one-block job
      - S1, E2
@@ -357,6 +380,34 @@ reset. A run that ends in it fails.
        register-ring reset; in the compute reset and after it ``ERROR`` reads
        0; a last one-block job must be right
      - E1
+   * - ``+test=reset_cfg``, cut frame in the core ahead
+     - the core under test behind a model node with a reset pin of its own,
+       whose valid the second stage of its own synchronizer gates from the
+       fall of the pin. A write of ``POSITION`` through it
+       (``0x08``, ``0x05``) is cut by its reset, which falls in cycle 3 after
+       it has sent the header on as ``0x00`` in cycle 2. In the gapped form the
+       data byte arrives in reset in cycle 4, as the old rule allowed, and in
+       the consecutive form it would leave in cycle 3. Each form runs with
+       holds of 1 to 4 cycles and falls 0.2, 2.5 and 4.7 ns into the cycle.
+       The core under test must see one lone header each time, and after the
+       host's repeat ``POSITION`` reads 5, a written ``BLOCKS`` reads back,
+       ``ERROR`` and ``STATUS`` read 0 and ``POSITION`` of the core ahead
+       reads 0. Reads cut in the same way come back as a lone response header
+       (``hops`` 1) and as a lone read (``hops`` 2), which the run claims
+     - K1
+   * - ``+test=reset_cfg``, cut frame in the core under test
+     - a write of ``POSITION`` (``0x00``) cut by ``cfg_rst_n``, which falls
+       in cycle 3 and is held 2 to 4 cycles. In the gapped form the header
+       comes in cycle 0 and the data byte ``0x02`` in the first to fourth
+       cycle after release, and in the form that keeps the rule the header
+       comes in the last cycle in reset and ``0x02`` in the first cycle
+       after release. The pin falls 0.2, 2.5 or 4.7 ns into its cycle. The
+       core must see two lone headers in the gapped form and one in the
+       other, and after the host's repeat (``0x00``, ``0x05``) ``POSITION``
+       reads 5, a written ``BLOCKS`` reads back and ``ERROR`` and ``STATUS``
+       read 0. A lone write header to ``STATUS`` must leave ``ERROR`` bit 5
+       clear
+     - K1
 
 The counterexamples of the ring protocol models map to these runs.
 
@@ -456,10 +507,10 @@ first in ``+test=cfg_chain``.
 Faults
 ------
 
-Seven faults of the protocol-error logic and six of the release 1.4
-logic, one patch each in ``tests/faults/``, are planted by the sign-off
-command's faults check (``[[fault]]`` in ``signoff/age_top.toml``), and each
-must make a bench run fail. The draw of mutants touches the protocol-error
+Seven faults of the protocol-error logic, six of the release 1.4 logic and
+the frame decode of release 1.8, one patch each in ``tests/faults/``, are
+planted by the sign-off command's faults check (``[[fault]]`` in
+``signoff/age_top.toml``), and each must make a bench run fail. The draw of mutants touches the protocol-error
 logic only twice (``u_ccw_stop.protocol_error_q`` stuck at 1, and a constant
 bit of the credit comparison), and the release 1.4 logic not at all in three
 draws, so the patches cover both on purpose.
@@ -509,6 +560,10 @@ draws, so the patches cover both on purpose.
    * - ``refused_kept_in_reset``
      - the register-ring reset leaves bit 5
      - ``+test=reset_cfg``
+   * - ``frame_toggle``
+     - the frame decode of release 1.8, which tells a header from a data byte
+       by a toggle, so a cut frame leaves a core out of step
+     - ``+test=reset_cfg``
 
 The "first caught by" column of the release 1.4 faults comes from a run of
 the bench in the second simulator on 21 such changes of the new logic, every
@@ -528,6 +583,15 @@ Known weaknesses
 * ``REVISION`` and bit 5 of the second node in ``+test=cfg_chain`` come from
   the bench's model node, so that run checks how the core forwards those
   frames, not a second copy of the RTL.
+* The core ahead in the cut-frame part of ``+test=reset_cfg`` is the bench's
+  model node, so the cut is made by the model's reset and port gating, not by
+  a second copy of the RTL.
+* The byte check does not know register values, so the data byte of a
+  response is checked only by the read that asked for it.
+* Lone bytes arise only in the cut-frame part of ``+test=reset_cfg``, always
+  from a reset that falls in cycle 3 of the cut frame, at one seed and
+  position. A reset that cuts the header
+  itself as it leaves the core ahead is not tried.
 * Writes to addresses 0, 1, 2 and 5 are checked to leave bit 5 clear by one
   read after all four.
 * The first three faults above are stopped by the RTL's assertions before the

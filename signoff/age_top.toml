@@ -107,6 +107,12 @@ reason = "scan flops are swapped in and stitched into 40 chains by the layout fl
 committed = "signoff/age_top.power.toml"
 built = "build/age_top/place/power_sources.toml"
 
+# the register ring's frame decode of release 1.8, which a register-ring
+# reset leaves out of step with the frames
+[[fault]]
+patch = "tests/faults/frame_toggle.patch"
+fails = "bench"
+
 # protocol-error flags
 [[fault]]
 patch = "tests/faults/slot_overrun_never.patch"
