@@ -1469,3 +1469,34 @@ few of them. Nets that lose a pin are trimmed. Sign-off compares the result
 with the release 1.3 layout under ``[frozen]``: ports, pin shapes, pin order,
 outline, placement and every base layer, and the wiring, vias and fill from V6
 up. ``make gds-compare`` compares the two GDS files layer by layer.
+
+Release 1.9 ECO
+---------------
+
+Release 1.9 changes one register of the register ring, ``u_cfg.data_next``,
+which now takes the header term, so that a data byte is only the byte in the
+cycle after a header ("Anglesite-AGE interface", section "Bytes and frames").
+The change is made on the routed top of release 1.8 by a metal-only ECO, and
+the tile is release 1.8's. The top is synthesized from release 1.8's register
+ring, which ``eco/cfg_frame.patch`` taken in reverse gives, and every stage up
+to the cure gives release 1.8's database.
+
+The stage (``flow/age_top/frame_eco.tcl``) runs between the cure and the
+finish:
+
+#. It finds the ``OA211`` gate ahead of ``u_cfg.data_next`` and checks that
+   its inputs are ``in_valid_q`` (A1), ``data_next`` (A2), the reset (B) and
+   the inverted AND of the first two (C), as synthesis made them. Any other
+   shape stops the stage.
+#. A2 moves to the ``in_valid_q`` net on A1, and C to the register's own
+   inverted output, so the gate gives ``rst & in_valid_q & !data_next``.
+#. The stage fails if any cell was added, removed, resized or moved. The
+   four nets whose pins changed lose their wires and are routed again on M2
+   and M3, with M1 at the pins, and the wiring is checked for router
+   violations and opens.
+
+The finish then fills and extracts the top as in release 1.8. ``make
+synth-top`` makes the same change on the synthesized netlist
+(``flow/age_top/frame_eco_netlist.py``, ``synth_eco.v``), which sign-off
+compares with the final netlist, and sign-off proves the final netlist equal
+to the RTL.

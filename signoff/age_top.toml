@@ -9,8 +9,10 @@ func_sdc = "constraints/age_top/func.sdc"
 [[macro]]
 name = "fakeram_256x64"
 
+# the synthesized netlist with the register ring's frame change, which the
+# routed release 1.8 top takes by a metal-only ECO (flow/age_top/frame_eco.tcl)
 [files]
-synth = "build/age_top/synth/synth.v"
+synth = "build/age_top/synth/synth_eco.v"
 def = "build/age_top/route/final.def"
 gds = "build/age_top/route/final.gds"
 

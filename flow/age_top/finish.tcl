@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] route_settings.tcl]
 
-open_layout [file join $route_dir cure.odb]
+open_layout [file join $route_dir [input_file FINISH_FROM cure].odb]
 set ::clock_tree_built 1
 read_constraints
 
