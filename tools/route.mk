@@ -88,7 +88,9 @@ $(eval $(call route_stage,age_top,cure1_ff,cure,cure1_ff.tsv,$(TOP_ROUTE)/eco.od
 $(eval $(call route_stage,age_top,cure1,cure,cure1.odb,$(TOP_ROUTE)/eco.odb $(TOP_ROUTE)/cure1_ff.tsv $(CURE_INPUTS) $(wildcard flow/age_top/noise_cures.tsv) $(TOP_ROUTE_INPUTS),CURE_CORNER=ss CURE_FROM=eco CURE_TO=cure1 $(CURE_HOOKS)))
 $(eval $(call route_stage,age_top,cure_ff,cure,cure_ff.tsv,$(TOP_ROUTE)/cure1.odb $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ff CURE_FROM=cure1 CURE_TO=cure CURE_NOISE=0 $(CURE_HOOKS)))
 $(eval $(call route_stage,age_top,cure,cure,cure.odb,$(TOP_ROUTE)/cure1.odb $(TOP_ROUTE)/cure_ff.tsv $(CURE_INPUTS) $(TOP_ROUTE_INPUTS),CURE_CORNER=ss CURE_FROM=cure1 CURE_TO=cure CURE_NOISE=0 $(CURE_HOOKS)))
-$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/cure.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),))
+# the register ring's frame change, metal only, on the routed release 1.8 top
+$(eval $(call route_stage,age_top,frame_eco,frame_eco,frame_eco.odb,$(TOP_ROUTE)/cure.odb flow/common/eco.tcl flow/common/functional_eco.tcl flow/common/spare_eco.tcl $(TOP_ROUTE_INPUTS),))
+$(eval $(call route_stage,age_top,finish,finish,final.odb,$(TOP_ROUTE)/frame_eco.odb flow/age_top/fill.json $(TOP_ROUTE_INPUTS),FINISH_FROM=frame_eco))
 $(eval $(call route_stage,age_top,views_ss,views,age_top_ss.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ss))
 $(eval $(call route_stage,age_top,views_ff,views,age_top_ff.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=ff))
 $(eval $(call route_stage,age_top,views_tt,views,age_top_tt.lib,$(TOP_ROUTE)/final.odb $(TOP_ROUTE_INPUTS),CORNER=tt))
@@ -104,7 +106,7 @@ gds-top: $(TOP_ROUTE)/final.gds
 views-top: $(TOP_ROUTE)/age_top.lef $(addprefix $(TOP_ROUTE)/age_top_,ss.lib ff.lib tt.lib) $(TOP_ROUTE)/final.v
 
 # both levels to GDS and timing views, the tile first since the top reads its views and layout
-layout: gds-tile views-tile gds-top views-top
+layout: gds-tile views-tile gds-top views-top synth-top
 
 # the tile's clock tree on the routed database, and the same report on a tree
 # that misses one register, which must fail

@@ -30,8 +30,22 @@ $(SYNTH_BUILD)/$(1)/synth/synth.v: $(SYNTH_BUILD)/$(1)/synth/inputs.stamp
 $(eval $(call content_stamp,$(SYNTH_BUILD)/$(1)/synth/inputs.stamp,$(2) $(wildcard $(SYNTH_RTL_DIR)/*.vh) $(wildcard constraints/$(1)/*.sdc) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_TOOL_WORDS)))
 endef
 
+# The top is laid out from release 1.8's register ring, which the reversed
+# eco/cfg_frame.patch gives, and the frame change is made on its routed layout
+# (flow/age_top/frame_eco.tcl). synth_eco.v is the synthesized netlist with
+# the same change, which sign-off compares with the final one.
+TOP_BASE_RTL := $(SYNTH_BUILD)/age_top/base_rtl/age_cfg_ring.v
+TOP_LAYOUT_RTL = $(patsubst $(SYNTH_RTL_DIR)/age_cfg_ring.v,$(TOP_BASE_RTL),$(TOP_RTL))
+
+$(TOP_BASE_RTL): $(SYNTH_RTL_DIR)/age_cfg_ring.v eco/cfg_frame.patch
+	@mkdir -p $(@D)
+	patch -R -s -o - $(SYNTH_RTL_DIR)/age_cfg_ring.v eco/cfg_frame.patch > $@.new && mv $@.new $@
+
 $(eval $(call synth_level,age_tile,$(TILE_RTL)))
-$(eval $(call synth_level,age_top,$(TOP_RTL)))
+$(eval $(call synth_level,age_top,$(TOP_LAYOUT_RTL)))
+
+$(SYNTH_BUILD)/age_top/synth/synth_eco.v: $(SYNTH_BUILD)/age_top/synth/synth.v flow/age_top/frame_eco_netlist.py
+	python3 flow/age_top/frame_eco_netlist.py $< $@.new && mv $@.new $@
 
 synth-tile: $(SYNTH_BUILD)/age_tile/synth/synth.v
-synth-top: $(SYNTH_BUILD)/age_top/synth/synth.v
+synth-top: $(SYNTH_BUILD)/age_top/synth/synth.v $(SYNTH_BUILD)/age_top/synth/synth_eco.v
