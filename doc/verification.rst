@@ -89,9 +89,11 @@ A model core can also start late and hold back its credit returns for a
 while, as the runs below describe.
 
 The host sends each register-ring frame as its header and data byte in
-consecutive ``cfg_clk`` cycles, after 1 to 4 idle cycles drawn from its
-generator. A reset of the first core of the chain counts as that gap, so a
-frame queued in the reset leaves in the first cycle after release, and a frame
+consecutive ``cfg_clk`` cycles. It queues a frame 0 to 3 cycles after a run
+asks for it, drawn from its generator, and sends the header once the cycle
+before it carried no byte. A reset of the first core of the chain counts as
+that idle cycle, so a frame queued in the reset leaves in the first cycle after
+release, and a frame
 whose data byte would fall into the reset is sent again whole. While that core
 is in reset the host drives noise on ``cfg_in_valid`` and ``cfg_in_data``, or
 the back-to-back writes of ``+test=reset_cfg``. Sequences that break the frame
@@ -348,9 +350,8 @@ reset. A run that ends in it fails.
    * - ``+test=cfg_chain``
      - the core and one model node after it, both fresh from reset; writes
        and reads addressed by hop count give them different positions; a
-       frame for a third node, a read response and a reserved frame, each 1 to
-       4 idle cycles after the frame before, pass through with the right
-       headers; ``REVISION`` read at both nodes; writes
+       frame for a third node, a read response and a reserved frame pass
+       through with the right headers; ``REVISION`` read at both nodes; writes
        to 3, 4, 6 and 7 for the second node set its bit 5 and leave the
        first node's ``ERROR`` 0; then a one-block job
      - S1, E2
