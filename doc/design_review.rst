@@ -591,7 +591,10 @@ the change of release 1.9. The runs named ``test=...`` are runs of the top-level
      - ``test=reset_cfg``, whose cut-frame part resets a model node ahead of
        the core under test and the core under test itself, each in the
        gapped and the consecutive form
-     - STATUS_K1
+     - fixed in release 1.9: the cut-frame part of ``test=reset_cfg`` fails on
+       release 1.8's register ring and passes on release 1.9's in both
+       simulators, and whole sign-off of ``b37872e`` passed at both levels
+       (``runs/release_1.9.rst``)
 
 The status column gives the state after the whole sign-off runs of a clean
 checkout of ``8c19f12`` (``runs/signoff.rst``), for E1 of release 1.1, and for

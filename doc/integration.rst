@@ -178,7 +178,7 @@ every ring link see their registers clocked together:
    * - to the core's registers
      - 292.7 ps
      - 180.6 ps
-     - sign-off clocks check, ``make signoff`` at ``1aa6715``
+     - sign-off clocks check, ``make signoff`` at ``b37872e``
    * - to the tiles' registers, flat
      - 248.6 ps
      - 165.6 ps
@@ -272,6 +272,15 @@ top's clock arrival moving by up to 14.2 ps at SS, and ten port and SRAM ends
 short of setup by up to 14.8 ps with it (``runs/release_1.7.rst``). A chip team
 that times the clock with coupling should expect those ends to be the first
 to miss.
+
+Release 1.9 changes the register ring's frame rule (see `Register ring`_) and
+the top's masks V1, M2, V2 and M3 alone. Its tile is release 1.8's layout.
+Its top is release 1.8's with two pins of one gate moved: every cell, filler
+and pin stands as before, and the router reshaped the wires of six nets of
+the register ring. ``REVISION`` still reads 0x14. A host that keeps the
+release 1.9 frame rule works with every release, since earlier cores take
+consecutive frames as well, and only the recovery after a register-ring reset
+differs.
 
 Port budgets
 ------------
@@ -403,7 +412,8 @@ the layout, so ``scan_out`` reads 0 in the RTL.
      - yes
 
 The lengths and inversions are those of the scan shift simulation's chain
-table for the signed-off top, whose run passes through every chain. A chain
+table for the signed-off top (``runs/release_1.9.rst``), whose run passes
+through every chain. A chain
 inverts when its length is odd, because each flop has only an inverted
 output.
 

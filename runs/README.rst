@@ -572,6 +572,49 @@ at the top they include the eight tiles and the eight SRAMs as macros.
      - 0
      - 2,323 (tile), 3,479 (top)
      - `Release 1.8 <release_1.8.rst>`_
+   * - release 1.9 top laid out anew from the changed RTL
+     - RTL of ``f6f0a4c``, scripts of ``b56568d``
+     - routed; sign-off placement, power and goals FAIL on cell area
+       (3,581.3 um2)
+     - +20.8 ps (layout report)
+     - 0
+     - +7.8 ps at FF (layout report)
+     -
+     - 0
+     - 3,581 (top)
+     - `Release 1.9 <release_1.9.rst>`_
+   * - release 1.8 top rebuilt, then the frame ECO stage
+     - ``b56568d``, then the scripts of ``89dedc1``
+     - routed, ECO routed; netlist, LEF and SS view equal to release 1.8's
+     - +5.6 ps (layout report)
+     - 0
+     - +8.6 ps at FF (layout report)
+     -
+     - 0
+     - 3,479 (top)
+     - `Release 1.9 <release_1.9.rst>`_
+   * - whole sign-off, both levels, release 1.9, first host
+     - clean checkout of ``b786d02``
+     - SIGNOFF PASS tile; stopped in the top's run after a power run on the
+       same layout read own power 26.746 mW (goal 26.7)
+     - +48.6 ps (tile)
+     - 0
+     - +6.9 ps (tile)
+     - 0
+     - 0
+     - 2,323 (tile)
+     - `Release 1.9 <release_1.9.rst>`_
+   * - whole sign-off, both levels, release 1.9
+     - clean checkout of ``b37872e``
+     - SIGNOFF PASS at both levels (with ``--record``); own checks report
+       release 1.8's misses
+     - +48.6 ps (tile), +24.8 ps (top)
+     - 0
+     - +6.9 ps (tile), +7.4 ps (top)
+     - 0
+     - 0
+     - 2,323 (tile), 3,479 (top)
+     - `Release 1.9 <release_1.9.rst>`_
 
 The synthesis slack is the synthesis estimate with ideal clocks, and it times
 no hold. The DRC count of the layouts is the router's, and the sign-off rows

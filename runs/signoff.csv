@@ -7,7 +7,7 @@ age_tile,excepted_endpoints,0
 age_tile,exceptions,2
 age_tile,hold_slack_ns,0.006864
 age_tile,period_ns,0.8
-age_tile,power_mw,9.44537
+age_tile,power_mw,9.44955
 age_tile,setup_slack_ns,0.048567
 age_tile,synth_cells,12204
 age_tile,timed_endpoints,11738
@@ -20,10 +20,10 @@ age_top,excepted_endpoints,244
 age_top,exceptions,18
 age_top,hold_slack_ns,0.007371
 age_top,max_delays_ns,5.8
-age_top,own_power_mw,26.6767
+age_top,own_power_mw,26.6882
 age_top,period_ns,0.8
-age_top,power_mw,134.24
+age_top,power_mw,134.285
 age_top,setup_slack_ns,0.024849
 age_top,synth_cells,11258
 age_top,timed_endpoints,25394
-age_top,wire_length_um,403579
+age_top,wire_length_um,403578
